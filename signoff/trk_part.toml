@@ -1,0 +1,58 @@
+include = "signoff/trk_part.limits.toml"
+design = "designs/trk_part.json"
+
+[files]
+synth = "build/synth/trk_part/synth.v"
+def = "build/trk_part/final.def"
+gds = "build/trk_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trk_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trk_part.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# port budgets, derived from the top's links in constraints/trk_part.sdc
+[[timing.port]]
+name = ["bcast_*", "upd_*", "dump_ready"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["dump_data*", "dump_valid"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n arrives unsynchronized along the strip and is synchronized again at the partition's own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizer is bypassed so that scan controls the reset pins, and rst_n is held inactive while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement, and the RTL ties scan_out low"
