@@ -1,0 +1,196 @@
+=============================
+Chivilcoy-TRK design review
+=============================
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported the faults they could show. The first review
+looked for faults in ordinary operation (O), in limits, errors and mode
+changes (L) and in budgets (B). A second review of the plan gave findings
+S1 to S5. No requirement was eased. Runs named ``+test=`` are runs of the
+top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - BOC(1,1), subcarrier period 977.5 ns. The state (carrier + 0.5
+       cycle, subcarrier + 0.5 cycle) gives the same upper and lower lobe
+       phases as the true state, so the delay taken from the phases repeats
+       every 488.8 ns. With a threshold of half a subcarrier period the loop
+       can sit on the threshold, and a step sent to the lobe NCOs is a whole
+       cycle there and changes nothing in the partition.
+     - serious
+     - The ambiguity unit is one cycle of a lobe phase (half a subcarrier
+       period). The threshold is a quarter of a subcarrier period after the
+       lobe filter's group delay is subtracted. The step count is loop
+       state at the top and enters the resolved delay. No step is sent to
+       the partitions.
+     - ``+test=half_period``: one step and the resolved delay against the
+       model
+   * - O2
+     - A rate written to the context memory in cycle X against slot 5's
+       shadow read in cycle Y, where Y moves by one cycle with the
+       Gray-pointer synchronizer. X < Y applies the rate from chunk n,
+       otherwise from n + 1, so the model cannot match the dumps bit for
+       bit.
+     - moderate
+     - All update traffic is released in the window after a chunk's last
+       slot, loop updates after the eighth chunk that follows the epoch
+       chunk, and the next replay waits until the window closes.
+     - ``+test=updates_phase``: records compared bit for bit at two
+       sample-clock phases
+   * - O3
+     - The datapath's context fields take about 348 bits and the update
+       fields about 116, so eight whole words leave about 36 bits for four
+       lobe filter states. That is enough for a first-order section, which
+       attenuates the other lobe by about 7 dB.
+     - moderate
+     - The specification lays out the words, the write-back uses the
+       memory's bit mask, and each lobe filter is a first-order section
+       with 9-bit states in W5 and W7. The rejection of the other lobe is a
+       stated figure from the model.
+     - the model's rejection figure, and ``+test=workload`` records against
+       the model
+   * - L1
+     - Writer on chunk 2 (Gray 011), reader on chunk 1. Clearing capture
+       enable reset the write pointer asynchronously to 000, two bits at
+       once. The core synchronizer could capture 010 and replay a
+       half-written chunk, then see five chunks in a four-chunk buffer and
+       replay stale data with no gap flag.
+     - serious
+     - Capture enable is a synchronized enable sampled at chunk boundaries.
+       The pointers keep counting, the first chunk after a restart carries
+       the gap flag, and only ``rst_n`` resets both pointers together.
+     - ``+test=capture_toggle``: no stale or partial chunk replayed or
+       forwarded, gap counted
+   * - L2
+     - (A) ``axi_rst_n`` alone clears the request toggle after an odd
+       number of accesses, and the core performs a phantom write of 0 to
+       address 0. (B) ``rst_n`` alone during an accepted write either
+       repeats it or acknowledges a write never performed. (C) A request
+       held for one period is lost if the AXI side leaves reset first.
+     - serious
+     - Either reset clears the handshake on both sides through
+       synchronizers, and the slave takes the core's synchronized reset.
+       Requests are held until acknowledged. An accepted transaction whose
+       core side is reset ends with SLVERR and is never performed.
+     - ``+test=rst_core``, ``+test=rst_axi`` (each reset alone in mid-traffic,
+       an access in the first cycle after it ends), ``+test=axi_collide``
+   * - L3
+     - Two strobes one or two chunks apart send a second set of dumps
+       before the measurement unit (about 72 cycles a channel, 2,300 for
+       32) has read the first, which is overwritten without a flag. With no
+       strobe the 20-bit accumulators wrap.
+     - serious
+     - A strobe counts only 150 chunks after the last accepted one and
+       after the last epoch's updates are released, otherwise it is counted
+       and flagged. After 161 chunks without a strobe an epoch is forced
+       and marked untimed. The accumulators saturate with sticky flags.
+     - ``+test=strobes``: strobes one and two chunks apart, and a missing
+       strobe long enough for a forced epoch
+   * - L4
+     - A record needs more than one 64-bit beat. ``rst_n`` between beats
+       drops the tail, and a downstream beat counter is then misaligned for
+       good.
+     - moderate
+     - Every beat carries the channel and its beat index in fixed bits,
+       and the interface specification states that a core reset discards a
+       partly sent record.
+     - ``+test=backpressure`` (``rst_n`` between beats)
+   * - B1
+     - With four point-to-point dump links the band under partition 0
+       carries about 392 signals, 61% of the Metal3 and Metal5 tracks in
+       135 um before its own cells, and all of them must turn north in the
+       west zone past the sample buffer.
+     - moderate
+     - One shared dump link, pipelined along the band, merges each
+       partition's words upstream first behind a local registered ready.
+       The band carries about 193 signals at its west end, and its height
+       comes from a track count at 50% use. The collector and update sender
+       sit at the band's west end, and no macro lies across its exit.
+     - the top's global route, with no overflow in the band, and the track
+       count in the specification
+   * - B2
+     - SRAM address and data inputs need 0.7 to 1.0 ns of hold at the slow
+       corner with negative setup, and the read path needs no early clock.
+       At a common insertion delay about 1,800 memory inputs miss hold by
+       about 0.6 ns.
+     - moderate
+     - Every memory is clocked 0.6 to 0.8 ns ahead of the registers around
+       it. The sample buffer's write port is padded instead, to keep the
+       capture tree short.
+     - hold at slow and fast after the clock tree, with the delay cells
+       added per memory reported
+   * - B3
+     - At 0.88 mm2 a partition is 54% by standard-cell density but 66% by
+       the tools' figure, which counts macros as cells.
+     - moderate
+     - The specification keeps standard-cell density over the core less
+       the macros. The floorplan script prints both figures, and the
+       outline is derived from the first at RTL freeze.
+     - the floorplan script's utilization report
+   * - S1
+     - Loop rates written in the cycles of slot 7's write-back, or after
+       the shadow registers have read slot 0's context for the next chunk.
+       Slot 0 then runs one chunk on the old rates while slots 1 to 7 use
+       the new ones.
+     - moderate
+     - The window has a fixed order: slot 7's write-back, then the updates,
+       then slot 0's context and code reads, then the replay. The window is
+       counted in chunk_cycles.
+     - ``+test=updates_phase``, and ``+test=workload``, which prints
+       ``FIGURE chunk_cycles``
+   * - S2
+     - ``rst_n`` is asserted asynchronously while the core's acknowledge is
+       high. The AXI side, still running, sees the acknowledge fall in
+       mid-transaction, completes the access with read data that the reset
+       is clearing, and sends its next request into a core in reset.
+     - serious
+     - Each side takes the other's reset through a synchronizer whose
+       assertion and release are both synchronous, and ignores the
+       handshake while the peer is in reset. Each side clears its own
+       handshake registers with a delayed copy of its reset, so the peer
+       has stopped looking first.
+     - ``+test=rst_core``, ``+test=rst_axi``
+   * - S3
+     - The 150-chunk minimum was counted from the last epoch chunk. Once a
+       strobe is lost and an epoch is forced at 161 chunks, each later
+       strobe falls less than 150 chunks after the forced epoch and is
+       rejected. The strobe drifts by 1.16 chunks per epoch against the
+       forced epochs, so valid strobes are rejected for up to about 128 ms,
+       and likewise after a reset or a capture start.
+     - serious
+     - The minimum is counted from the last accepted strobe, and none is
+       counted after a reset or a capture restart. An accepted strobe is
+       held until the last epoch's updates are released. The shortened
+       record is marked short, so the loops skip it.
+     - ``+test=strobes`` (a valid strobe after a forced epoch is accepted)
+   * - S4
+     - Channel 5 tracks satellite A. Its epoch E is measured and the
+       update is due after chunk E + 8. Software restarts channel 5 on
+       satellite B at chunk E + 3, and the window after chunk E + 8 writes
+       A's rates into B's context.
+     - serious
+     - A channel start is one request that writes the context, the slot
+       enable, the loop state and the active bit, and cancels any pending
+       loop update of the channel. The first record after a start is fresh
+       and the loops skip it.
+     - ``+test=reassign``
+   * - S5
+     - In scan capture (``test_mode`` = 1, ``scan_en`` = 0) the ``smp_clk``
+       and ``axi_clk`` registers run on ``clk``. The crossings that
+       functional mode times only as bounded asynchronous paths become
+       ``clk`` to ``clk`` paths whose hold is never checked, so a capture
+       can latch the wrong value and patterns fail on silicon.
+     - moderate
+     - Open. A scan-capture timing mode (``test_mode`` = 1, ``scan_en`` =
+       0, every register on ``clk`` at 20 MHz) is planned and not yet
+       built.
+     - none yet
