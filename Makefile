@@ -1,0 +1,133 @@
+LEVEL ?= trk_part
+
+include tools/flow.mk
+include flow/platform.mk
+include flow/$(LEVEL)/config.mk
+
+.DELETE_ON_ERROR:
+.PHONY: ci synth-part synth-top place-part check-floorplan check-floorplan-fault equivalence-part \
+  synth place check check-fault equivalence FORCE
+
+# every landing: sources and benches, the partition's flow through placement with its checks and proof,
+# and the early sign-off of both levels on what was placed or synthesized
+ci:
+	signoff run signoff/trk_part.toml --only lock,design,bench
+	signoff run signoff/trk_top.toml --only lock,design,bench
+	$(MAKE) place-part check-floorplan check-floorplan-fault equivalence-part synth-top
+	signoff run signoff/trk_part.toml --early build/trk_part/6_stitch.def
+	signoff run signoff/trk_top.toml --early build/synth/trk_top/synth.v
+
+synth-part:
+	$(MAKE) LEVEL=trk_part synth
+
+synth-top:
+	$(MAKE) LEVEL=trk_top synth
+
+place-part:
+	$(MAKE) LEVEL=trk_part place
+
+check-floorplan:
+	$(MAKE) LEVEL=trk_part check
+
+check-floorplan-fault:
+	$(MAKE) LEVEL=trk_part check-fault
+
+equivalence-part:
+	$(MAKE) LEVEL=trk_part equivalence
+
+comma = ,
+space = $(subst x, ,x)
+
+# sources and constraints of the level
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' designs/$(DESIGN_NAME).json $(1) 2>/dev/null)
+RTL_FILES = $(call json_list,files)
+RTL_INCLUDES = $(call json_list,inc)
+export SDC_FILE = constraints/$(DESIGN_NAME).func.sdc
+
+SYNTH_DIR = build/synth/$(DESIGN_NAME)
+export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/synth.v
+export RESULTS_DIR = build/$(DESIGN_NAME)
+export REPORTS_DIR = $(RESULTS_DIR)/reports
+LOG_DIR = $(RESULTS_DIR)/logs
+
+# $(call refresh_sum,FILES,WORDS) rewrites the target only when the files' content or the words change,
+# so that whatever depends on it reruns after a change of content and never after a new date alone
+refresh_sum = mkdir -p $(@D) && { echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new && \
+  { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+# synthesis
+synth_inputs = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(LIB_FILES) $(ADDITIONAL_LIBS) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+synth: $(SYNTH_NETLIST_FILES)
+
+$(SYNTH_DIR)/synth.sum: $(synth_inputs) FORCE
+	@$(call refresh_sum,$(synth_inputs),$(SYNTH_VERSION) $(DESIGN_NAME) $(SYNTH_BLACKBOXES) $(RTL_INCLUDES) $(DONT_USE_CELLS))
+
+$(SYNTH_NETLIST_FILES): $(SYNTH_DIR)/synth.sum
+	@echo "synthesis of $(DESIGN_NAME)"
+	@$(call synthesize,$(SYNTH_DIR)) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@head -5 $(SYNTH_DIR)/cells.rpt
+
+# layout stages, each from the database of the stage before
+1_floorplan_scripts = flow/floorplan.tcl flow/$(DESIGN_NAME)/floorplan.tcl
+2_scan_scripts = flow/scan_swap.tcl
+3_tap_scripts = flow/tap.tcl
+4_grid_scripts = flow/grid.tcl flow/$(DESIGN_NAME)/grid.tcl
+5_place_scripts = flow/place.tcl
+6_stitch_scripts = flow/stitch.tcl
+
+# settings that each stage reads
+common_settings = DESIGN_NAME DONT_USE_CELLS SIGNAL_WIRE_LAYERS CLOCK_WIRE_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+1_floorplan_settings = DIE_AREA CORE_AREA PLACE_SITE MACRO_PLACE_HALO IO_PIN_LAYER
+2_scan_settings = SCAN_CELL_MAP SCAN_ENABLE_PIN
+3_tap_settings = MACRO_PLACE_HALO
+4_grid_settings =
+5_place_settings = PLACE_DENSITY PLACE_SEED
+6_stitch_settings = SCAN_CELL_MAP SCAN_DATA_PIN SCAN_CHAINS SCAN_CHAIN_END_EXCLUDE
+
+common_inputs = flow/common.tcl $(SDC_FILE) $(LIB_FILES) $(ADDITIONAL_LIBS) $(layout_inputs)
+
+# $(call layout_stage,STAGE,INPUT): INPUT is the database before, or the netlist and views for the first stage
+define layout_stage
+$(RESULTS_DIR)/$(1).sum: $(2) $($(1)_scripts) $(common_inputs) FORCE
+	@$$(call refresh_sum,$(2) $($(1)_scripts) $(common_inputs),$(LAYOUT_VERSION) $(LAYOUT_FLAGS) $(layout_checks_$(1)) $(foreach setting,$(common_settings) $($(1)_settings),$(setting)=$($(setting))))
+
+$(RESULTS_DIR)/$(1).odb: $(RESULTS_DIR)/$(1).sum
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	@echo "layout stage $(1) of $(DESIGN_NAME)"
+	@STAGE=$(1) $(if $(filter %.odb,$(2)),INPUT_DB=$(2)) $$(call layout,$(firstword $($(1)_scripts)),$(LOG_DIR)/$(1).log,$(1)) || \
+	  { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,1_floorplan,$(SYNTH_NETLIST_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)))
+$(eval $(call layout_stage,2_scan,$(RESULTS_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,3_tap,$(RESULTS_DIR)/2_scan.odb))
+$(eval $(call layout_stage,4_grid,$(RESULTS_DIR)/3_tap.odb))
+$(eval $(call layout_stage,5_place,$(RESULTS_DIR)/4_grid.odb))
+$(eval $(call layout_stage,6_stitch,$(RESULTS_DIR)/5_place.odb))
+
+place: $(RESULTS_DIR)/6_stitch.odb
+
+# floorplan and scan targets, on the last placed layout
+CHECK_DEF ?= $(RESULTS_DIR)/6_stitch.def
+
+check: $(RESULTS_DIR)/6_stitch.odb
+	@mkdir -p $(LOG_DIR)
+	@CHECK_DEF=$(CHECK_DEF) LIMITS_FILE=signoff/$(DESIGN_NAME).limits.toml \
+	  $(call layout_check,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log); \
+	  status=$$?; grep -E '^(PASS|FAIL|FLOORPLAN)' $(LOG_DIR)/check_floorplan.log; exit $$status
+
+# the check must refuse a copy of the layout whose first macro is turned by 90 degrees
+check-fault: $(RESULTS_DIR)/6_stitch.odb
+	@mkdir -p $(RESULTS_DIR)/faults $(LOG_DIR)
+	@awk '!done && / RM_IHPSG13_/ { sub(/\) [NS] ;/, ") W ;"); done = 1 } { print }' $(CHECK_DEF) > $(RESULTS_DIR)/faults/turned_macro.def
+	@! CHECK_DEF=$(RESULTS_DIR)/faults/turned_macro.def LIMITS_FILE=signoff/$(DESIGN_NAME).limits.toml \
+	  $(call layout_check,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan_fault.log)
+	@grep -E '^FAIL orientation' $(LOG_DIR)/check_floorplan_fault.log
+
+# the last netlist of the flow against the RTL
+EQUIVALENCE_DIR = $(abspath $(realpath $(dir $(RESULTS_DIR)))/$(DESIGN_NAME))/equivalence
+
+equivalence: $(RESULTS_DIR)/6_stitch.odb
+	@echo "equivalence of $(RESULTS_DIR)/6_stitch.v with the RTL"
+	@$(call prove_equal,$(EQUIVALENCE_DIR),$(RESULTS_DIR)/6_stitch.v)
