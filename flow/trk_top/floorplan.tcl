@@ -1,0 +1,164 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+
+proc instances_of {pattern count} {
+  set found [lsort -dictionary [lmap cell [get_cells -filter "ref_name =~ $pattern" *] {get_full_name $cell}]]
+  if {[llength $found] != $count} {
+    error "expected $count instances of $pattern, found [llength $found]"
+  }
+  return $found
+}
+
+proc size_of {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+proc snap {value origin step} {
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+proc snap_up {value origin step} {
+  return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
+}
+
+# partitions in a row along the south edge, u_part3 flush with the east edge
+# the channels carry no signal, since every partition port is on the north face under the band
+set partitions [instances_of trk_part 4]
+lassign [size_of [lindex $partitions 0]] partition_width partition_height
+set channel 20.16
+set x [expr {$core_right - $partition_width}]
+foreach partition [lreverse $partitions] {
+  place_macro -macro_name $partition -orientation R0 -location [list $x $core_bottom] -exact
+  set x [expr {$x - $channel - $partition_width}]
+}
+set band_bottom [expr {$core_bottom + $partition_height}]
+
+# digitizer against the west edge, centred on the strip's height, its pins facing east
+set digitizer [instances_of afe_digitizer 1]
+lassign [size_of $digitizer] digitizer_width digitizer_height
+set digitizer_bottom [snap [expr {($core_bottom + $core_top - $digitizer_height) / 2}] $core_bottom $row_height]
+place_macro -macro_name $digitizer -orientation R0 -location [list $core_left $digitizer_bottom] -exact
+set digitizer_right [expr {$core_left + $digitizer_width}]
+set digitizer_top [expr {$digitizer_bottom + $digitizer_height}]
+
+# the digitizer's 40 um keep-out is cut from the rows and blocked here, because the flow's own halo is the memories' 15 um
+set keep_out 40.0
+set keep_bottom [expr {$digitizer_bottom - $keep_out}]
+set keep_right [expr {$digitizer_right + $keep_out}]
+set keep_top [expr {$digitizer_top + $keep_out}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_left [expr {double([$box xMin]) / $dbu}]
+  set row_right [expr {double([$box xMax]) / $dbu}]
+  set row_y [expr {double([$box yMin]) / $dbu}]
+  if {$row_y + $row_height <= $keep_bottom || $row_y >= $keep_top || $row_right <= $keep_right} {
+    continue
+  }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set start [expr {int(ceil(($keep_right - $row_left) / $site_width - 1e-6))}]
+  set sites [expr {[$row getSiteCount] - $start}]
+  set origin_x [expr {[$box xMin] + $start * [$site getWidth]}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $origin_x [$box yMin] $orient HORIZONTAL $sites [$site getWidth]
+}
+odb::dbBlockage_create $block [$core xMin] [expr {round($keep_bottom * $dbu)}] \
+  [expr {round($keep_right * $dbu)}] [expr {round($keep_top * $dbu)}]
+
+# no digital wire crosses the digitizer, which closes Metal1 to Metal4 itself, so the layers above are blocked here
+set digitizer_box [[$block findInst $digitizer] getBBox]
+foreach layer {Metal5 TopMetal1 TopMetal2} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [$digitizer_box xMin] [$digitizer_box yMin] [$digitizer_box xMax] [$digitizer_box yMax]
+}
+
+# memories east of the keep-out, pins facing north
+# The sample buffer lies on the south edge. The store sits just above the rows at the digitizer's data pins,
+# which hold the capture logic, and leaves the band's west end to the measurement unit, collector and update sender.
+set memory_left [snap_up [expr {$keep_right + $halo_x}] $core_left $site_width]
+set buffer [instances_of RM_IHPSG13_2P_* 1]
+place_macro -macro_name $buffer -orientation MX -location [list $memory_left $core_bottom] -exact
+lassign [size_of $buffer] buffer_width buffer_height
+
+set data_pins_top 0
+foreach iterm [[$block findInst $digitizer] getITerms] {
+  if {[string match adc_* [[$iterm getMTerm] getName]]} {
+    set data_pins_top [expr {max($data_pins_top, double([[$iterm getBBox] yMax]) / $dbu)}]
+  }
+}
+set capture_rows 7
+set store_bottom [expr {$data_pins_top + $capture_rows * $row_height + $halo_y}]
+set store_bottom [snap_up $store_bottom $core_bottom $row_height]
+set store [instances_of RM_IHPSG13_1P_* 1]
+place_macro -macro_name $store -orientation MX -location [list $memory_left $store_bottom] -exact
+
+# pins, each group in line with the logic that it serves
+set pin_layer(north) $::env(IO_PIN_LAYER)
+set pin_layer(south) $::env(IO_PIN_LAYER)
+set pin_layer(east) Metal3
+set pin_layer(west) Metal3
+proc place_pins {patterns side start pitch} {
+  global pin_layer core_top core_bottom core_left core_right
+  set ports {}
+  foreach pattern $patterns {
+    lappend ports {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
+  }
+  set position $start
+  foreach port $ports {
+    switch $side {
+      north {set location [list $position $core_top]; set size {0.20 1.00}}
+      south {set location [list $position $core_bottom]; set size {0.20 1.00}}
+      east {set location [list $core_right $position]; set size {1.00 0.20}}
+      west {set location [list $core_left $position]; set size {1.00 0.20}}
+    }
+    place_pin -pin_name $port -layer $pin_layer($side) -location $location -pin_size $size -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+  return [llength $ports]
+}
+
+set pitch 1.92
+set placed [place_pins {s_axi_*} north [expr {$core_left + 10.0}] $pitch]
+incr placed [place_pins {meas_ready meas_valid meas_data* epoch_in irq} north $memory_left $pitch]
+incr placed [place_pins {fwd_valid fwd_data*} south [expr {$memory_left + $buffer_width + $halo_x}] $pitch]
+
+set east_count [llength [get_ports {scan_* test_mode}]]
+set east_pitch 4.20
+set east_start [expr {($band_bottom + $core_top - ($east_count - 1) * $east_pitch) / 2}]
+incr placed [place_pins {scan_en test_mode scan_in* scan_out*} east $east_start $east_pitch]
+
+# clocks and resets south of the keep-out and above the sample buffer's height, clk in the middle of the group
+set west_pitch 8.40
+set west_start [expr {($core_bottom + $buffer_height + $halo_y + $keep_bottom) / 2 - 1.5 * $west_pitch}]
+incr placed [place_pins {rst_n clk axi_clk axi_rst_n} west $west_start $west_pitch]
+
+# antenna inputs straight across from the digitizer's own pins
+foreach port {rf_in_p rf_in_n} {
+  set box [[[$block findInst $digitizer] findITerm $port] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  place_pin -pin_name $port -layer $pin_layer(west) -location [list $core_left $y] -pin_size {1.00 0.20} -force_to_die_boundary
+  incr placed
+}
+
+if {$placed != [llength [get_ports *]]} {
+  error "ports left without a place: $placed placed of [llength [get_ports *]]"
+}
+
+foreach inst [concat $partitions $digitizer $buffer $store] {
+  set box [[$block findInst $inst] getBBox]
+  puts [format "%-10s %-34s %9.2f %8.2f %9.2f %8.2f %s" $inst [[[$block findInst $inst] getMaster] getName] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}] [[$block findInst $inst] getOrient]]
+}

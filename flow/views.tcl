@@ -1,0 +1,27 @@
+set_thread_count $::env(NUM_CORES)
+read_db $::env(VIEWS_DB)
+set block [ord::get_db_block]
+set name [$block getName]
+
+# abstract with the pins as drawn and every layer that the block uses closed over its outline
+if {$::env(VIEWS_CORNER) eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_OUTPUT)
+  exit
+}
+
+# timing view of one corner
+# Each corner is written in a session of its own, because with several corners loaded every view would take
+# the slow corner's clock-to-output and hide hold misses at the parent.
+foreach lib $::env(VIEWS_LIBS) {
+  read_liberty $lib
+}
+
+# writing_views leaves the driver off the clock port, where the parent's tree would otherwise be counted twice
+set writing_views 1
+read_sdc $::env(VIEWS_SDC)
+
+set_wire_rc -signal -layers $::env(SIGNAL_WIRE_LAYERS)
+set_wire_rc -clock -layers $::env(CLOCK_WIRE_LAYERS)
+estimate_parasitics -placement
+
+write_timing_model -library_name ${name}_$::env(VIEWS_CORNER) -cell_name $name $::env(VIEWS_OUTPUT)
