@@ -1,6 +1,7 @@
 LEVEL ?= trk_part
 
 include tools/flow.mk
+include tools/checks.mk
 include flow/platform.mk
 include flow/$(LEVEL)/config.mk
 
