@@ -50,7 +50,8 @@ set_output_delay {*}$core -min 0.0 $scan_outputs
 
 # reset
 # rst_n is asynchronous and the partition synchronizes it again, so only its wire is bounded, to one
-# functional period, and its release is not timed against clk.
+# functional period, and its release is not timed against clk. In shift and capture the synchronizer is
+# bypassed, and the tester holds rst_n inactive while it shifts or captures.
 set_max_delay 7.299 -ignore_clock_latency -from [get_ports rst_n]
 # removal of the raw reset is left to the synchronizer, as above
 set_false_path -hold -from [get_ports rst_n]

@@ -66,8 +66,16 @@ set_output_delay {*}$axi -min 0.0 $axi_outputs
 # resets
 # Both resets are asynchronous, and each is synchronized in every clock domain that it reaches, the
 # partitions' included. Only their wires are bounded, to one functional period, and their release is not
-# timed against a clock.
+# timed against a clock. In shift and capture the synchronizers are bypassed, and the tester holds both
+# resets inactive while it shifts or captures.
 set reset_ports [get_ports {rst_n axi_rst_n}]
 set_max_delay 7.299 -ignore_clock_latency -from $reset_ports
 # removal of a raw reset is left to its synchronizer, as above
 set_false_path -hold -from $reset_ports
+
+# The partitions' timing views turn the recovery check at their reset synchronizer into a setup check of
+# rst_n against clk, and the timer counts a setup check whose data has no clock as unconstrained. rst_n
+# therefore starts on clk at the port. The bound above still replaces the setup check's own, so each
+# partition's reset pin is held to the wire along the strip plus its own recovery time.
+set_input_delay {*}$core -max 0.0 [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]

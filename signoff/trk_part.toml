@@ -6,6 +6,10 @@ synth = "build/synth/trk_part/synth.v"
 def = "build/trk_part/final.def"
 gds = "build/trk_part/final.gds"
 
+# the flow's power grid uses the kit's generated via rules, which only the kit's own LEFs carry
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trk_part.func.sdc"]
@@ -14,11 +18,22 @@ sdc = ["constraints/trk_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/trk_part.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/trk_part.capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# capture pulses come from the tester at the shift rate of 20 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.22]
 
 # port budgets, derived from the top's links in constraints/trk_part.sdc
 [[timing.port]]
@@ -50,6 +65,12 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift the reset synchronizer is bypassed so that scan controls the reset pins, and rst_n is held inactive while the chains shift"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "in capture the reset synchronizer is bypassed as in shift, and the tester holds rst_n inactive while a pattern is captured"
 
 [[inserted]]
 hold = { scan_en = 0 }

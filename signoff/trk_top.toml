@@ -7,6 +7,10 @@ synth = "build/synth/trk_top/synth.v"
 def = "build/trk_top/final.def"
 gds = "build/trk_top/final.gds"
 
+# the flow's power grid uses the kit's generated via rules, which only the kit's own LEFs carry
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trk_top.func.sdc"]
@@ -14,6 +18,10 @@ sdc = ["constraints/trk_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/trk_top.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/trk_top.capture.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -36,31 +44,38 @@ lef = "build/trk_part/views/trk_part.lef"
 gds = "build/trk_part/final.gds"
 lib = { slow = "build/trk_part/views/trk_part_slow.lib", typical = "build/trk_part/views/trk_part_typ.lib", fast = "build/trk_part/views/trk_part_fast.lib" }
 
+# capture pulses come from the tester at the shift rate of 20 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.22]
+
 [[timing.analog_port]]
 name = ["rf_in_p", "rf_in_n"]
 reason = "the antenna inputs run straight to the digitizer's analog pins and carry no digital timing"
 
-# shift mode keeps the functional budgets, with every port on clk
+# the test modes keep the functional budgets, with every port on clk
 [[timing.port]]
 name = ["s_axi_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 6.6]
 output_ns = [0.0, 6.6]
 
 [[timing.port]]
 name = ["meas_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
 
 [[timing.port]]
 name = ["epoch_in"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.7]
 
 [[timing.port]]
 name = ["fwd_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 2.9]
 
 [[timing.port]]
@@ -110,6 +125,12 @@ scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "in shift the reset synchronizers are bypassed so that scan controls the reset pins, and both resets are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["capture"]
+reason = "in capture the reset synchronizers are bypassed as in shift, and the tester holds both resets inactive while a pattern is captured"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -61,29 +61,40 @@ library (afe_digitizer_fast_1p32V_m40C) {
       mode_value (latest) { }
     }
 
+    /* the data sheet gives no loads or slews, so these are small CMOS figures */
     pin (rf_in_p) {
       direction : input;
+      capacitance : 0.005;
       related_power_pin : AVDD;
       related_ground_pin : AVSS;
     }
     pin (rf_in_n) {
       direction : input;
+      capacitance : 0.005;
       related_power_pin : AVDD;
       related_ground_pin : AVSS;
     }
-
-    /* the data sheet gives no loads or slews, so these are small CMOS figures */
     pin (adc_en) {
       direction : input;
       capacitance : 0.005;
       related_power_pin : AVDD;
       related_ground_pin : AVSS;
     }
+
+    /* Each phase of adc_clk must outlast the latest change of adc_data, 6.5 ns, or the next edge would
+       capture data still changing. This is also the pin's only timing group, which the timer needs on a
+       clock source that no arc reaches. */
     pin (adc_clk) {
       direction : output;
       max_capacitance : 0.2;
       related_power_pin : AVDD;
       related_ground_pin : AVSS;
+      timing () {
+        related_pin : "adc_clk";
+        timing_type : min_pulse_width;
+        rise_constraint (scalar) { values ("6.5"); }
+        fall_constraint (scalar) { values ("6.5"); }
+      }
     }
     bus (adc_data) {
       bus_type : adc_data_3_0;

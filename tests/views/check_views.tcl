@@ -164,6 +164,16 @@ link_design afe_capture
 set period 24.437
 create_clock -name smp_clk -period $period [get_pins u_afe/adc_clk]
 
+# loads and the clock pin's own group
+foreach pin {rf_in_p rf_in_n adc_en} {
+  if {[get_property [get_lib_pins afe_digitizer/$pin] capacitance] <= 0} {
+    fail "$pin at $corner has no capacitance"
+  }
+}
+if {![llength [get_timing_edges -from [get_pins u_afe/adc_clk] -to [get_pins u_afe/adc_clk]]]} {
+  fail "adc_clk at $corner has no pulse width group"
+}
+
 # adc_en is held before the first timing update, as a mode that ties it would do. Views whose early and
 # late arcs are not kept apart then lose one of them.
 set_case_analysis 1 [get_pins u_afe/adc_en]
