@@ -22,10 +22,29 @@ layout_inputs = tools/stage.tcl
 # checks that end each stage
 layout_checks_4_grid = power_grid
 layout_checks_6_stitch = clocked timed
+layout_checks_7_cts = placement clocked
+layout_checks_8_global_route = placement clocked
+layout_checks_9_route = placement routed route_violations antennas
+
+# messages that a stage may pass under --no-guess
+# From the clock tree on every mode is timed at two corners, so each mode has two scenes, and laypnr
+# warns (STA-1556) at each command that names no scene and so takes the mode's first one.
+# Once input delays take a reference pin behind the tree, laypnr counts an input that nothing reads as an
+# unconstrained endpoint (bcast_gap of the partition), which OpenROAD doesn't. The check 'timed' then
+# fails on it, so the stages check their endpoints themselves and pass that warning alone.
+backend_allow = STA-1556,STA-9764:first bcast_gap
+layout_allow_7_cts = $(backend_allow)
+layout_allow_8_global_route = $(backend_allow)
+# The router names the technology LEF's rules that no routing step applies (DRT-9890): preferred via
+# enclosures, metal density, which fill and the kit's deck judge, and current density.
+layout_allow_9_route = $(backend_allow),DRT-9890
 
 # $(call layout,SCRIPT,LOG,STAGE)
-layout = STAGE_SCRIPT=$(1) STAGE_CHECKS='$(layout_checks_$(3))' \
-  $(LAYOUT) $(LAYOUT_FLAGS) -log $(2) tools/stage.tcl > /dev/null 2>&1
+# messages at which a level's stages may go on: the top's antenna inputs have no digital timing by design
+layout_allow_trk_top = STA-9760:first rf_in_n
+
+layout = STAGE_SCRIPT=$(1) STAGE_CHECKS='$(layout_checks_$(3))' STAGE_ALLOW='$(layout_allow_$(DESIGN_NAME))' \
+  $(LAYOUT) $(LAYOUT_FLAGS) $(if $(layout_allow_$(3)),--allow '$(layout_allow_$(3))') -log $(2) tools/stage.tcl > /dev/null 2>&1
 
 # $(call layout_check,SCRIPT,LOG)
 layout_check = $(LAYOUT) -threads $(NUM_CORES) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
