@@ -79,12 +79,12 @@ $(SYNTH_NETLIST_FILES): $(SYNTH_DIR)/synth.sum
 
 # settings that each stage reads
 common_settings = DESIGN_NAME DONT_USE_CELLS SIGNAL_WIRE_LAYERS CLOCK_WIRE_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-1_floorplan_settings = DIE_AREA CORE_AREA PLACE_SITE MACRO_PLACE_HALO IO_PIN_LAYER
+1_floorplan_settings = DIE_AREA CORE_AREA PLACE_SITE MACRO_PLACE_HALO IO_PIN_LAYER IO_PIN_LAYERS MACRO_KEEP_OUTS BAND_STAGES
 2_scan_settings = SCAN_CELL_MAP SCAN_ENABLE_PIN
 3_tap_settings = MACRO_PLACE_HALO
 4_grid_settings =
 5_place_settings = PLACE_DENSITY PLACE_SEED
-6_stitch_settings = SCAN_CELL_MAP SCAN_DATA_PIN SCAN_CHAINS SCAN_CHAIN_END_EXCLUDE
+6_stitch_settings = SCAN_CELL_MAP SCAN_DATA_PIN SCAN_CHAINS SCAN_CHAIN_END_EXCLUDE SCAN_LOCKUP_CELL TIEHI_CELL_AND_PORT
 
 common_inputs = flow/common.tcl $(SDC_FILE) $(LIB_FILES) $(ADDITIONAL_LIBS) $(layout_inputs)
 
@@ -121,7 +121,7 @@ check: $(RESULTS_DIR)/6_stitch.odb
 # the check must refuse a copy of the layout whose first macro is turned by 90 degrees
 check-fault: $(RESULTS_DIR)/6_stitch.odb
 	@mkdir -p $(RESULTS_DIR)/faults $(LOG_DIR)
-	@awk '!done && / RM_IHPSG13_/ { sub(/\) [NS] ;/, ") W ;"); done = 1 } { print }' $(CHECK_DEF) > $(RESULTS_DIR)/faults/turned_macro.def
+	@awk '!done && / RM_IHPSG13_/ { sub(/\) F?[NS] ;/, ") W ;"); done = 1 } { print }' $(CHECK_DEF) > $(RESULTS_DIR)/faults/turned_macro.def
 	@! CHECK_DEF=$(RESULTS_DIR)/faults/turned_macro.def LIMITS_FILE=signoff/$(DESIGN_NAME).limits.toml \
 	  $(call layout_check,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan_fault.log)
 	@grep -E '^FAIL orientation' $(LOG_DIR)/check_floorplan_fault.log
@@ -132,3 +132,34 @@ EQUIVALENCE_DIR = $(abspath $(realpath $(dir $(RESULTS_DIR)))/$(DESIGN_NAME))/eq
 equivalence: $(RESULTS_DIR)/6_stitch.odb
 	@echo "equivalence of $(RESULTS_DIR)/6_stitch.v with the RTL"
 	@$(call prove_equal,$(EQUIVALENCE_DIR),$(RESULTS_DIR)/6_stitch.v)
+
+# stages after placement, timed in every mode at the slow and the fast corner
+export TIMING_MODES = func shift capture
+mode_constraints = $(foreach mode,$(TIMING_MODES),constraints/$(DESIGN_NAME).$(mode).sdc) constraints/$(DESIGN_NAME).sdc
+export SLOW_LIB_FILES = $(LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib) $(ADDITIONAL_FAST_LIBS)
+backend_inputs = flow/scenes.tcl tools/flow.mk $(mode_constraints) $(FAST_LIB_FILES)
+
+7_cts_scripts = flow/cts.tcl $(backend_inputs)
+7_cts_settings = TIMING_MODES CTS_CLUSTER_SIZE CTS_MAX_SKEW CLOCK_BRANCH_BUFFER EARLY_CLOCK_PINS \
+  MEMORY_CLOCK_ADVANCE MACRO_PLACE_HALO SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_UNCERTAINTY HOLD_DELAY_CELLS
+
+$(eval $(call layout_stage,7_cts,$(RESULTS_DIR)/6_stitch.odb))
+
+cts: $(RESULTS_DIR)/7_cts.odb
+
+8_global_route_scripts = flow/global_route.tcl $(backend_inputs)
+8_global_route_settings = TIMING_MODES EARLY_CLOCK_PINS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_UNCERTAINTY \
+  HOLD_DELAY_CELLS GLOBAL_ROUTE_ADJUSTMENTS ANTENNA_DIODE_CELL ANTENNA_RATIO_MARGIN
+
+$(eval $(call layout_stage,8_global_route,$(RESULTS_DIR)/7_cts.odb))
+
+global-route: $(RESULTS_DIR)/8_global_route.odb
+
+9_route_scripts = flow/route.tcl $(backend_inputs)
+9_route_settings = TIMING_MODES
+
+$(eval $(call layout_stage,9_route,$(RESULTS_DIR)/8_global_route.odb))
+
+route: $(RESULTS_DIR)/9_route.odb

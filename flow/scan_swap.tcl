@@ -1,8 +1,17 @@
 source [file dirname [info script]]/common.tcl
-load_design
+
+# the design first, and its constraints only once the flops are replaced
+# The timer drops an exception once every cell that it names is destroyed (STA-3294), although the new cells
+# bear the same names.
+set_thread_count $::env(NUM_CORES)
+read_db $::env(INPUT_DB)
+foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib
+}
 
 # every plain flop becomes its scan twin, with the scan enable joined now and the scan data left for stitching
-# the cells are replaced rather than swapped in place, since the twin has two pins more
+# The cells are replaced rather than swapped in place, since the twin has two pins more. A replaced flop keeps
+# its name and its placement group.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
@@ -24,15 +33,21 @@ foreach inst [$block getInsts] {
       lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $scan_twin($master) $name]
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect $net
   }
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
   [$inst findITerm $::env(SCAN_ENABLE_PIN)] connect $scan_enable
   incr replaced
 }
 puts "replaced $replaced flops by their scan twins"
+
+read_sdc $::env(SDC_FILE)
 
 # a register without a scan twin (a latch, or a flop missing from the map) would stay out of the chains
 set twins {}

@@ -116,10 +116,7 @@ module trk_top
   logic [PARTITIONS-1:0][63:0] dump_data;
   logic [PARTITIONS-1:0]       dump_ready;
 
-  // scan outputs of the partitions are joined to the top's chains in layout
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [PARTITIONS-1:0][1:0]  part_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // clocks and resets
   reset_sync u_core_reset (
@@ -489,8 +486,9 @@ module trk_top
     .perf_clear(perf_clear)
   );
 
-  // scan chains are stitched in layout
-  assign scan_out = '0;
+  // top chain 2k+j runs through partition k's chain j
+  // The top's own flops are stitched in layout between each partition output and its scan_out port.
+  assign scan_out = part_scan_out;
 
   // every partition sees the same broadcast on every cycle
   property broadcast_equal;

@@ -27,6 +27,18 @@ proc microns {value} {
   return [format %.2f [expr {double($value) / $::dbu}]]
 }
 
+# a setting of the level, as a dictionary of its NAME:VALUE words
+proc setting_map {name} {
+  if {![info exists ::env($name)]} {
+    return {}
+  }
+  return [string map {: " "} $::env($name)]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}]
+}
+
 # limits of the level, from its locked limits file
 set section ""
 foreach line [split [read [set limits [open $::env(LIMITS_FILE)]]] \n] {
@@ -67,7 +79,26 @@ if {$cell_utilization > $utilization_limit} {
 verdict utilization $problems [format "%.1f%% of the core less macros (limit %.1f%%), %.1f%% counting macros" \
   $cell_utilization $utilization_limit $tool_utilization]
 
-# macros inside the die, clear of each other, never turned by 90 degrees, pins facing into the core
+# memories of the level, and blocks: hardened partitions and analog macros
+set memories {}
+set blocks {}
+set keep_out_distance [setting_map MACRO_KEEP_OUTS]
+foreach inst $macros {
+  if {[[$inst getMaster] getName] in $::env(MACROS)} {
+    lappend memories $inst
+  } else {
+    lappend blocks $inst
+  }
+}
+set named {}
+foreach inst $blocks {
+  if {![dict exists $keep_out_distance [[$inst getMaster] getName]]} {
+    lappend named [list [$inst getName] $inst]
+  }
+}
+set partitions [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}]
+
+# macros inside the die and clear of each other
 set problems {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -76,42 +107,80 @@ foreach inst $macros {
   }
   foreach other $macros {
     set other_box [$other getBBox]
-    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
-        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+    if {$other ne $inst && [overlaps $box [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]} {
       lappend problems "[$inst getName] overlaps [$other getName]"
     }
   }
 }
-verdict macros $problems "[llength $macros] macros inside the die, none overlapping"
+verdict macros $problems "[llength $memories] memories and [llength $blocks] blocks inside the die, none overlapping"
 
+# the face of a macro that a pin of it lies on
+proc pin_face {inst iterm} {
+  set box [$inst getBBox]
+  set pin [$iterm getBBox]
+  set distances [list \
+    north [expr {[$box yMax] - [$pin yMax]}] south [expr {[$pin yMin] - [$box yMin]}] \
+    east [expr {[$box xMax] - [$pin xMax]}] west [expr {[$pin xMin] - [$box xMin]}]]
+  set face north
+  foreach {side distance} $distances {
+    if {$distance < [dict get $distances $face]} {
+      set face $side
+    }
+  }
+  return $face
+}
+
+# Memories are never turned by 90 degrees. Blocks stand as their views were drawn (R0), since their pins
+# were placed for this parent. No pin may face the core's edge unless it runs straight to a port.
 set problems {}
 foreach inst $macros {
   set orient [$inst getOrient]
+  set name [$inst getName]
+  if {$inst in $memories && $orient ni {R0 MX MY R180}} {
+    lappend problems "$name $orient"
+    continue
+  }
+  if {$inst in $blocks && $orient ne "R0"} {
+    lappend problems "$name $orient"
+    continue
+  }
   set box [$inst getBBox]
-  if {$orient ni {R0 MX MY R180}} {
-    lappend problems "[$inst getName] $orient"
-  } elseif {($orient in {R0 MY} && [$box yMin] <= [$core yMin]) || ($orient in {MX R180} && [$box yMax] >= [$core yMax])} {
-    lappend problems "[$inst getName] $orient has its pins on the core edge"
+  set on_edge(north) [expr {[$box yMax] >= [$core yMax]}]
+  set on_edge(south) [expr {[$box yMin] <= [$core yMin]}]
+  set on_edge(east) [expr {[$box xMax] >= [$core xMax]}]
+  set on_edge(west) [expr {[$box xMin] <= [$core xMin]}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set face [pin_face $inst $iterm]
+    if {$on_edge($face) && [llength [[$iterm getNet] getBTerms]] == 0} {
+      lappend problems "$name $orient has [[$iterm getMTerm] getName] on the core edge"
+    }
   }
 }
-verdict orientation $problems "no macro turned by 90 degrees, every pin edge faces into the core"
+verdict orientation $problems "no memory turned by 90 degrees, every block at R0, no pin facing the core edge but those of ports"
 
-# halos free of cells and rows
+# halos and keep-outs free of cells and rows
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set halo_x [expr {round($halo_x * $dbu)}]
-set halo_y [expr {round($halo_y * $dbu)}]
 set keep_outs {}
 foreach inst $macros {
+  set distance_x $halo_x
+  set distance_y $halo_y
+  if {[dict exists $keep_out_distance [[$inst getMaster] getName]]} {
+    set distance_x [dict get $keep_out_distance [[$inst getMaster] getName]]
+    set distance_y $distance_x
+  }
   set box [$inst getBBox]
-  lappend keep_outs [list [$inst getName] [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
-    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  lappend keep_outs [list [$inst getName] [expr {[$box xMin] - round($distance_x * $dbu)}] [expr {[$box yMin] - round($distance_y * $dbu)}] \
+    [expr {[$box xMax] + round($distance_x * $dbu)}] [expr {[$box yMax] + round($distance_y * $dbu)}]]
 }
 set problems {}
 foreach inst $cells {
   set box [$inst getBBox]
   foreach keep_out $keep_outs {
     lassign $keep_out name x0 y0 x1 y1
-    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+    if {[overlaps $box $x0 $y0 $x1 $y1]} {
       lappend problems "[$inst getName] in the halo of $name"
     }
   }
@@ -120,14 +189,97 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   foreach keep_out $keep_outs {
     lassign $keep_out name x0 y0 x1 y1
-    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+    if {[overlaps $box $x0 $y0 $x1 $y1]} {
       lappend problems "[$row getName] in the halo of $name"
     }
   }
 }
-verdict halos $problems "no cell or row within [lindex $::env(MACRO_PLACE_HALO) 0] x [lindex $::env(MACRO_PLACE_HALO) 1] um of a macro"
+set detail "no cell or row within $halo_x x $halo_y um of a macro"
+dict for {master distance} $keep_out_distance {
+  append detail " or $distance um of $master"
+}
+verdict halos $problems $detail
 
-# signal pins on their sides and layer, none above a macro; supply pins on the top supply layer
+# no routing over a keep-out macro on any layer, and no grid but its own supplies
+# A layer is closed either by the macro's own obstruction, all but its pins, or by a blockage over the whole
+# macro in the layout.
+set problems {}
+set closed_layers {}
+foreach inst $macros {
+  set master [$inst getMaster]
+  if {![dict exists $keep_out_distance [$master getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set footprint [expr {double([$master getWidth]) * [$master getHeight]}]
+  set own_nets {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      lappend own_nets [[$iterm getNet] getName]
+    }
+  }
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > [$top_supply_layer getRoutingLevel]} {
+      continue
+    }
+    set covered 0.0
+    foreach shape [$master getObstructions] {
+      if {[$shape getTechLayer] eq $layer} {
+        set covered [expr {$covered + double([$shape getDX]) * [$shape getDY]}]
+      }
+    }
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] eq $layer} {
+            set covered [expr {$covered + double([$shape getDX]) * [$shape getDY]}]
+          }
+        }
+      }
+    }
+    set closed [expr {$covered >= 0.999 * $footprint}]
+    foreach obstruction [$block getObstructions] {
+      set shape [$obstruction getBBox]
+      if {[$shape getTechLayer] eq $layer && [$shape xMin] <= [$box xMin] && [$shape yMin] <= [$box yMin] &&
+          [$shape xMax] >= [$box xMax] && [$shape yMax] >= [$box yMax]} {
+        set closed 1
+      }
+    }
+    if {$closed} {
+      lappend closed_layers [$layer getName]
+    } else {
+      lappend problems "[$layer getName] open over $name"
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getName] in $own_nets} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[overlaps $wire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          lappend problems "[$net getName] over $name on [[$wire getTechLayer] getName]"
+          break
+        }
+      }
+    }
+  }
+}
+if {[dict size $keep_out_distance]} {
+  verdict keep_out $problems "[lsort -unique $closed_layers] closed over [dict keys $keep_out_distance], no other grid over them"
+}
+
+# signal pins on their sides and layers, none behind a macro but their own; supply pins on the top supply layer
+# A macro within its halo of the die's edge closes the pins in line with it to every macro but the one that
+# they serve.
+set pin_layers [setting_map IO_PIN_LAYERS]
+if {![llength $pin_layers]} {
+  foreach side {north south east west} {
+    dict set pin_layers $side $::env(IO_PIN_LAYER)
+  }
+}
+set pin_macros [setting_map IO_PIN_MACROS]
 set problems {}
 set supply_pins 0
 set signal_pins 0
@@ -159,18 +311,41 @@ foreach bterm [$block getBTerms] {
       set on(west) [expr {[$box xMin] == [$die xMin]}]
       if {$side eq "" || !$on($side)} {
         lappend problems "$name off the [expr {$side eq "" ? "listed" : $side}] side"
+        continue
       }
-      if {[$layer getName] ne $::env(IO_PIN_LAYER)} {
+      if {[$layer getName] ne [dict get $pin_layers $side]} {
         lappend problems "$name on [$layer getName]"
       }
+
+      set served ""
+      dict for {pattern master} $pin_macros {
+        if {[string match $pattern $name]} {
+          set served $master
+        }
+      }
+      set faces_served 0
       foreach inst $macros {
         set macro_box [$inst getBBox]
-        if {$side in {north south} && [$box xMin] < [$macro_box xMax] && [$macro_box xMin] < [$box xMax]} {
-          lappend problems "$name above [$inst getName]"
+        if {$side in {north south}} {
+          set in_line [expr {[$box xMin] < [$macro_box xMax] && [$macro_box xMin] < [$box xMax]}]
+          set gap [expr {$side eq "north" ? [$die yMax] - [$macro_box yMax] : [$macro_box yMin] - [$die yMin]}]
+          set reach [expr {round($halo_y * $dbu)}]
+        } else {
+          set in_line [expr {[$box yMin] < [$macro_box yMax] && [$macro_box yMin] < [$box yMax]}]
+          set gap [expr {$side eq "east" ? [$die xMax] - [$macro_box xMax] : [$macro_box xMin] - [$die xMin]}]
+          set reach [expr {round($halo_x * $dbu)}]
         }
-        if {$side in {east west} && [$box yMin] < [$macro_box yMax] && [$macro_box yMin] < [$box yMax]} {
-          lappend problems "$name beside [$inst getName]"
+        if {!$in_line} {
+          continue
         }
+        if {[[$inst getMaster] getName] eq $served} {
+          set faces_served 1
+        } elseif {$gap < $reach} {
+          lappend problems "$name in line with [$inst getName]"
+        }
+      }
+      if {$served ne "" && !$faces_served} {
+        lappend problems "$name not in line with its $served"
       }
     }
   }
@@ -178,7 +353,8 @@ foreach bterm [$block getBTerms] {
 if {$supply_pins == 0} {
   lappend problems "no supply pins"
 }
-verdict pins $problems "$signal_pins signal pins on their sides on $::env(IO_PIN_LAYER), none in line with a macro, $supply_pins supply pins on [$top_supply_layer getName]"
+set layer_detail [lsort -unique [dict values $pin_layers]]
+verdict pins $problems "$signal_pins signal pins on their sides on $layer_detail, none closed off by a macro, $supply_pins supply pins on [$top_supply_layer getName]"
 
 # routing layers of the flow and of the grid within the specification's
 set problems {}
@@ -187,9 +363,11 @@ set min_routing [$tech findLayer $::env(MIN_ROUTING_LAYER)]
 if {[$max_routing getRoutingLevel] > [$top_layer getRoutingLevel]} {
   lappend problems "routing up to $::env(MAX_ROUTING_LAYER) above [$top_layer getName]"
 }
-set pin_layer [$tech findLayer $::env(IO_PIN_LAYER)]
-if {[$pin_layer getRoutingLevel] < [$min_routing getRoutingLevel] || [$pin_layer getRoutingLevel] > [$max_routing getRoutingLevel]} {
-  lappend problems "pins on $::env(IO_PIN_LAYER) outside the routing layers"
+foreach layer_name [lsort -unique [dict values $pin_layers]] {
+  set pin_layer [$tech findLayer $layer_name]
+  if {[$pin_layer getRoutingLevel] < [$min_routing getRoutingLevel] || [$pin_layer getRoutingLevel] > [$max_routing getRoutingLevel]} {
+    lappend problems "pins on $layer_name outside the routing layers"
+  }
 }
 set grid_layers {}
 foreach net [$block getNets] {
@@ -216,14 +394,14 @@ verdict layers $problems "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROU
 # each memory reached by Metal5 straps of both supplies
 set problems {}
 set strap_layer [$tech findLayer Metal5]
-foreach inst $macros {
+foreach inst $memories {
   set box [$inst getBBox]
   foreach net {VDD VSS} {
     set straps 0
     foreach swire [[$block findNet $net] getSWires] {
       foreach wire [$swire getWires] {
         if {![$wire isVia] && [$wire getTechLayer] eq $strap_layer &&
-            [$wire xMin] < [$box xMax] && [$box xMin] < [$wire xMax] && [$wire yMin] < [$box yMax] && [$box yMin] < [$wire yMax]} {
+            [overlaps $wire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
           incr straps
         }
       }
@@ -235,7 +413,51 @@ foreach inst $macros {
 }
 verdict memory_grid $problems "Metal5 straps of VDD and VSS cross every memory"
 
-# scan chains from scan_in[k] to scan_out[k] through every scan flop once
+# band stages over their partitions' east columns, from the westmost port to the east edge
+if {[info exists ::env(BAND_STAGES)]} {
+  set problems {}
+  set positions {}
+  foreach partition $partitions {
+    set number [lsearch $partitions $partition]
+    set left [$core xMax]
+    foreach iterm [$partition getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        set left [expr {min($left, [[$iterm getBBox] xMin])}]
+      }
+    }
+    set right [[$partition getBBox] xMax]
+    set floor [[$partition getBBox] yMax]
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $cells {
+      set name [string map {\\ {}} [$inst getName]]
+      foreach prefix $::env(BAND_STAGES) {
+        if {[string first [string map [list % $number] $prefix] $name] != 0} {
+          continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < $left || [$box xMax] > $right || [$box yMin] < $floor} {
+          lappend problems "$name outside the band over [$partition getName]"
+        }
+        incr count
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        break
+      }
+    }
+    if {$count == 0} {
+      lappend problems "no band stage for [$partition getName]"
+      continue
+    }
+    lappend positions [format "%s %d cells at (%s, %s) over x %s to %s" [$partition getName] $count \
+      [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]] [microns $left] [microns $right]]
+  }
+  verdict band_stages $problems [join $positions ", "]
+}
+
+# scan chains from scan_in[k] to scan_out[k] through every scan flop once, and at a parent through exactly
+# one chain of a block, entered at its scan_in[j] and left at its scan_out[j]
 set twins {}
 set plains {}
 foreach pair $::env(SCAN_CELL_MAP) {
@@ -243,6 +465,7 @@ foreach pair $::env(SCAN_CELL_MAP) {
   lappend plains $plain
   lappend twins $twin
 }
+set lockup_cell [expr {[info exists ::env(SCAN_LOCKUP_CELL)] ? $::env(SCAN_LOCKUP_CELL) : ""}]
 set problems {}
 set flops {}
 foreach inst $cells {
@@ -254,7 +477,7 @@ foreach inst $cells {
   }
 }
 
-# the next scan flop or port that a net reaches, through buffers
+# what a net reaches next on a chain, through buffers: scan flops, lockup latches, block inputs and ports
 proc next_in_chain {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -262,10 +485,15 @@ proc next_in_chain {net} {
       continue
     }
     set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {[[$inst getMaster] getName] in $::twins && $pin eq $::env(SCAN_DATA_PIN)} {
-      lappend found $inst
-    } elseif {[get_property [get_lib_cells */[[$inst getMaster] getName]] is_buffer]} {
+    if {$master in $::twins && $pin eq $::env(SCAN_DATA_PIN)} {
+      lappend found [list flop $inst]
+    } elseif {$master eq $::lockup_cell && $pin eq "D"} {
+      lappend found [list latch $inst]
+    } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+      lappend found [list block $iterm]
+    } elseif {![[$inst getMaster] isBlock] && [get_property [get_lib_cells */$master] is_buffer]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[next_in_chain [$output getNet]]
@@ -275,7 +503,7 @@ proc next_in_chain {net} {
   }
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
-      lappend found $bterm
+      lappend found [list port $bterm]
     }
   }
   return $found
@@ -312,8 +540,20 @@ proc falling_edge {inst} {
   return $inverted
 }
 
+# A falling-edge flop must lead its chain or stand behind a lockup latch, with only falling-edge flops
+# between, so that it never takes the same bit as the rising-edge flop before it.
+set block_chains {}
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+      lappend block_chains "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
 set lengths {}
 set falling 0
+set latches 0
+set passages {}
 set seen [dict create]
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -325,26 +565,56 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set length 0
   set last ""
   set ended ""
-  set rising_seen 0
+  set falling_allowed 1
+  set through {}
   while {[llength $next] == 1} {
-    set item [lindex $next 0]
-    if {[string match *dbBTerm* $item]} {
+    lassign [lindex $next 0] kind item
+    if {$kind eq "port"} {
       set ended [$item getName]
       break
+    }
+    if {$kind eq "block"} {
+      set inst [$item getInst]
+      set pin [[$item getMTerm] getName]
+      set name "[$inst getName]/$pin"
+      if {[dict exists $seen $name]} {
+        lappend problems "$name twice in the chains"
+        break
+      }
+      dict set seen $name $chain
+      lappend through $name
+      set output [$inst findITerm [string map {scan_in scan_out} $pin]]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        lappend problems "chain $chain does not leave [$inst getName] after $pin"
+        break
+      }
+      set falling_allowed 0
+      set last ""
+      set next [next_in_chain [$output getNet]]
+      continue
     }
     if {[dict exists $seen [$item getName]]} {
       lappend problems "[$item getName] twice in the chains"
       break
     }
     dict set seen [$item getName] $chain
+    if {$kind eq "latch"} {
+      incr latches
+      set falling_allowed 1
+      set next [next_in_chain [[$item findITerm Q] getNet]]
+      if {[llength $next] != 1 || [lindex $next 0 0] ne "flop"} {
+        lappend problems "lockup latch [$item getName] in chain $chain is not followed by a flop"
+      }
+      continue
+    }
     incr length
     if {[falling_edge $item]} {
       incr falling
-      if {$rising_seen} {
-        lappend problems "falling-edge [$item getName] behind rising-edge flops in chain $chain"
+      if {!$falling_allowed} {
+        lappend problems "falling-edge [$item getName] follows rising-edge flops without a lockup latch in chain $chain"
       }
     } else {
-      set rising_seen 1
+      set falling_allowed 0
     }
     set last $item
     set output [$item findITerm Q]
@@ -359,6 +629,10 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   if {$last ne "" && [string match $::env(SCAN_CHAIN_END_EXCLUDE) [$last getName]]} {
     lappend problems "chain $chain ends on [$last getName]"
   }
+  if {[llength $block_chains] && [llength $through] != 1} {
+    lappend problems "chain $chain passes [llength $through] block chains"
+  }
+  lappend passages [join $through]
   lappend lengths $length
 }
 foreach inst $flops {
@@ -366,10 +640,19 @@ foreach inst $flops {
     lappend problems "[$inst getName] in no chain"
   }
 }
+foreach name $block_chains {
+  if {![dict exists $seen $name]} {
+    lappend problems "$name in no chain"
+  }
+}
 if {[llength $lengths] == $::env(SCAN_CHAINS) && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   lappend problems "chains of $lengths flops"
 }
-verdict chains $problems "$::env(SCAN_CHAINS) chains of $lengths flops, [llength $flops] scan flops in all, $falling on the falling edge at a head"
+set detail "$::env(SCAN_CHAINS) chains of $lengths flops, [llength $flops] scan flops in all, $falling on the falling edge"
+if {[llength $block_chains]} {
+  append detail ", each through one of [llength $block_chains] block chains ([join $passages {, }]), $latches lockup latches"
+}
+verdict chains $problems $detail
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures of the checks"

@@ -10,15 +10,25 @@ SYNTH_BLACKBOXES = trk_part afe_digitizer
 export DIE_AREA = 0 0 6053.28 910.98
 export CORE_AREA = 2.40 3.78 6050.88 907.20
 export MACRO_PLACE_HALO = 15 15
-export IO_PIN_LAYER = Metal4
+export IO_PIN_LAYERS = north:Metal4 south:Metal4 east:Metal3 west:Metal3
 export IO_PIN_SIDES = s_axi_*:north meas_*:north epoch_in:north irq:north fwd_*:south \
   scan_*:east test_mode:east clk:west axi_clk:west rst_n:west axi_rst_n:west rf_in_*:west
+# the antenna inputs face the digitizer's own pins
+export IO_PIN_MACROS = rf_in_*:afe_digitizer
+# the digitizer's keep-out in um, free of cells, with no routing over the macro
+export MACRO_KEEP_OUTS = afe_digitizer:40
+# cells held in the band over each partition's ports, by name prefix, with % for the partition's number
+export BAND_STAGES = u_dump%. u_bcast.g_part[%]. u_upd.g_part[%].
 # the top's cells share the band and the west zone with some 200 band signals, so they take at most half of the free area
 export CELL_UTILIZATION_MAX = 50
 
 # scan
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_END_EXCLUDE = *stage1_q*
+# a latch open while its clock is low, for the falling-edge capture flops behind a partition's chain,
+# and the tie cell that holds its reset off
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -43,7 +53,13 @@ build/synth/$(DESIGN_NAME)/%: ADDITIONAL_LEFS = $(memory_lefs)
 build/synth/$(DESIGN_NAME)/%: ADDITIONAL_LIBS = $(memory_libs)
 
 # partition views, from its placed database until it is routed
+# The partition's own flow brings its database up to date first, and reruns only the stages whose inputs
+# changed, so the views and every top stage after them are rebuilt only when the partition changes.
 PART_VIEWS_DB ?= build/trk_part/6_stitch.odb
+
+$(PART_VIEWS_DB): FORCE
+	@$(MAKE) --no-print-directory LEVEL=trk_part $@
+
 part_setting = $(shell sed -n 's/^export $(1) = //p' flow/trk_part/config.mk)
 view_tag_slow = slow_1p08V
 view_tag_typ = typ_1p20V

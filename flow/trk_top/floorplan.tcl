@@ -53,8 +53,8 @@ place_macro -macro_name $digitizer -orientation R0 -location [list $core_left $d
 set digitizer_right [expr {$core_left + $digitizer_width}]
 set digitizer_top [expr {$digitizer_bottom + $digitizer_height}]
 
-# the digitizer's 40 um keep-out is cut from the rows and blocked here, because the flow's own halo is the memories' 15 um
-set keep_out 40.0
+# the digitizer's keep-out is cut from the rows and blocked here, because the flow's own halo is the memories' 15 um
+set keep_out [dict get [string map {: " "} $::env(MACRO_KEEP_OUTS)] afe_digitizer]
 set keep_bottom [expr {$digitizer_bottom - $keep_out}]
 set keep_right [expr {$digitizer_right + $keep_out}]
 set keep_top [expr {$digitizer_top + $keep_out}]
@@ -105,10 +105,7 @@ set store [instances_of RM_IHPSG13_1P_* 1]
 place_macro -macro_name $store -orientation MX -location [list $memory_left $store_bottom] -exact
 
 # pins, each group in line with the logic that it serves
-set pin_layer(north) $::env(IO_PIN_LAYER)
-set pin_layer(south) $::env(IO_PIN_LAYER)
-set pin_layer(east) Metal3
-set pin_layer(west) Metal3
+array set pin_layer [string map {: " "} $::env(IO_PIN_LAYERS)]
 proc place_pins {patterns side start pitch} {
   global pin_layer core_top core_bottom core_left core_right
   set ports {}
@@ -154,6 +151,40 @@ foreach port {rf_in_p rf_in_n} {
 
 if {$placed != [llength [get_ports *]]} {
   error "ports left without a place: $placed placed of [llength [get_ports *]]"
+}
+
+# band stages above their partitions' port columns
+# Each partition's dump stage and final broadcast and update registers are held in a region of the band over
+# the partition's east column, from its westmost port to its east edge, so that the wires down to the ports
+# stay short and alike for all four.
+foreach partition $partitions {
+  set number [lsearch $partitions $partition]
+  set left [$core xMax]
+  foreach iterm [[$block findInst $partition] getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set left [expr {min($left, [[$iterm getBBox] xMin])}]
+    }
+  }
+  set right [[[$block findInst $partition] getBBox] xMax]
+  set region [odb::dbRegion_create $block band$number]
+  odb::dbBox_create $region $left [expr {round(($band_bottom + $halo_y) * $dbu)}] $right [$core yMax]
+  set group [odb::dbGroup_create $region band$number]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach prefix $::env(BAND_STAGES) {
+      if {[string first [string map [list % $number] $prefix] $name] == 0} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "no band stage cells found for $partition"
+  }
+  puts [format "band%d over %s: x %.2f to %.2f, %d cells" $number $partition \
+    [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] $members]
 }
 
 foreach inst [concat $partitions $digitizer $buffer $store] {
