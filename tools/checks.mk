@@ -81,20 +81,27 @@ check-scan-shift:
 	done
 	@$(call scan_run,$(CHECK_DIR)/scan,$(SCAN_NETLIST))
 
-# three copies of the netlist, each with one fault in chain 0, and the reason each must fail for
+# copies of the netlist with one fault each, and the line that each must fail with in its log
+scan_faults_trk_part = cut swap enable
+scan_faults_trk_top = cut swap enable lockup
+scan_fault_log_cut = trace.log
+scan_fault_log_swap = trace.log
+scan_fault_log_enable = sim.log
+scan_fault_log_lockup = trace.log
 scan_fault_reason_cut = is not connected
 scan_fault_reason_swap = is on no chain
 scan_fault_reason_enable = FAIL scan shift
+scan_fault_reason_lockup = so it adds no stage
 
 check-scan-shift-fault: check-scan-shift
-	@for fault in cut swap enable; do \
+	@for fault in $(scan_faults_$(LEVEL)); do \
 	  folder=$(CHECK_DIR)/scan_fault_$$fault; rm -rf $$folder; mkdir -p $$folder; \
 	  python3 scripts/scan_shift/break_chain.py $$fault $(SCAN_NETLIST) $(CHECK_DIR)/scan/chains.txt $$folder/netlist.v || exit 1; \
 	  if ( $(call scan_run,$$folder,$$folder/netlist.v) ); then \
 	    echo "the scan check passed a netlist with a $$fault fault"; exit 1; \
 	  fi; \
 	done
-	@grep -q '$(scan_fault_reason_cut)' $(CHECK_DIR)/scan_fault_cut/trace.log
-	@grep -q '$(scan_fault_reason_swap)' $(CHECK_DIR)/scan_fault_swap/trace.log
-	@grep -q '$(scan_fault_reason_enable)' $(CHECK_DIR)/scan_fault_enable/sim.log
+	@$(foreach fault,$(scan_faults_$(LEVEL)),\
+	  grep -q '$(scan_fault_reason_$(fault))' $(CHECK_DIR)/scan_fault_$(fault)/$(scan_fault_log_$(fault)) || \
+	  { echo "the $(fault) fault failed for another reason than: $(scan_fault_reason_$(fault))"; exit 1; };)
 	@echo "the scan check failed on each faulty netlist, as it must"
