@@ -25,7 +25,7 @@ def pin_connection(netlist, start, end, pin):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["cut", "swap", "enable"])
+    parser.add_argument("fault", choices=["cut", "swap", "enable", "lockup"])
     parser.add_argument("netlist")
     parser.add_argument("chains", help="the chains as traced from the good netlist")
     parser.add_argument("output")
@@ -34,13 +34,19 @@ def main():
     with open(arguments.netlist) as handle:
         netlist = handle.read()
 
-    # flops of chain 0 that belong to this netlist rather than to a partition inside it
+    # flops of chain 0 that belong to this netlist rather than to a partition inside it, and what
+    # follows each lockup latch of this netlist
     flops = []
+    after_latch = []
+    previous = None
     with open(arguments.chains) as handle:
         for line in handle:
             fields = line.split()
             if fields[0] == "0" and fields[2] == "flop" and "/" not in fields[4]:
                 flops.append(fields[4])
+            if previous and previous[:1] == fields[:1] and previous[2] == "latch" and "/" not in previous[4]:
+                after_latch.append((previous[4], fields[2], fields[4]))
+            previous = fields
     if len(flops) < 2:
         sys.exit("chain 0 has too few flops of its own")
     middle = len(flops) // 2
@@ -49,6 +55,7 @@ def main():
     # cut: the scan data pin of one flop left open
     # swap: two neighbours exchange their scan data nets, which loops one onto itself
     # enable: one flop's scan enable tied low, which only the simulation can see
+    # lockup: the flop behind a lockup latch takes the latch's input directly
     if arguments.fault == "cut":
         start, end = instance_text(netlist, first)
         match = pin_connection(netlist, start, end, "SCD")
@@ -59,6 +66,16 @@ def main():
         match = pin_connection(netlist, start, end, "SCE")
         netlist = netlist[:match.start(1)] + "1'b0" + netlist[match.end(1):]
         print(f"tied the scan enable of {first} low")
+    elif arguments.fault == "lockup":
+        if not after_latch or after_latch[0][1] != "flop":
+            sys.exit("no lockup latch of this netlist is followed by a flop")
+        latch, role, flop = after_latch[0]
+        start, end = instance_text(netlist, latch)
+        data = pin_connection(netlist, start, end, "D").group(1)
+        start, end = instance_text(netlist, flop)
+        match = pin_connection(netlist, start, end, "SCD")
+        netlist = netlist[:match.start(1)] + data + netlist[match.end(1):]
+        print(f"took lockup latch {latch} out from ahead of {flop}")
     else:
         edits = []
         for name in (first, second):

@@ -274,17 +274,55 @@ class Aliases:
 
 
 def classify(cells):
-    """Role of each library cell on a chain: scan flop, buffer, inverter, or none."""
+    """Role of each library cell in a chain or its clock: scan flop, latch, buffer, inverter, clock gate, mux or tie."""
     roles = {}
     for name, cell in cells.items():
         inputs = [port for port in cell.ports if cell.direction.get(port) == "input"]
+        outputs = [port for port in cell.ports if cell.direction.get(port) == "output"]
         if "SCD" in inputs and "SCE" in inputs:
             roles[name] = "flop"
             continue
+        if "D" in inputs and ("GATE" in inputs) != ("GATE_N" in inputs) and "CLK" not in inputs:
+            roles[name] = "latch"
+            continue
+        if set(inputs) == {"GATE", "CLK", "SCE"} and outputs == ["GCLK"]:
+            roles[name] = "clock gate"
+            continue
+        if set(inputs) == {"A0", "A1", "S"} and outputs == ["X"]:
+            roles[name] = "mux"
+            continue
         function = [statement for statement in cell.body if statement[0][1] in ("buf", "not")]
-        if len(inputs) == 1 and len(cell.body) == 1 and len(function) == 1:
+        if len(cell.body) != 1 or len(function) != 1:
+            continue
+        if len(inputs) == 1:
             roles[name] = "buffer" if function[0][0][1] == "buf" else "inverter"
+        elif not inputs and function[0][0][1] == "buf" and function[0][-2][1] in ("1'b0", "1'b1"):
+            roles[name] = "tie" + function[0][-2][1][-1]
     return roles
+
+
+# inputs as the testbench holds them during shift; clocks are left out
+SHIFT_HIGH = ("scan_en", "test_mode")
+CLOCK_PORT = "clk"
+
+
+def shift_level(port):
+    if port in SHIFT_HIGH or port.endswith("rst_n"):
+        return "1"
+    if port == CLOCK_PORT or port == "scan_in":
+        return None
+    return "0"
+
+
+# times in quarter periods: the rising edge of clock c at 4c, the falling edge at 4c + 2
+def shown_from(phase, start):
+    """Time from which an element shows a bit that reaches its input at start."""
+    if phase in ("rising", "falling"):
+        edge = 0 if phase == "rising" else 2
+        return start + 1 + (edge - start - 1) % 4
+    opening = 2 if phase == "transparent-low" else 0
+    offset = (start - opening) % 4
+    return start if offset < 2 else start + 4 - offset
 
 
 class Design:
@@ -331,7 +369,115 @@ class Design:
         self.views[name] = view
         return view
 
-    def trace(self, name, start, prefix, label):
+    def up(self, name, port_bit, context):
+        """The net in the parent module that an instance's input port bit is joined to."""
+        parent, parent_prefix, pins = context[-1]
+        port = port_bit.split("[")[0]
+        if port not in pins:
+            return parent, parent_prefix, None
+        position = port_bits(self.modules[name], port).index(port_bit)
+        return parent, parent_prefix, bits_of(self.modules[parent], pins[port])[position]
+
+    def level(self, name, net, context):
+        """Value of a net while the testbench holds the shift mode, or None where it is not constant."""
+        inverted = False
+        while True:
+            module, aliases, drivers, constants, flops = self.view(name)
+            root = aliases.find(net)
+            if root in constants:
+                value = constants[root]
+                break
+            driver = drivers.get(root)
+            if driver is None:
+                return None
+            if driver[0] == "port":
+                if not context:
+                    value = shift_level(driver[1].split("[")[0])
+                    break
+                name, _, net = self.up(name, driver[1], context)
+                context = context[:-1]
+                if net in ("0", "1", "x"):
+                    value = net
+                    break
+                if net is None:
+                    return None
+                continue
+            _, instance, cell, pin, pins = driver
+            role = self.roles.get(cell)
+            if role in ("tie0", "tie1"):
+                value = role[-1]
+                break
+            if role not in ("buffer", "inverter"):
+                return None
+            inverted ^= role == "inverter"
+            net = bits_of(module, pins[self.input_of(cell)])[0]
+            if net in ("0", "1", "x"):
+                value = net
+                break
+        if value not in ("0", "1"):
+            return None
+        return str(int(value) ^ inverted)
+
+    def input_of(self, cell):
+        return [port for port in self.cells[cell].ports if self.cells[cell].direction.get(port) == "input"][0]
+
+    def clock_inverted(self, name, net, prefix, context, owner):
+        """Whether a clock pin sees clk inverted in shift mode, through buffers, inverters, clock gates and clock muxes."""
+        inverted = False
+        while True:
+            module, aliases, drivers, constants, flops = self.view(name)
+            if net in ("0", "1", "x"):
+                raise TraceError(f"the clock of {owner} is tied to {net}")
+            root = aliases.find(net)
+            if root in constants:
+                raise TraceError(f"the clock of {owner} is tied to {constants[root]}")
+            driver = drivers.get(root)
+            if driver is None:
+                raise TraceError(f"nothing drives the clock of {owner}")
+            if driver[0] == "port":
+                if not context:
+                    if driver[1] != CLOCK_PORT:
+                        raise TraceError(f"{owner} is clocked from {driver[1]} in shift mode, not from {CLOCK_PORT}")
+                    return inverted
+                name, prefix, net = self.up(name, driver[1], context)
+                context = context[:-1]
+                if net is None:
+                    raise TraceError(f"the clock of {owner} is not connected")
+                continue
+            _, instance, cell, pin, pins = driver
+            role = self.roles.get(cell)
+            if role in ("buffer", "inverter"):
+                inverted ^= role == "inverter"
+                net = bits_of(module, pins[self.input_of(cell)])[0]
+            elif role == "clock gate":
+                net = bits_of(module, pins["CLK"])[0]
+            elif role == "mux":
+                select = self.level(name, bits_of(module, pins["S"])[0], context)
+                if select is None:
+                    raise TraceError(f"the clock of {owner} passes {prefix}{instance}, whose select is not constant in shift mode")
+                net = bits_of(module, pins["A" + select])[0]
+            else:
+                raise TraceError(f"the clock of {owner} passes {prefix}{instance} ({cell})")
+
+    def phase(self, name, pins, prefix, context, instance, cell):
+        """Edge on which a flop takes its bit, or the clock level at which a latch is transparent."""
+        module = self.modules[name]
+        owner = prefix + instance
+        if self.roles[cell] == "flop":
+            clock_pin = "CLK"
+        else:
+            clock_pin = "GATE" if "GATE" in self.cells[cell].ports else "GATE_N"
+        if clock_pin not in pins or not bits_of(module, pins[clock_pin]):
+            raise TraceError(f"pin {clock_pin} of {owner} is not connected")
+        inverted = self.clock_inverted(name, bits_of(module, pins[clock_pin])[0], prefix, context, owner)
+        if self.roles[cell] == "flop":
+            return "falling" if inverted else "rising"
+        if "RESET_B" in pins and self.level(name, bits_of(module, pins["RESET_B"])[0], context) != "1":
+            raise TraceError(f"latch {owner} is not held out of reset in shift mode")
+        high = (clock_pin == "GATE") != inverted
+        return "transparent-high" if high else "transparent-low"
+
+    def trace(self, name, start, prefix, label, context=()):
         module, aliases, drivers, constants, flops = self.view(name)
         elements = []
         seen = set()
@@ -355,23 +501,31 @@ class Design:
             seen.add((instance, pin))
             role = self.roles.get(cell)
             if cell in self.modules:
-                inner = self.trace(cell, pin, f"{prefix}{instance}/", f"{label} in {prefix}{instance}")
-                inner_elements = inner["elements"]
-                elements.extend(reversed(inner_elements))
+                inner_context = context + ((name, prefix, pins),)
+                inner = self.trace(cell, pin, f"{prefix}{instance}/", f"{label} in {prefix}{instance}", inner_context)
+                elements.extend(reversed(inner["elements"]))
                 inner_port = inner["scan_in"].split("[")[0]
                 position = port_bits(self.modules[cell], inner_port).index(inner["scan_in"])
                 net = bits_of(module, pins[inner_port])[position]
                 continue
-            if role == "flop":
-                if pin not in ("Q", "Q_N"):
-                    raise TraceError(f"{label}: {prefix}{instance} drives the chain from pin {pin}")
-                elements.append((prefix + instance, cell, "flop", pin == "Q_N"))
-                data = "SCD"
-            elif role in ("buffer", "inverter"):
-                elements.append((prefix + instance, cell, role, role == "inverter"))
-                data = [port for port in self.cells[cell].ports if self.cells[cell].direction.get(port) == "input"][0]
-            else:
-                raise TraceError(f"{label}: {prefix}{instance} ({cell}) drives the chain and is neither a scan flop nor a buffer")
+            try:
+                if role == "flop":
+                    if pin not in ("Q", "Q_N"):
+                        raise TraceError(f"{prefix}{instance} drives the chain from pin {pin}")
+                    phase = self.phase(name, pins, prefix, context, instance, cell)
+                    elements.append((prefix + instance, cell, "flop", pin == "Q_N", phase))
+                    data = "SCD"
+                elif role == "latch":
+                    phase = self.phase(name, pins, prefix, context, instance, cell)
+                    elements.append((prefix + instance, cell, "latch", pin == "Q_N", phase))
+                    data = "D"
+                elif role in ("buffer", "inverter"):
+                    elements.append((prefix + instance, cell, role, role == "inverter", None))
+                    data = self.input_of(cell)
+                else:
+                    raise TraceError(f"{prefix}{instance} ({cell}) drives the chain and is neither a scan flop, a latch nor a buffer")
+            except TraceError as error:
+                raise TraceError(f"{label}: {error}")
             if data not in pins:
                 raise TraceError(f"{label}: pin {data} of {prefix}{instance} is not connected")
             data_bits = bits_of(module, pins[data])
@@ -392,6 +546,33 @@ class Design:
 
 class TraceError(Exception):
     pass
+
+
+def clock_faults(label, elements):
+    """Flops that do not take their bit exactly one clock after the flop ahead of them."""
+    faults = []
+    previous = None
+
+    # bit 0 is driven a quarter period ahead of the rising edge of clock 0
+    time = -1
+    for instance, cell, role, inverted, phase in elements:
+        if phase is None:
+            continue
+        time = shown_from(phase, time)
+        if role != "flop":
+            continue
+        clock = time // 4
+        expected = 0 if previous is None else previous[1] + 1
+        if previous is None and clock != expected:
+            faults.append(f"{label}: {instance} ({phase}) takes the bit from scan_in in clock {clock}, not in clock 0")
+        elif clock < expected:
+            faults.append(f"{label}: {instance} ({phase}) takes its bit in the same clock as {previous[0]} ({previous[2]}), so it adds no stage")
+        elif clock > expected:
+            faults.append(f"{label}: {instance} ({phase}) takes its bit {clock - previous[1]} clocks after {previous[0]} ({previous[2]})")
+        previous = (instance, clock, phase)
+    if previous is not None and time // 4 != previous[1]:
+        faults.append(f"{label}: scan_out shows the bit of {previous[0]} {time // 4 - previous[1]} clocks late")
+    return faults
 
 
 def main():
@@ -439,10 +620,11 @@ def main():
             continue
         if found["scan_in"] != f"scan_in[{chain}]":
             errors.append(f"chain {chain}: starts at {found['scan_in']}")
+        errors.extend(clock_faults(f"chain {chain}", found["elements"]))
         for element in found["elements"]:
             if element[2] == "flop":
                 placed[element[0]].append(chain)
-    if not errors:
+    if None not in chains:
         for flop in flops:
             if flop not in placed:
                 errors.append(f"scan flop {flop} is on no chain")
@@ -453,8 +635,8 @@ def main():
         for chain, found in enumerate(chains):
             if found is None:
                 continue
-            for position, (instance, cell, role, inverted) in enumerate(found["elements"]):
-                report.write(f"{chain} {position} {role} {cell} {instance}{' inverted' if inverted else ''}\n")
+            for position, (instance, cell, role, inverted, phase) in enumerate(found["elements"]):
+                report.write(f"{chain} {position} {role} {cell} {instance} {phase or '-'}{' inverted' if inverted else ''}\n")
         for error in errors:
             report.write(f"error {error}\n")
 
@@ -473,26 +655,28 @@ def main():
     lines = [f"{arguments.top} dut ("]
     connections = []
     for port in top.ports:
-        direction = top.direction.get(port)
         width = top.width[port]
-        if direction == "output":
+        if top.direction.get(port) == "output":
             value = "scan_out" if port == "scan_out" else ""
-        elif port == "scan_in":
-            value = "scan_in"
-        elif port in ("clk", "scan_en", "test_mode"):
+        elif port in (CLOCK_PORT, "scan_in") + SHIFT_HIGH:
             value = port
-        elif port.endswith("rst_n"):
-            value = "1'b1" if width == 1 else "'1"
+        elif width == 1:
+            value = "1'b" + shift_level(port)
         else:
-            value = "1'b0" if width == 1 else "'0"
+            value = "'" + shift_level(port)
         connections.append(f"  .{port}({value})")
     lines.append(",\n".join(connections))
     lines.append(");")
     with open(arguments.instance, "w") as include:
         include.write("\n".join(lines) + "\n")
 
-    for chain, length in enumerate(lengths):
-        print(f"chain {chain}: {length} scan flops{', inverted' if inverted[chain] else ''}")
+    for chain, found in enumerate(chains):
+        falling = sum(1 for element in found["elements"] if element[2] == "flop" and element[4] == "falling")
+        latches = sum(1 for element in found["elements"] if element[2] == "latch")
+        details = [f"{falling} on the falling edge"] if falling else []
+        details += [f"{latches} lockup latch{'es' if latches > 1 else ''}"] if latches else []
+        details += ["inverted"] if inverted[chain] else []
+        print(f"chain {chain}: {lengths[chain]} scan flops{''.join(', ' + detail for detail in details)}")
     print(f"{len(flops)} scan flops, all on the chains")
 
 
