@@ -30,8 +30,10 @@ top-level testbench.
      - The ambiguity unit is one cycle of a lobe phase (half a subcarrier
        period). The threshold is a quarter of a subcarrier period after the
        lobe filter's group delay is subtracted. The step count is loop
-       state at the top and enters the resolved delay. No step is sent to
-       the partitions.
+       state at the top and enters the resolved delay. It also follows
+       the subcarrier phase error through its wrap, against the error of
+       the last record whose loops ran, so it returns to 0 as the code
+       loop pulls the replica in. No step is sent to the partitions.
      - ``+test=half_period``: one step and the resolved delay against the
        model
    * - O2
@@ -68,7 +70,7 @@ top-level testbench.
      - Capture enable is a synchronized enable sampled at chunk boundaries.
        The pointers keep counting, the first chunk after a restart carries
        the gap flag, and only ``rst_n`` resets both pointers together.
-     - ``+test=capture_toggle``: no stale or partial chunk replayed or
+     - ``+test=capture``: no stale or partial chunk replayed or
        forwarded, gap counted
    * - L2
      - (A) ``axi_rst_n`` alone clears the request toggle after an odd
@@ -81,8 +83,8 @@ top-level testbench.
        synchronizers, and the slave takes the core's synchronized reset.
        Requests are held until acknowledged. An accepted transaction whose
        core side is reset ends with SLVERR and is never performed.
-     - ``+test=rst_core``, ``+test=rst_axi`` (each reset alone in mid-traffic,
-       an access in the first cycle after it ends), ``+test=axi_collide``
+     - ``+test=reset_core``, ``+test=reset_axi`` (each reset alone in mid-traffic,
+       an access in the first cycle after it ends), ``+test=collision``
    * - L3
      - Two strobes one or two chunks apart send a second set of dumps
        before the measurement unit (about 72 cycles a channel, 2,300 for
@@ -158,7 +160,7 @@ top-level testbench.
        handshake while the peer is in reset. Each side clears its own
        handshake registers with a delayed copy of its reset, so the peer
        has stopped looking first.
-     - ``+test=rst_core``, ``+test=rst_axi``
+     - ``+test=reset_core``, ``+test=reset_axi``
    * - S3
      - The 150-chunk minimum was counted from the last epoch chunk. Once a
        strobe is lost and an epoch is forced at 161 chunks, each later
@@ -181,7 +183,9 @@ top-level testbench.
      - A channel start is one request that writes the context, the slot
        enable, the loop state and the active bit, and cancels any pending
        loop update of the channel. The first record after a start is fresh
-       and the loops skip it.
+       and the loops skip it. A start or stop after an epoch's snapshot
+       leaves that epoch's record fresh and keeps it from writing the
+       channel's loop state.
      - ``+test=reassign``
    * - S5
      - In scan capture (``test_mode`` = 1, ``scan_en`` = 0) the ``smp_clk``
@@ -190,7 +194,9 @@ top-level testbench.
        ``clk`` to ``clk`` paths whose hold is never checked, so a capture
        can latch the wrong value and patterns fail on silicon.
      - moderate
-     - Open. A scan-capture timing mode (``test_mode`` = 1, ``scan_en`` =
-       0, every register on ``clk`` at 20 MHz) is planned and not yet
-       built.
-     - none yet
+     - A scan-capture timing mode, ``capture`` (``test_mode`` = 1,
+       ``scan_en`` = 0, every register on ``clk`` at 50 ns), is built at
+       both levels and times these paths for setup and hold. Closure at
+       both corners is still to be shown after the clock tree.
+     - hold and setup in ``capture`` at slow and fast after the clock
+       tree, at both levels

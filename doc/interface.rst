@@ -138,7 +138,8 @@ port is timed with an ``sg13g2_buf_4`` driver and a 10 fF load.
      - scan outputs
 
 The AXI slave has no protection, cache or identifier signals. The scan
-ports take 40% of the ``clk`` period in either mode, 20 ns in shift.
+ports take 40% of the ``clk`` period in every mode, 20 ns in shift and
+capture.
 
 
 Ports of trk_part
@@ -148,7 +149,7 @@ Every data port of the partition is budgeted at 2.9 ns outside the
 partition, 40% of the ``clk`` period, which covers the band register, one
 repeater and the wire down to the partition's north face. The partition
 keeps 4.4 ns for its port buffer, its wire and the register's setup. The
-scan ports take 40% of the ``clk`` period in either mode, as at the top.
+scan ports take 40% of the ``clk`` period in every mode, as at the top.
 
 .. list-table::
    :header-rows: 1
@@ -298,9 +299,12 @@ on ``upd_data[63:0]``. ``upd_valid`` of partition ``k`` reaches only
 partition ``k``. There is no flow control, and the partition writes every
 word straight into its memory or register. Updates are sent only in the
 update window after a chunk's last slot (or while the replay is idle), so
-they never meet a slot in progress. An update sent after chunk ``n``
-takes effect from chunk ``n + 1``, and one sent while the replay is idle
-takes effect from the next chunk replayed.
+they never meet a slot in progress. Every beat of a window reaches the
+partition's port after the partition has finished slot 7's write-back and
+no later than the cycle that carries the next chunk header (the cycles are
+given in the Chivilcoy-TRK specification, Chunk schedule). An update sent
+after chunk ``n`` takes effect from chunk ``n + 1``, and one sent while the
+replay is idle takes effect from the next chunk replayed.
 
 .. list-table::
    :header-rows: 1
@@ -365,11 +369,11 @@ top accepts every word that reaches the west end of the link.
 Measurement stream
 ==================
 
-The top sends one record per active channel and epoch on
-``meas_data[63:0]``, in channel order. A record is nine beats. A beat moves
-at a rising edge of ``clk`` where ``meas_valid`` and ``meas_ready`` are
-both high. Once ``meas_valid`` is high, the beat is held until it moves or
-``rst_n`` is asserted.
+The top sends one record per epoch for each channel of the epoch's measured
+set (see Epoch strobe) on ``meas_data[63:0]``, in channel order. A record
+is nine beats. A beat moves at a rising edge of ``clk`` where
+``meas_valid`` and ``meas_ready`` are both high. Once ``meas_valid`` is
+high, the beat is held until it moves or ``rst_n`` is asserted.
 
 Every beat carries its beat index in [63:60] (0 to 8) and the channel in
 [59:55]. The payload is in [54:0], and unused payload bits are 0.
@@ -411,10 +415,12 @@ Every beat carries its beat index in [63:60] (0 to 8) and the channel in
      - a chunk of the integration carried gap = 1
    * - 3
      - fresh
-     - the first record after the channel's start
+     - the channel was started after the previous epoch's snapshot, or
+       started or stopped after this epoch's snapshot
    * - 4
      - step
-     - the subcarrier estimate was stepped
+     - the envelope comparison stepped the subcarrier count (an unwrap
+       alone does not set it)
    * - 5
      - saturated
      - any ``sat`` flag is set
@@ -454,22 +460,29 @@ the previous epoch have been sent. The first chunk whose header is sent
 while a strobe is ready becomes the epoch chunk, and the strobe is used up.
 
 Let ``E'`` be the number of the last epoch chunk, or 0 after ``rst_n``.
-When no strobe is ready at the header of chunk ``E' + 161``, that chunk
-becomes a forced epoch chunk, its records are untimed and
-IRQ_STATUS.forced is set. A strobe that is ready at that header makes the
-epoch timed.
+From the header of chunk ``E' + 161`` on, an epoch is due without a
+strobe, but it too waits until the loop updates of the previous epoch have
+been sent. The first header sent after that makes its chunk an epoch
+chunk. When no strobe is ready then, the epoch is forced, its records are
+untimed and IRQ_STATUS.forced is set. A strobe that is ready at that header
+makes the epoch timed.
 
 The records of epoch chunk ``E`` carry the time tag ``E``, which EPOCH_TAG
-also holds. Their integration covers the chunks ``E'`` to ``E - 1``, and its length
-``E - E'`` saturates at 255. The gap flag is set when any of
+also holds. Their integration covers the chunks ``E'`` to ``E - 1``, and
+its length ``E - E'`` saturates at 255. The gap flag is set when any of
 those chunks carried gap = 1.
 
 Every enabled slot dumps in the epoch chunk. The measurement unit starts
-on epoch ``E`` at the header of chunk ``E + 1``, processes the channels
-that are active when it reaches them, in channel order, and sets
-IRQ_STATUS.epoch_done when the last record of the epoch has been queued or
-dropped. The loop updates of epoch ``E`` are sent in the update window
-after chunk ``E + 8`` and take effect from chunk ``E + 9``.
+on epoch ``E`` at the header of chunk ``E + 1``. It processes the epoch's
+measured set, the channels that were active when the header of chunk ``E``
+was sent, in channel order, and sets IRQ_STATUS.epoch_done when the last
+record of the epoch has been queued or dropped. A channel started after
+that header has no record for ``E``. A channel in the set that is started
+or stopped after that header, before its record is made, still gets its
+record, flagged fresh with the loops skipped, and that record changes none
+of the channel's CH_STAT values and queues no loop update. The loop updates
+of epoch ``E`` are sent in the update window after chunk ``E + 8`` and take
+effect from chunk ``E + 9``.
 
 
 Registers
@@ -647,9 +660,13 @@ bits [1:0] are ignored. Fields not listed read as 0.
 
 Access types: RW is read and write, RO is read only, W1C clears each bit
 written as 1, WO is write only and reads as 0, and RO, WC (write clears)
-reads a counter that any write sets to 0. Counters wrap at 2^16. Writes to
+reads a counter that any write sets to 0. Counters stop at 0xFFFF. Writes to
 RO registers, and every access to an unmapped address, complete with OKAY
 and have no effect (an unmapped read returns 0).
+
+The reset values of KC1 to GROUP_DELAY are not those for tracking.
+Software writes the recommended values given in the Chivilcoy-TRK
+specification (Loop settings) before it starts a channel.
 
 ``irq`` is the registered OR of IRQ_STATUS and IRQ_ENABLE, bit by bit, so
 it follows a change of either one cycle later. STATUS.capture active is
@@ -660,9 +677,12 @@ sent, and STATUS.code load busy while a CODE_ADDR request waits.
 The CH_STAT registers are read from the measurement store at the lowest
 priority, and the AXI read waits until the store has answered. The store
 words behind them are listed in the Chivilcoy-TRK specification
-(Measurement store). CH_STAT_RESOLVED holds the channel's last processed
-record, CH_STAT_CARR and CH_STAT_CODE the rates of its last record whose
-loops ran, and CH_STAT_STEPS the loop state that a start sets. A value not
+(Measurement store), and the fresh bit of CH_STAT_STEPS comes from a
+register beside CH_ACTIVE. CH_STAT_RESOLVED holds the resolved delay of the
+channel's last record, CH_STAT_CARR and CH_STAT_CODE the rates of its last
+record whose loops ran, and CH_STAT_STEPS the count S as the last record
+whose loops ran or the last start left it. A record made after a start or
+stop that followed its epoch's snapshot writes none of them. A value not
 written since power-up is undefined, because ``rst_n`` leaves the memories
 as they are.
 
@@ -701,7 +721,9 @@ CH_CODE_RATE, CH_CODE_PHASE_FRAC and CH_CODE_PHASE_CHIP and then CH_CMD with
 the channel and start = 1. The request takes the staging values when CH_CMD
 is written, so the staging registers can be rewritten as soon as the write
 completes. In the next update window with room for it, the start is sent as
-eight context words and a slot enable, in this order.
+eight context words and a slot enable, in this order. The channel counts as
+started, and likewise stopped, when its request is sent. SC_RATIO is read
+at that time, for W4 and W6 alike.
 
 .. list-table::
    :header-rows: 1
@@ -712,7 +734,8 @@ eight context words and a slot enable, in this order.
    * - W0 to W3
      - 0 (accumulators and sticky flags)
    * - W4
-     - 0 (both lobe phases)
+     - [31:0] upper lobe phase s, [63:32] lower lobe phase -s, modulo 2^32,
+       with s = CH_CODE_PHASE_FRAC x SC_RATIO - 2^30
    * - W5
      - code phase {CH_CODE_PHASE_CHIP[11:0], CH_CODE_PHASE_FRAC}, lobe
        filter states 0
@@ -723,11 +746,14 @@ eight context words and a slot enable, in this order.
      - [31:0] CH_CODE_RATE, [43:32] CH_CODE_PHASE_CHIP[27:16], lobe filter
        states 0
 
-With the same request the channel's loop state is set (carrier frequency
-state to CH_CARR_RATE, code frequency state to CH_CODE_RATE, steps to 0,
-fresh to 1), its CH_ACTIVE bit is set, and any loop update still pending
-for the channel is cancelled. A stop sends a slot enable of 0, clears the
-CH_ACTIVE bit and cancels a pending loop update.
+The start phases put the lobe NCO pair in line with the code phase of a
+sine-phased BOC signal, so that ``e_s`` reads the same at code alignment
+for every fraction of a chip. With the same request the channel's loop
+state is set (carrier frequency state to CH_CARR_RATE, code frequency state
+to CH_CODE_RATE, steps and ``es_prev`` to 0, fresh to 1), its CH_ACTIVE
+bit is set, and any loop update still pending for the channel is
+cancelled. A stop sends a slot enable of 0, clears the CH_ACTIVE bit and
+cancels a pending loop update.
 
 A code word is loaded by writing CODE_DATA_LO, CODE_DATA_HI and then
 CODE_ADDR, which queues one kind-3 update to partition CODE_ADDR[10:9] and
@@ -806,17 +832,17 @@ Requests that meet
      - the queued request keeps the values it took
    * - start or stop against a pending loop update of that channel
      - the loop update is cancelled
-   * - start of a channel while the measurement unit processes the same
-       channel
-     - order free. Either the channel is measured first, and its loop
-       update is cancelled by the start, or the start comes first, and the
-       record is fresh with the loops skipped
+   * - start or stop of a channel after its epoch's snapshot and before
+       its record is made
+     - the record is made from the dump, fresh with the loops skipped, and
+       writes none of the channel's store words. The start owns the loop
+       state
    * - software requests and loop updates in one window
      - loop updates first, then software requests in arrival order, as
        under Channel control
    * - gain or scale register written while the measurement unit runs
      - takes effect from the next channel processed. SC_RATIO takes
-       effect for the updates sent after the write
+       effect for the loop updates and starts sent after the write
    * - strobe accepted while the last epoch's loop updates are pending
      - the strobe waits, and the first header after their release starts
        the epoch chunk
@@ -828,7 +854,7 @@ Requests that meet
    * - IRQ_STATUS bit written as 1 in the cycle its event occurs
      - the bit stays set
    * - write to a counter in the cycle it counts
-     - the counter reads 1
+     - the write wins, the counter reads 0 and the event is not counted
    * - CH_STAT read against the dump collector, measurement unit and
        update sender on the measurement store
      - the read is served last and returns the store's value at that time

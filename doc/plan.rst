@@ -127,7 +127,7 @@ Clocks, resets and modes
      - Registers
    * - ``clk``
      - port ``clk``, west edge
-     - 7.299 ns (137 MHz), 50 ns in shift
+     - 7.299 ns (137 MHz), 50 ns in shift and capture
      - everything not listed below, partitions included
    * - ``axi_clk``
      - port ``axi_clk``, west edge
@@ -186,11 +186,10 @@ the ports is given in the interface specification (Resets).
      - 1
      - 1
      - scan shift at 20 MHz, every register on ``clk``
-   * - capture
+   * - ``capture``
      - 1
      - 0
-     - scan capture at 20 MHz, every register on ``clk`` (planned, see
-       Scan and test)
+     - scan capture at 20 MHz, every register on ``clk``
 
 With ``test_mode`` high, ``clock_mux`` puts the ``smp_clk`` and ``axi_clk``
 registers on ``clk`` and the reset synchronizers are bypassed to ``rst_n``
@@ -245,15 +244,16 @@ Epoch
 -----
 
 ``epoch_ctrl`` registers ``epoch_in``, decides whether a strobe is accepted
-or early, holds an accepted strobe until ``updates_pending`` from the
-update sender falls, marks the epoch chunk in its header and every beat,
-and forces an epoch when none has come in time. It counts chunk headers in
-CHUNK_COUNT and accumulates the gap flags of the integration. At the header
-of chunk E + 1 it starts the measurement unit on epoch chunk E with the
-tag, the integration length and the untimed, short and gap flags. The rules
-are given in the interface specification (Epoch strobe). Every channel thus
-integrates over whole chunks (159 or 160 per epoch at 1 kHz) and dumps at
-the same sample boundary.
+or early, and marks the epoch chunk in its header and every beat. It forces
+an epoch when no strobe has come in time. A pending strobe and a forced
+epoch alike wait until ``updates_pending`` from the update sender falls, so
+no epoch chunk is replayed before the last epoch's loop updates are sent.
+It counts chunk headers in CHUNK_COUNT and accumulates the gap flags of the
+integration. At the header of chunk E + 1 it starts the measurement unit on
+epoch chunk E with the tag, the integration length and the untimed, short
+and gap flags. The rules are given in the interface specification (Epoch
+strobe). Every channel thus integrates over whole chunks (159 or 160 per
+epoch at 1 kHz) and dumps at the same sample boundary.
 
 Partition datapath
 ------------------
@@ -322,10 +322,16 @@ The early tap is chip ``floor(p_k + 1/4) mod Lc``, the prompt tap
 quarter chip is 2^30. After the cycle ``p = (p + P x r) mod Lc``. Chip
 ``i`` is bit i[5:0] of code word i[11:6], and a bit of 0 stands for +1 and
 1 for -1. Each tap's ``c_sum`` is the sum of its chips over the lanes (-P to
-P). The code rate must stay below a quarter chip per sample. The slot keeps
-two consecutive code words, the word of the late tap's chip and the next
-word in code order (word 0 follows word (Lc - 1) >> 6), and fetches ahead,
-at most twice per slot and chunk.
+P). The code rate must stay below a quarter chip per sample.
+
+*Code words.* Before a slot starts, the three consecutive code words that
+hold its taps are read into registers: the word of the late tap's first
+chip and the next two in code order, where word 0 follows word
+(Lc - 1) >> 6. Nothing is fetched while the slot runs. Within one chunk the
+taps move by less than 64 chips and spread over half a chip, so they touch
+at most 66 chips, which three words always cover, even where the code's
+last word is short. Each enabled slot thus reads its code memory three
+times per chunk.
 
 *Correlator.* Twelve 20-bit signed accumulators are indexed by
 ``a = lobe x 6 + tap x 2 + iq`` (lobe 0 upper and 1 lower, tap 0 early, 1
@@ -386,9 +392,10 @@ The write-back writes W0 to W5 whole and W7[62:45] through the memory's bit
 mask, and never W6 or W7[43:0], so it cannot overwrite an update. Shadow
 registers hold the next slot's context, read during the current slot, and
 the last slot's results, written back during the current slot. Slot 0's
-context and first code words are read after the chunk header, in the
-``HEADER_LEAD`` cycles before its first data word. Slot 7's write-back
-completes within ``WRITEBACK_WAIT`` cycles of its last data beat.
+context and code words are read after the chunk header, in the
+``HEADER_LEAD`` cycles before its first data word, and those of slot s + 1
+during slot s. Slot 7's write-back ends 10 cycles after slot 7's last data
+beat is in the partition's input register, well inside ``WRITEBACK_WAIT``.
 
 Codes
 -----
@@ -435,19 +442,25 @@ sender take the cycles in between. Channel c owns words 8c to 8c + 7.
      - [31:0] carrier frequency state f_c, [63:32] carrier rate r_c last
        computed
    * - 6
-     - [31:0] code frequency state f_k, [47:32] steps (signed), [48] fresh
+     - [31:0] code frequency state f_k, [47:32] steps S (signed), [63:48]
+       es_prev (signed), the e_s of the last record whose loops ran
    * - 7
      - [31:0] code rate r_k last computed, [63:32] resolved delay of the
        last record
 
+The fresh flags are not in the store. They sit in a 32-bit register, one
+bit per channel, beside the active bitmap.
+
 Measurement unit
 ----------------
 
-``meas_unit`` processes the active channels of epoch chunk E in channel
-order, starting at the header of chunk E + 1, when every dump is in. It has
-one shared datapath with a CORDIC, a serial divider and one multiplier.
-Products are taken at full width before a shift, and ``>>>`` is an
-arithmetic shift that rounds down. For each channel:
+``meas_unit`` processes epoch chunk E from the header of chunk E + 1,
+when every dump is in. Its measured set is a snapshot of the active bitmap
+taken when the header of chunk E was sent, and the unit works through that
+set in channel order. A channel started after that header has no record
+for E. The unit has one shared datapath with a CORDIC, a serial divider and
+one multiplier. Products are taken at full width before a shift, and
+``>>>`` is an arithmetic shift that rounds down. For each channel:
 
 1. CORDIC vectoring of the early, prompt and late pairs of both lobes (UE,
    UP, UL, LE, LP, LL), where the pair of lobe l and tap t is I = acc(6l +
@@ -468,20 +481,31 @@ arithmetic shift that rounds down. For each channel:
 3. With ``thU = angle(UP)`` and ``thL = angle(LP)``, the carrier phase error
    is ``e_c = ((thU + thL) mod 2^16 as signed 16) >>> 1`` and the
    subcarrier phase error is ``e_s = (thU - thL) mod 2^16 as signed 16``.
-4. The lobe phases repeat when the subcarrier moves by half its period
-   together with half a carrier cycle, so ``e_s`` is ambiguous in steps of
-   2^16, one cycle of a lobe phase. The envelope delay is
-   ``d_env = ((D x DELAY_SCALE) >>> 8) - GROUP_DELAY`` and
-   ``diff = d_env - e_s``. The step is ``n = 0`` when
-   -32768 <= diff <= 32768, a quarter of a subcarrier period either way,
-   and ``n = (diff + 32768) >>> 16`` otherwise. Then
-   ``steps = steps + n`` (16 bits, wrapping),
-   ``e_code = e_s + n x 65536`` clamped to 18-bit signed, and
-   ``resolved = steps x 65536 + e_s`` (32 bits). The record's step flag is
-   set when n is not 0. No step is sent to the partitions, because a
-   whole-cycle step of a lobe NCO changes nothing there.
-5. Unless the record is short, gap or fresh, the loops run, modulo 2^32 in
-   signed 32-bit arithmetic::
+4. The envelope delay, in the units of ``e_s``, is
+   ``d_env = ((D x DELAY_SCALE) >>> 8) - GROUP_DELAY``.
+5. The lobe phases repeat when the subcarrier moves by half its period
+   together with half a carrier cycle, so ``e_s`` is ambiguous by whole
+   cycles of a lobe phase (2^16). The unit keeps two values of loop state
+   for this, the count S of such cycles (``steps``, 16-bit signed,
+   wrapping) and ``es_prev``, the ``e_s`` of the last record whose loops
+   ran (16-bit signed). It takes three steps in order.
+
+   a. Unwrap. With ``u = e_s - es_prev`` as a 17-bit signed difference, S
+      decreases by 1 when u > 32768 and increases by 1 when u < -32768.
+      This follows ``e_s`` through its wrap while the code loop moves the
+      replica by less than half a lobe cycle per epoch.
+   b. Compare. The resolved delay error is ``t = e_s + S x 65536`` (32-bit
+      signed), and ``diff = d_env - t``. The step is ``n = 0`` for
+      -32768 <= diff <= 32768, a quarter of a subcarrier period either
+      way, and ``n = (diff + 32768) >>> 16`` otherwise. S increases by n,
+      and the record's step flag is set when n is not 0.
+   c. Results. With the new S, ``resolved = e_s + S x 65536`` (32 bits),
+      ``e_code`` is the same sum clamped to 18-bit signed, and ``es_prev``
+      takes ``e_s``.
+
+   No step is sent to the partitions, because a whole-cycle step of a lobe
+   NCO changes nothing there.
+6. The loops run, modulo 2^32 in signed 32-bit arithmetic::
 
       f_c = f_c + ((e_c x KC2) >>> 8)
       r_c = f_c + ((e_c x KC1) >>> 4)
@@ -489,43 +513,106 @@ arithmetic shift that rounds down. For each channel:
       r_k = f_k + ((e_code x KK1) >>> 8)
 
    and a loop update of three kind-1 beats is queued for the window after
-   chunk E + N. Otherwise the loop state and the rates stay as they were,
-   no loop update is queued and fresh is cleared. The update's beats carry
-   the upper rate ``r_c + r_s``, the lower rate ``r_c - r_s`` and the code
-   rate ``r_k``, with ``r_s = r_k x SC_RATIO`` formed when the update is
-   sent.
-6. The record is pushed to the stream, and the store words 5 to 7 are
-   written back.
+   chunk E + N. The update's beats carry the upper rate ``r_c + r_s``, the
+   lower rate ``r_c - r_s`` and the code rate ``r_k``, with
+   ``r_s = r_k x SC_RATIO`` formed when the update is sent.
+7. The record is pushed to the stream, and store words 5 to 7 are written
+   back.
 
-The gains and scales are registers with defaults from the reference model.
+Steps 5 and 6, and the store writes of step 7, apply only to a record whose
+loops run. A record that is short, gap or fresh skips them: n is 0, the
+step flag is clear, S, ``es_prev``, the loop state and the rates stay as
+they were, and no loop update is queued. Its resolved delay
+``e_s + S x 65536`` with the unchanged S is still reported through
+CH_STAT_RESOLVED, and it is the only field that such a record writes to
+the store (word 7 [63:32]). The record clears the channel's fresh flag.
+An ``e_s`` from a short integration thus never enters the unwrap.
+
+A channel that is started or stopped after the snapshot and before its
+record is made still gets a record from its dump, flagged fresh with the
+loops skipped. That record writes none of the channel's store words and
+leaves its fresh flag as the start set it, because the start owns the
+channel's loop state.
+
+In the reference model's half-period case, each channel started half a
+subcarrier period off takes exactly one step flag. S then returns to 0
+through the unwrap as the code loop pulls the replica in, while the
+resolved delay converges. Half a period early the envelope delay stays
+nearer the threshold than half a period late, so a channel that starts
+early can take its step one or two epochs late. The comparison can also
+step an aligned channel whose signal is disturbed, and the unwrap or a
+later comparison then brings S back.
+
 The unit takes at most 200 cycles per channel, which the update delay N
 below depends on.
+
+Loop settings
+-------------
+
+The gains and scales are registers. Their reset values are given in the
+interface specification (Registers), and software writes the values below,
+which the reference model derives from its own runs, before it starts a
+channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Register
+     - Value
+     - Origin
+   * - KC1, KC2
+     - 10, 8
+     - carrier loop gains of 0.4 (proportional) and 0.02 (integral) per
+       epoch of 160 chunks
+   * - KK1, KK2
+     - 93, 37
+     - code loop gains of 0.4 and 0.01 per epoch
+   * - DELAY_SCALE
+     - 768
+     - three times D, the slope ratio of an ideal triangle
+   * - GROUP_DELAY
+     - -11,921
+     - makes ``d_env`` equal ``e_s`` at code alignment, where the lobe
+       filter's delay of one cycle offsets D
+   * - SC_RATIO
+     - 1
+     - BOC(1,1)
 
 Updates and windows
 -------------------
 
 All update traffic, loop rates and software requests alike, goes out in
-windows. A window opens ``WRITEBACK_WAIT`` cycles after slot 7's last data
-beat, or whenever the replay is idle. It closes when the queue is empty or
-the next request would exceed ``UPDATE_BUDGET`` beats, and the next chunk
-header waits for it to close. A window opened while the replay was idle
-closes as soon as a chunk waits and no request is in progress. The order
-inside a chunk's tail is therefore slot 7's write-back, the updates, then
-slot 0's context and code reads for the next chunk, then its replay. Each
-partition writes every update word straight into its memory, so the bus
-needs no flow control, and every update takes effect at a known chunk,
-which the model matches.
+windows. A window opens after slot 7's write-back, at the cycle given in
+the chunk schedule below, or whenever the replay is idle. It closes when
+the queue is empty or the next request would exceed ``UPDATE_BUDGET``
+beats. A window opened while the replay was idle closes as soon as a chunk
+waits and no request is in progress. The next chunk header is sent one
+cycle after the update sender's ``window_done`` is seen with a chunk
+waiting. The order inside a chunk's tail is therefore slot 7's write-back,
+the updates, then slot 0's context and code reads for the next chunk, then
+its replay. Each partition writes every update word straight into its
+memory, so the bus needs no flow control, and every update takes effect at
+a known chunk, which the model matches.
+
+The update bus has three register stages fewer than the broadcast from the
+replay to the partitions. The window's timing in the replay thus puts
+every update beat on a partition's port after slot 7's write-back has
+ended and no later than the cycle that carries the next chunk header.
 
 The loop updates of epoch E are due in the window after chunk E + N, and
-sending them is the release that a pending strobe waits for. A channel
-start is one request that writes the context words and the slot enable,
-sets the loop state and the active bit, and cancels a pending loop update
-of the channel.
+sending them is the release that a pending strobe or a forced epoch waits
+for. A channel start is one request that writes the context words and the
+slot enable, sets the loop state (S and ``es_prev`` to 0) and the fresh and
+active bits, and cancels a pending loop update of the channel. Its lobe
+phases are derived from the code phase, so that a sine-phased BOC signal
+gives the same ``e_s`` at code alignment at every fraction of a chip. The
+values are given in the interface specification (Channel control).
 
 Measurement stream and registers
 --------------------------------
 
-``meas_stream`` sends one nine-beat record per active channel and epoch
+``meas_stream`` sends one nine-beat record per channel of the measured set
 through a FIFO, and loop processing never waits for it.
 ``axi_slave`` (``axi_clk``) decodes the 16-bit address space and passes one
 request at a time to ``reg_file`` (``clk``). ``irq`` is a registered level.
@@ -573,7 +660,7 @@ instantiates ``u_ctrl`` of module ``trk_ctrl`` with these ports besides
      - pulse as a window opens after a chunk's write-back wait
    * - ``window_chunk[31:0]``
      - in
-     - CHUNK_COUNT of that chunk, valid with the pulse
+     - number of that chunk, valid with the pulse
    * - ``chunk_waiting``
      - in
      - level, a published chunk waits for the window to close
@@ -617,14 +704,21 @@ Liberty.
 Chunk schedule
 --------------
 
-Cycle numbers count from the chunk header at the partitions' input
+Data beats are counted from the chunk header at the partitions' input
 registers. Slot s starts at cycle ``HEADER_LEAD`` + s x (data cycles +
 ``SLOT_GAP``), and at P = 4 word w of slot s arrives at cycle 16 + 66s + w.
 At P = 3 the 64 words take 85 cycles in the pattern of three reads and an
 idle cycle, and the datapath takes 86 cycles for the 86 sample groups.
-chunk_cycles runs from a chunk's header to the end of its update window,
-the earliest cycle at which the next header can be sent, and
-PERF_CHUNK_CYCLES holds the largest value seen.
+
+The window and chunk_cycles are counted in the replay, from the cycle in
+which it issues a chunk's header. chunk_cycles runs to the end of the
+chunk's update window, the earliest cycle at which the next header can be
+issued, and PERF_CHUNK_CYCLES holds the largest value seen. A beat passes
+seven register edges from the replay's schedule counter to a partition's
+input register and an update beat four, so the window opens three cycles
+later in the replay than ``WRITEBACK_WAIT`` alone would give. With nothing
+to send, the window closes and the next header follows two cycles after it
+opens.
 
 .. list-table::
    :header-rows: 1
@@ -636,27 +730,37 @@ PERF_CHUNK_CYCLES holds the largest value seen.
    * - slot length (data cycles + ``SLOT_GAP``)
      - 64 + 2 = 66
      - 86 + 2 = 88
-   * - slot 7 data cycles
+   * - slot 7 data beats at the partitions
      - 478 to 541
      - 632 to 717
-   * - update window opens (+ ``WRITEBACK_WAIT``)
-     - 558
-     - 734
-   * - chunk_cycles with a full window (+ ``UPDATE_BUDGET``)
-     - 654
-     - 830
+   * - slot 7 write-back ends at the partitions
+     - 551
+     - 727
+   * - update window opens in the replay
+     - 561
+     - 737
+   * - chunk_cycles with an empty window
+     - 563
+     - 739
+   * - chunk_cycles with 96 beats back to back (+ ``UPDATE_BUDGET``)
+     - 659
+     - 835
    * - chunk period, 256 x 24.437 ns / 7.299 ns
      - 857
      - 857
    * - margin
-     - 203
-     - 27
+     - 198
+     - 22
 
 Both stay within the specification's limit of 857 cycles, so the replay
 keeps up with the digitizer and the buffer holds at most one waiting
-chunk. The 27 cycles at P = 3 cover the pointer synchronizer (about three
+chunk. The 22 cycles at P = 3 cover the pointer synchronizer (about three
 cycles) and a software request of up to 17 beats that an idle window
-finishes before a waiting chunk starts.
+finishes before a waiting chunk starts. The update sender decides the
+release and reads the loop updates from the measurement store after the
+window opens, so a window that carries them lasts longer than its beats.
+PERF_CHUNK_CYCLES and the testbench's ``FIGURE chunk_cycles`` show the
+value that occurs.
 
 Update budget and N
 -------------------
@@ -669,7 +773,8 @@ chunk.
 
 The measurement unit starts at the header of chunk E + 1 and must finish
 before the window after chunk E + N opens. That interval is N - 1 chunk
-periods plus the window's offset in its chunk.
+periods plus the window's offset in its chunk, both counted in the
+replay.
 
 .. list-table::
    :header-rows: 1
@@ -679,18 +784,19 @@ periods plus the window's offset in its chunk.
      - P = 4
      - P = 3
    * - header of E + 1 to the window after E + 8, 7 x 857.1 + offset
-     - 6,558
-     - 6,734
+     - 6,561
+     - 6,737
    * - 32 channels at 200 cycles
      - 6,400
      - 6,400
    * - left for the unit's start and its waits on the store
-     - 158
-     - 334
+     - 161
+     - 337
 
-N = 7 would leave 5,701 cycles at P = 4, which is too few, so N is 8. The
-unit's measured worst case is [pending: cycles per channel measured on the
-RTL]. Every dump of epoch chunk E is in the store long before the header of
+N = 7 would leave 5,704 cycles at P = 4, which is too few, so N is 8. The
+unit takes 138 cycles a channel on the RTL (about 140 with a channel start
+in the same window), 4,418 cycles for 32 channels with every loop running,
+so it ends about 5.2 chunks after it starts. Every dump of epoch chunk E is in the store long before the header of
 E + 1, because slot 7's dump leaves at about cycle 480 and the link
 delivers it within the wait derived next.
 
@@ -733,24 +839,31 @@ The filter is the block sum of P lane products followed by a first-order
 section with its pole at 1/2 on the block rate and a gain of 1 at DC. Its
 four 9-bit states take 36 of the bits that the context words leave beside
 the datapath's and the updates' fields, and ``|y|`` at most 96 fits in 9
-bits. The other lobe lies 2 x f_sc away (2.046 MHz for BOC(1,1)).
+bits. The other lobe lies 2 x f_sc away (2.046 MHz for BOC(1,1)). The
+reference model gives these figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 52 24 24
 
-   * -
+   * - Gain at the other lobe, 2.046 MHz
      - P = 4
      - P = 3
-   * - rejection of the other lobe at 2.046 MHz
-     - [pending: model]
-     - [pending: model]
-   * - group delay
-     - [pending: model]
-     - [pending: model]
+   * - block sum
+     - -0.54 dB
+     - -0.29 dB
+   * - first-order section
+     - -5.76 dB
+     - -4.23 dB
+   * - whole filter
+     - -6.30 dB
+     - -4.52 dB
 
-Software writes the group delay into GROUP_DELAY, in the units of ``e_s``,
-so that the measurement unit compares like with like.
+The filter's group delay is one cycle, 4 samples at P = 4 and 3 at P = 3,
+since the block sum is matched on the code taps. GROUP_DELAY takes this
+delay, together with the discriminator's reading at alignment, in the
+units of ``e_s``, so that the measurement unit compares like with like
+(Loop settings).
 
 Band track count
 ----------------
@@ -782,8 +895,9 @@ east-west signal layers there, each with a 0.42 um pitch, at no more than
      - 193
 
 At 50% use the 193 signals need 386 tracks, 193 on each layer, which is 81
-um of height. The plan keeps the first estimate of 130 um, where they use
-31% of the tracks, so that the band's own cells (about 1,350 registers of
+um of height. The floorplan gives the band 35 rows, 132.3 um, near the
+first estimate of 130 um, where they use 31% of the tracks, so that the
+band's own cells (about 1,350 registers of
 the broadcast, dump and update stages, roughly 20 um of full rows along the
 strip) can use the rest of Metal3 and the grid can place its Metal5 straps.
 The top's global route shows whether the band can shrink before RTL
@@ -905,11 +1019,19 @@ cells.
    * - memory column height
      - 301.9 um of 765 um
 
-The strip is the west zone (1,300 um), four partitions and three channels
-of at most 40 um, 6,020 um in all, plus the east margin for the scan ports
-and the supply feed, about 6.1 mm. Its height is the partitions' 765 um,
-the band's 130 um and the edge margins, about 0.91 mm. The outline holds
-until RTL freeze, when the partitions' measured cell area at 54% fixes it.
+The estimate gives a strip of the west zone (1,300 um), four partitions
+and three channels of at most 40 um, 6,020 um in all, plus the edge
+margins, about 6.1 mm. Its height is the partitions' 765 um, the band's
+130 um and the edge margins, about 0.91 mm.
+
+The floorplan so far gives the partition an outline of 1,152 x 771.12 um
+on the kit's rows and tracks. After scan insertion its standard cells fill
+41.4% of the core less the macros, and 57.3% by the tools' figure. The
+top's die is 6,053.28 x 910.98 um. The partitions stand on the south edge
+of the core at x = 1,382.40, 2,554.56, 3,726.72 and 4,898.88 um, 20.16 um
+apart, so ``u_part3`` ends at the east edge of the core, and the band takes
+the rows from 774.90 to 907.20 um above them. The outline is derived again
+at RTL freeze from the partitions' measured cell area at 54%.
 
 
 Floorplan
@@ -936,9 +1058,10 @@ Band and partitions
 -------------------
 
 The band runs along the north edge at the height derived above, with band
-stage ``k`` above partition ``k``'s east column. The four partitions sit in
-a row south of the band, 40 um apart at most, all in the same orientation.
-The scan ports sit on the east edge.
+stage ``k`` held above partition ``k``'s east column. The four partitions
+sit in a row south of the band at the positions given above, all in the
+same orientation. The channels between them carry no signals, since every
+partition port is on its north face. The scan ports sit on the east edge.
 
 Inside a partition the three memories form a column on the west side. One
 code memory sits at the north edge with its pins facing south, the other at
@@ -986,19 +1109,31 @@ Scan and test
 =============
 
 The top has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the
-east edge, and each runs through one of the eight partition chains (two
-per partition, ``scan_in[1:0]`` to ``scan_out[1:0]``). The scan ports stand
-in the RTL with ``scan_out`` tied low. The flops are replaced by their scan
+east edge. Chain 2k + j enters partition k at its ``scan_in[j]``, runs
+through that partition's chain j and then through a segment of the top's
+own flops to ``scan_out[2k + j]``. In the RTL the top's ``scan_out`` is
+driven by the partitions' ``scan_out``, which the partition ties low until
+its own two chains are stitched. The flops are replaced by their scan
 equivalents after the floorplan, and the chains are stitched by location
-after a first global placement. The falling-edge I capture flops sit at the
-head of a chain or behind a lockup latch. Shift runs at 20 MHz with every
-register on ``clk``.
+after a first global placement, at each level.
+
+The top's flops are shared out in eight slices from west to east, the
+westmost slice going to the westmost partition output. Each slice is
+walked out westward and back eastward and ends on one of the eastmost
+flops, because the path into a scan output has only the port's budget. A
+synchronizer's first stage never ends a chain. The falling-edge I capture
+flops lead their slice behind a lockup latch (``sg13g2_dllrq_1``), which
+is open while ``clk`` is low. The first of them then takes the partition's
+last bit from before the rising edge and forms a stage of its own. Shift
+runs with every register on ``clk``.
 
 In scan capture (``test_mode`` = 1, ``scan_en`` = 0) the ``smp_clk`` and
 ``axi_clk`` registers also run on ``clk``, so the crossings that functional
 timing bounds only as asynchronous paths become ``clk`` to ``clk`` paths
-with a hold check. A third timing mode, capture, with every register on
-``clk`` at 20 MHz, is planned to close that hold. It is not yet built.
+with a hold check. The ``capture`` timing mode covers them at both levels,
+with setup and hold timed in full. The digitizer's clock is held in this
+mode as in shift, because the tester has no control of the digitizer.
+Closure of the mode at both corners is to be shown after the clock tree.
 
 
 Verification
@@ -1023,10 +1158,10 @@ reach inside the design.
      - all 32 channels over several epochs, records against the model,
        ``FIGURE chunk_cycles N`` against the limit of the chunk schedule,
        activity for power
-   * - ``+test=rst_core``, ``+test=rst_axi``
+   * - ``+test=reset_core``, ``+test=reset_axi``
      - each reset alone in mid-traffic and an access in the first cycle
        after it ends
-   * - ``+test=capture_toggle``
+   * - ``+test=capture``
      - capture enable toggled in mid-traffic, no stale or partial chunk,
        gap counted
    * - ``+test=strobes``
@@ -1036,10 +1171,12 @@ reach inside the design.
      - a record dropped on a full FIFO, DROP_COUNT and ``irq``, ``rst_n``
        between beats
    * - ``+test=half_period``
-     - a channel started half a subcarrier period off, one step
+     - channels started half a subcarrier period early and late, exactly
+       one step flag each, S and the resolved delay against the model
    * - ``+test=reassign``
-     - a channel restarted between an epoch and its update release
-   * - ``+test=axi_collide``
+     - channels restarted between an epoch and its update release, and
+       started or stopped after an epoch's snapshot (fresh records)
+   * - ``+test=collision``
      - a read and a write in one cycle, two CH_CMD writes back to back
    * - ``+test=updates_phase``
      - the same case at two sample-clock phases, identical records

@@ -11,6 +11,9 @@ SLOTS = 8
 CHANNELS = 32
 UPDATE_DELAY_CHUNKS = 8
 MEASURE_CYCLES = 200
+WRITEBACK_END = 10
+BROADCAST_DEPTH = 7
+UPDATE_DEPTH = 4
 
 # chunk schedule
 chunk_period = CHUNK_SAMPLES * SAMPLE_PERIOD / CLK_PERIOD
@@ -19,10 +22,13 @@ window_open = {}
 for samples_per_cycle, data_cycles in [(4, 64), (3, 86)]:
     slot = data_cycles + SLOT_GAP
     last_slot = HEADER_LEAD + (SLOTS - 1) * slot
-    window_open[samples_per_cycle] = last_slot + data_cycles + WRITEBACK_WAIT
-    chunk_cycles = window_open[samples_per_cycle] + UPDATE_BUDGET
-    print(f"P={samples_per_cycle}: slot {slot}, slot 7 data from {last_slot}, window opens {window_open[samples_per_cycle]}, "
-          f"chunk_cycles {chunk_cycles}, margin {chunk_period - chunk_cycles:.0f}")
+    last_beat = last_slot + data_cycles - 1
+    window_open[samples_per_cycle] = last_beat + 1 + WRITEBACK_WAIT + BROADCAST_DEPTH - UPDATE_DEPTH
+    empty = window_open[samples_per_cycle] + 2
+    full = empty + UPDATE_BUDGET
+    print(f"P={samples_per_cycle}: slot {slot}, slot 7 data {last_slot} to {last_beat}, write-back ends {last_beat + WRITEBACK_END}, "
+          f"window opens {window_open[samples_per_cycle]}, chunk_cycles {empty} empty, {full} full, "
+          f"margin {chunk_period - full:.0f}")
 
 # measurement time against the release of its updates
 for samples_per_cycle in (4, 3):
@@ -30,6 +36,8 @@ for samples_per_cycle in (4, 3):
     needed = CHANNELS * MEASURE_CYCLES
     print(f"P={samples_per_cycle}: header E+1 to window after E+{UPDATE_DELAY_CHUNKS} {available:.0f} cycles, "
           f"{CHANNELS} x {MEASURE_CYCLES} = {needed}, margin {available - needed:.0f}")
+shorter = (UPDATE_DELAY_CHUNKS - 2) * chunk_period + window_open[4]
+print(f"P=4: with N={UPDATE_DELAY_CHUNKS - 1} {shorter:.0f} cycles")
 
 # update beats
 start_beats = 8 * 2 + 1
@@ -45,7 +53,8 @@ total = sum(signals.values())
 pitch = 0.42
 tracks_needed = total / 0.5
 height = tracks_needed / 2 * pitch
-print(f"band signals {total} {signals}, height at 50% use {height:.0f} um, use at 130 um {total / (2 * 130 / pitch):.0%}")
+band = 35 * 3.78
+print(f"band signals {total} {signals}, height at 50% use {height:.0f} um, use at {band:.1f} um {total / (2 * band / pitch):.0%}")
 
 # accumulator range and noise
 limit = 2 ** 19 - 1
