@@ -58,7 +58,6 @@
       "rtl/trk_ctrl.sv",
       "rtl/trk_top.sv",
       "tb/trk_bench_pkg.sv",
-      "tb/afe_digitizer_model.sv",
       "tb/trk_port_checks.sv",
       "tb/trk_tb.sv"
     ],
@@ -68,7 +67,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=capture",
+      "+test=strobes",
+      "+test=backpressure",
+      "+test=half_period",
+      "+test=reassign",
+      "+test=collision",
+      "+test=updates_phase +phase=0",
+      "+test=updates_phase +phase=1"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

@@ -70,7 +70,6 @@
     "top": "trk_tb",
     "files": [
       "tb/trk_bench_pkg.sv",
-      "tb/afe_digitizer_model.sv",
       "tb/trk_port_checks.sv",
       "tb/trk_tb.sv"
     ],
@@ -80,7 +79,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=capture",
+      "+test=strobes",
+      "+test=backpressure",
+      "+test=half_period",
+      "+test=reassign",
+      "+test=collision",
+      "+test=updates_phase +phase=0",
+      "+test=updates_phase +phase=1"
     ],
     "timescale": "1ns/1ps"
   },
