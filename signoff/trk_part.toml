@@ -77,3 +77,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement, and the RTL ties scan_out low"
+
+# the rest of the chip, which the top-level testbench simulates around the partition
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "afe_digitizer"
+model = ["tb/trk_bench_pkg.sv", "tb/afe_digitizer_model.sv"]
