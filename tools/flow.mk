@@ -25,6 +25,8 @@ layout_checks_6_stitch = clocked timed
 layout_checks_7_cts = placement clocked
 layout_checks_8_global_route = placement clocked
 layout_checks_9_route = placement routed route_violations antennas
+layout_checks_10_route_repair = placement routed route_violations antennas
+layout_checks_11_finish = placement routed route_violations antennas
 
 # messages that a stage may pass under --no-guess
 # From the clock tree on every mode is timed at two corners, so each mode has two scenes, and laypnr
@@ -38,6 +40,8 @@ layout_allow_8_global_route = $(backend_allow)
 # The router names the technology LEF's rules that no routing step applies (DRT-9890): preferred via
 # enclosures, metal density, which fill and the kit's deck judge, and current density.
 layout_allow_9_route = $(backend_allow),DRT-9890
+layout_allow_10_route_repair = $(backend_allow),DRT-9890
+layout_allow_11_finish = $(backend_allow),DRT-9890
 
 # $(call layout,SCRIPT,LOG,STAGE)
 # messages at which a level's stages may go on: the top's antenna inputs have no digital timing by design
