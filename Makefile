@@ -11,12 +11,18 @@ include flow/$(LEVEL)/config.mk
 
 # every landing: sources and benches, the partition's flow through placement with its checks and proof,
 # and the early sign-off of both levels on what was placed or synthesized
+# the test command of continuous integration
 ci:
-	signoff run signoff/trk_part.toml --only lock,design,bench
-	signoff run signoff/trk_top.toml --only lock,design,bench
-	$(MAKE) place-part check-floorplan check-floorplan-fault equivalence-part synth-top
-	signoff run signoff/trk_part.toml --early build/trk_part/6_stitch.def
-	signoff run signoff/trk_top.toml --early build/synth/trk_top/synth.v
+	signoff run signoff/trk_part.toml --only lock,design,bench,mutants --out build/signoff/ci.trk_part -j 8
+	signoff run signoff/trk_top.toml --only lock,design,bench,mutants --out build/signoff/ci.trk_top -j 8
+	$(MAKE) place-part check-floorplan check-floorplan-fault equivalence-part
+	$(MAKE) LEVEL=trk_top place check check-fault
+	signoff run signoff/trk_part.toml --early build/trk_part/6_stitch.def --out build/signoff/ci.trk_part.early -j 4
+	signoff run signoff/trk_top.toml --early build/trk_top/6_stitch.def --out build/signoff/ci.trk_top.early -j 4
+	$(MAKE) LEVEL=trk_part check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault
+	$(MAKE) LEVEL=trk_top check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault
+	tests/views/check_views.sh
+	python3 -m unittest discover -s tests/model
 
 synth-part:
 	$(MAKE) LEVEL=trk_part synth
@@ -134,32 +140,70 @@ equivalence: $(RESULTS_DIR)/6_stitch.odb
 	@$(call prove_equal,$(EQUIVALENCE_DIR),$(RESULTS_DIR)/6_stitch.v)
 
 # stages after placement, timed in every mode at the slow and the fast corner
+.PHONY: cts global-route route finish gds
 export TIMING_MODES = func shift capture
 mode_constraints = $(foreach mode,$(TIMING_MODES),constraints/$(DESIGN_NAME).$(mode).sdc) constraints/$(DESIGN_NAME).sdc
 export SLOW_LIB_FILES = $(LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib) $(ADDITIONAL_FAST_LIBS)
-backend_inputs = flow/scenes.tcl tools/flow.mk $(mode_constraints) $(FAST_LIB_FILES)
+export LAYER_RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+backend_inputs = flow/scenes.tcl tools/flow.mk $(mode_constraints) $(FAST_LIB_FILES) $(LAYER_RC_FILE)
 
 7_cts_scripts = flow/cts.tcl $(backend_inputs)
-7_cts_settings = TIMING_MODES CTS_CLUSTER_SIZE CTS_MAX_SKEW CLOCK_BRANCH_BUFFER EARLY_CLOCK_PINS \
-  MEMORY_CLOCK_ADVANCE MACRO_PLACE_HALO SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_UNCERTAINTY HOLD_DELAY_CELLS
+7_cts_settings = TIMING_MODES CTS_CLUSTER_SIZE CTS_MAX_SKEW CLOCK_BRANCH_BUFFER CLOCK_BRANCH_SIZES EARLY_CLOCK_PINS \
+  MEMORY_CLOCK_ADVANCE MACRO_PLACE_HALO DESIGN_REPAIR_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_UNCERTAINTY \
+  HOLD_DELAY_CELLS
 
 $(eval $(call layout_stage,7_cts,$(RESULTS_DIR)/6_stitch.odb))
 
 cts: $(RESULTS_DIR)/7_cts.odb
 
 8_global_route_scripts = flow/global_route.tcl $(backend_inputs)
-8_global_route_settings = TIMING_MODES EARLY_CLOCK_PINS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_UNCERTAINTY \
-  HOLD_DELAY_CELLS GLOBAL_ROUTE_ADJUSTMENTS ANTENNA_DIODE_CELL ANTENNA_RATIO_MARGIN
+8_global_route_settings = TIMING_MODES EARLY_CLOCK_PINS DESIGN_REPAIR_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_UNCERTAINTY \
+  HOLD_DELAY_CELLS GLOBAL_ROUTE_ADJUSTMENTS GLOBAL_ROUTE_ROUNDS ANTENNA_DIODE_CELL ANTENNA_RATIO_MARGIN
 
 $(eval $(call layout_stage,8_global_route,$(RESULTS_DIR)/7_cts.odb))
 
 global-route: $(RESULTS_DIR)/8_global_route.odb
 
-9_route_scripts = flow/route.tcl $(backend_inputs)
+export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+9_route_scripts = flow/route.tcl $(backend_inputs) $(RCX_RULES)
 9_route_settings = TIMING_MODES
 
 $(eval $(call layout_stage,9_route,$(RESULTS_DIR)/8_global_route.odb))
 
 route: $(RESULTS_DIR)/9_route.odb
+
+10_route_repair_scripts = flow/route_repair.tcl $(backend_inputs) $(RCX_RULES)
+10_route_repair_settings = TIMING_MODES EARLY_CLOCK_PINS DESIGN_REPAIR_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+  MEMORY_HOLD_UNCERTAINTY HOLD_DELAY_CELLS
+
+$(eval $(call layout_stage,10_route_repair,$(RESULTS_DIR)/9_route.odb))
+
+11_finish_scripts = flow/finish.tcl $(backend_inputs) $(RCX_RULES)
+11_finish_settings = TIMING_MODES EARLY_CLOCK_PINS FILL_CELLS
+
+$(eval $(call layout_stage,11_finish,$(RESULTS_DIR)/10_route_repair.odb))
+
+$(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v: $(RESULTS_DIR)/11_finish.odb
+
+finish: $(RESULTS_DIR)/11_finish.odb
+
+# layout of the level with its cells' and memories' drawings, and a picture of it
+KLAYOUT_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+GDS_FILES = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds) \
+  $(ADDITIONAL_GDS)
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/11_finish.odb scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(RESULTS_DIR)/final.def --top $(DESIGN_NAME) \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
+	  --map $(KLAYOUT_MAP) --out $@ > $(LOG_DIR)/gds_merge.log 2>&1 || { cat $(LOG_DIR)/gds_merge.log; exit 1; }
+	@tail -1 $(LOG_DIR)/gds_merge.log
+
+$(RESULTS_DIR)/final.png: $(RESULTS_DIR)/11_finish.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/final.def PICTURE_LEFS='$(ADDITIONAL_LEFS)' PICTURE_WIDTH=1600 \
+	  PICTURE_HIDE_GRID=1 PICTURE_PNG=$@ openroad -no_splash -exit scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 || \
+	  { tail $(LOG_DIR)/picture.log; exit 1; }
+
+gds: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.png

@@ -84,4 +84,6 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "afe_digitizer"
+lef = "views/afe_digitizer.lef"
+lib = { slow = "views/afe_digitizer_slow.lib", typical = "views/afe_digitizer_typ.lib", fast = "views/afe_digitizer_fast.lib" }
 model = ["tb/trk_bench_pkg.sv", "tb/afe_digitizer_model.sv"]

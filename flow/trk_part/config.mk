@@ -26,3 +26,30 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export SIGNAL_WIRE_LAYERS = Metal2 Metal3
 export CLOCK_WIRE_LAYERS = Metal4 Metal5
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.15
+export CLOCK_BRANCH_BUFFER = sg13g2_buf_8
+export CLOCK_BRANCH_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+export EARLY_CLOCK_PINS = u_code0.u_mem/A_CLK u_code1.u_mem/A_CLK u_ctx.u_mem/A_CLK
+# the memories run this far ahead of the registers' mean arrival at the slow corner, in ns
+export MEMORY_CLOCK_ADVANCE = 0.6 0.8
+
+# repair after the tree
+# Slew and load keep a fifth of their limits in hand, because the estimated wires of global routes read
+# lighter than extraction at the slow corner.
+export DESIGN_REPAIR_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+export MEMORY_HOLD_UNCERTAINTY = 0.1
+export HOLD_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
+# global routing
+export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1
+export GLOBAL_ROUTE_ROUNDS = 100
+export ANTENNA_DIODE_CELL = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 10
+
+# fill
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,244 @@
+source [file dirname [info script]]/scenes.tcl
+load_scenes
+
+set block [ord::get_db_block]
+
+# a buffer at every port, so that the parent drives and loads one known cell
+buffer_ports -inputs -outputs
+detailed_placement
+
+# memories leave the net while the tree is built
+# Their address and data inputs need about 0.9 ns of hold at the slow corner, so they are clocked from a
+# branch of their own ahead of the registers around them, rather than balanced with the registers.
+set early_pins {}
+foreach name [early_clock_pins] {
+  set iterm [$block findITerm $name]
+  lappend early_pins [list $iterm [$iterm getNet] $name]
+  $iterm disconnect
+}
+
+# register tree
+# The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster is larger.
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+report_cts -out_file $::env(REPORTS_DIR)/$::env(STAGE).tree.rpt
+
+# leaf nets across a memory
+# The tree's clusters don't see the memories, and a leaf net with sinks on both sides of one is routed round
+# its end, a millimetre or more. Each register across a memory from its leaf buffer moves to the nearest
+# leaf net on its own side that carries the same clock at the same depth of the tree and has room. Clock
+# gates stay where the tree put them, since their branches are balanced from there.
+set memory_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+proc across {boxes from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  foreach box $boxes {
+    if {[$box yMin] >= min($y0, $y1) && [$box yMax] <= max($y0, $y1) &&
+        [$box xMin] < max($x0, $x1) && [$box xMax] > min($x0, $x1)} {
+      return 1
+    }
+  }
+  return 0
+}
+proc is_buffer {inst} {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}
+}
+proc driver_of {net} {
+  lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0
+}
+proc position {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list $x $y
+}
+
+# each leaf net with its clock, told by the gate or port above the tree, the count of inverters to it and
+# the count of buffers and inverters in between
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+    continue
+  }
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength [lmap sink $sinks {expr {[is_buffer [$sink getInst]] ? $sink : [continue]}}]]} {
+    continue
+  }
+  set inversions 0
+  set depth 0
+  set upper $driver
+  while {$upper ne "" && [is_buffer [$upper getInst]]} {
+    set cell [lindex [get_lib_cells */[[[$upper getInst] getMaster] getName]] 0]
+    incr inversions [get_property $cell is_inverter]
+    incr depth
+    set input [lindex [lmap iterm [[$upper getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set upper [driver_of [$input getNet]]
+  }
+  set root [expr {$upper eq "" ? "port" : [[$upper getInst] getName]}]
+  dict set leaves [$net getName] [list $net [position $driver] "$root [expr {$inversions % 2}] $depth"]
+}
+
+set moved 0
+set stranded 0
+dict for {name leaf} $leaves {
+  lassign $leaf net place clock
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal] || ![across $memory_boxes $place [position $sink]]} {
+      continue
+    }
+    set drives_clock 0
+    foreach output [[$sink getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        set drives_clock 1
+      }
+    }
+    if {$drives_clock} {
+      incr stranded
+      continue
+    }
+    set best ""
+    set best_distance 0
+    dict for {other candidate} $leaves {
+      lassign $candidate other_net other_place other_clock
+      if {$other eq $name || $other_clock ne $clock || [llength [$other_net getITerms]] > $::env(CTS_CLUSTER_SIZE) ||
+          [across $memory_boxes $other_place [position $sink]]} {
+        continue
+      }
+      lassign $other_place x0 y0
+      lassign [position $sink] x1 y1
+      set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $other_net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      incr stranded
+      continue
+    }
+    $sink disconnect
+    $sink connect $best
+    incr moved
+  }
+}
+puts "$moved registers moved to a leaf net on their own side of a memory, $stranded clock pins left where they were"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+
+# memory branch
+# One buffer at the root drives the memories' clock pins, so that they see the root's arrival and one stage.
+foreach early $early_pins {
+  lassign $early iterm root name
+  $iterm connect $root
+}
+set trunk [insert_buffer -buffer_cell $::env(CLOCK_BRANCH_BUFFER) \
+  -load_pins [get_pins [lmap early $early_pins {lindex $early 2}]] -buffer_name memory_clock -net_name memory_clock]
+set branch_buffers [list $trunk]
+estimate_parasitics -placement
+
+# a place outside the halo in front of a memory pin, in microns
+proc before_pin {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+  set step_x [expr {round(($halo_x + 5) * $dbu)}]
+  set step_y [expr {round(($halo_y + 5) * $dbu)}]
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  if {abs($y - [$box yMin]) < $step_y} {
+    set y [expr {[$box yMin] - $step_y}]
+  } elseif {abs($y - [$box yMax]) < $step_y} {
+    set y [expr {[$box yMax] + $step_y}]
+  } elseif {abs($x - [$box xMin]) < $step_x} {
+    set x [expr {[$box xMin] - $step_x}]
+  } else {
+    set x [expr {[$box xMax] + $step_x}]
+  }
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# advance of each memory over the registers' mean arrival, at the slow corner
+# A memory that runs too far ahead gets a buffer of its own in front of its pin, sized so that the advance
+# lands nearest the middle of its range, and another if that is not enough.
+lassign $::env(MEMORY_CLOCK_ADVANCE) least_advance most_advance
+set middle [expr {($least_advance + $most_advance) / 2}]
+set slow_scene [lindex $::env(TIMING_MODES) 0]_slow
+proc advance_of {name scene} {
+  expr {[mean_clock_arrival clk $scene] - [clock_arrival [get_pins $name] $scene]}
+}
+
+# the cell of a branch buffer that brings the memories' advances nearest the middle of their range
+proc size_for_advance {buffer names scene middle} {
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  set best ""
+  foreach size $::env(CLOCK_BRANCH_SIZES) {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set worst 0
+    foreach name $names {
+      set worst [expr {max($worst, abs([advance_of $name $scene] - $middle))}]
+    }
+    if {$best eq "" || $worst < $best_worst} {
+      set best $size
+      set best_worst $worst
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+}
+
+size_for_advance $trunk [lmap early $early_pins {lindex $early 2}] $slow_scene $middle
+foreach early $early_pins {
+  lassign $early iterm root name
+  set label [string map {. _ / _} $name]
+  set advance [advance_of $name $slow_scene]
+  for {set added 0} {$advance > $most_advance && $added < 3} {incr added} {
+    set buffer [insert_buffer -buffer_cell $::env(CLOCK_BRANCH_BUFFER) -load_pins [get_pins $name] \
+      -location [before_pin $iterm] -buffer_name ${label}_delay -net_name ${label}_delay]
+    lappend branch_buffers $buffer
+    size_for_advance $buffer [list $name] $slow_scene $middle
+    set advance [advance_of $name $slow_scene]
+  }
+  puts [format "%s: %.3f ns ahead of the registers at %s, %d buffer(s) of its own" $name $advance $slow_scene $added]
+}
+foreach early $early_pins {
+  set name [lindex $early 2]
+  set advance [advance_of $name $slow_scene]
+  if {$advance < $least_advance || $advance > $most_advance} {
+    error [format "%s is clocked %.3f ns ahead of the registers, outside %s ns" $name $advance $::env(MEMORY_CLOCK_ADVANCE)]
+  }
+}
+set_dont_touch $branch_buffers
+detailed_placement
+
+# the tree and its timing after it
+# Port budgets now count from the tree's mean arrival, so the constraints are read again.
+read_modes
+estimate_parasitics -placement
+report_scenes
+file rename -force $::env(REPORTS_DIR)/$::env(STAGE).slack.rpt $::env(REPORTS_DIR)/$::env(STAGE).tree_slack.rpt
+
+# repairs at both corners and in every mode
+repair_design -slew_margin $::env(DESIGN_REPAIR_MARGIN) -cap_margin $::env(DESIGN_REPAIR_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+repair_hold
+detailed_placement
+check_placement -verbose
+
+# scan enable must reach its flops through a tree of buffers
+set scan_enable [get_nets -of_objects [get_ports scan_en]]
+set scan_loads [llength [get_pins -of_objects $scan_enable -filter "direction == input"]]
+if {$scan_loads > 8} {
+  error "scan_en drives $scan_loads pins without a buffer tree"
+}
+
+estimate_parasitics -placement
+check_endpoints
+report_scenes
+report_clock_figures
+
+save_stage

@@ -1,0 +1,62 @@
+"""Merge a routed DEF with the layouts of its cells and memories into one GDS."""
+
+import argparse
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--top", required=True, help="name of the design's cell")
+    parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then the cells' LEFs")
+    parser.add_argument("--gds", action="append", required=True, help="layouts of the cells and memories")
+    parser.add_argument("--map", required=True, help="layer map of the kit")
+    parser.add_argument("--out", required=True, help="merged GDS")
+    args = parser.parse_args()
+
+    # cell layouts that the DEF's components are resolved to, by their FOREIGN names
+    cell_layouts = []
+    for path in args.gds:
+        layout = db.Layout()
+        layout.read(path)
+        cell_layouts.append(layout)
+
+    # LEF paths are given whole, so the vias and pins don't depend on the folder that the DEF lies in
+    config = db.LEFDEFReaderConfiguration()
+    config.map_file = args.map
+    config.lef_files = args.lef
+    config.read_lef_with_def = False
+    config.macro_layouts = cell_layouts
+    config.macro_resolution_mode = 2
+    config.produce_cell_outlines = False
+    options = db.LoadLayoutOptions()
+    options.lefdef_config = config
+
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"{args.def_file} holds no cell {args.top}")
+
+    # every placed master must come with a drawn layout
+    missing = set()
+    for instance in top.each_inst():
+        child = instance.cell
+        if child.is_ghost_cell() or child.bbox().empty():
+            missing.add(child.name)
+    if missing:
+        sys.exit(f"no layout for {len(missing)} masters: {' '.join(sorted(missing))}")
+
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.select_cell(top.cell_index())
+    layout.write(args.out, save)
+    box = top.dbbox()
+    print(f"{args.out}: {args.top}, {top.child_instances()} instances, "
+          f"{box.width():.2f} x {box.height():.2f} um")
+
+
+if __name__ == "__main__":
+    main()
