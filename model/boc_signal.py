@@ -17,6 +17,10 @@ class Satellite:
     carrier_phase: float
     cn0: float
     subcarrier_ratio: int = 1
+    # the front end's intermediate frequency in Hz, which moves the carrier and not the code
+    carrier_offset: float = 0.0
+    # sign changes as (first sample, sign) in order, where a sign of 0 switches the satellite off
+    data: tuple = ()
 
     @property
     def code_rate(self):
@@ -24,7 +28,7 @@ class Satellite:
 
     @property
     def carrier_rate(self):
-        return self.doppler / SAMPLE_RATE
+        return (self.doppler + self.carrier_offset) / SAMPLE_RATE
 
     def code_phase_at(self, sample):
         return self.code_phase + self.code_rate * sample
@@ -56,7 +60,14 @@ def baseband(satellite, first, count, noise_sigma):
 
     carrier = 2.0 * np.pi * (satellite.carrier_phase + satellite.carrier_rate * n)
     scale = amplitude(satellite.cn0, noise_sigma)
-    return scale * chips * subcarrier * np.exp(1j * carrier)
+    return scale * data_signs(satellite, n) * chips * subcarrier * np.exp(1j * carrier)
+
+
+def data_signs(satellite, n):
+    signs = np.ones(len(n))
+    for first, sign in satellite.data:
+        signs[n >= first] = sign
+    return signs
 
 
 def synthesize(satellites, samples, noise_sigma, seed):
@@ -67,13 +78,22 @@ def synthesize(satellites, samples, noise_sigma, seed):
     for first in range(0, samples, BLOCK_SAMPLES):
         count = min(BLOCK_SAMPLES, samples - first)
         signal = np.zeros(count, dtype=np.complex128)
-        for satellite in satellites:
+        for satellite in unique(satellites):
             signal += baseband(satellite, first, count, noise_sigma)
         noise = rng.standard_normal((2, count)) * noise_sigma
         in_phase[first:first + count] = quantize(signal.real + noise[0])
         quadrature[first:first + count] = quantize(signal.imag + noise[1])
 
     return in_phase, quadrature
+
+
+def unique(satellites):
+    # channels that track one satellite share its object, which is synthesized once
+    seen = set()
+    for satellite in satellites:
+        if id(satellite) not in seen:
+            seen.add(id(satellite))
+            yield satellite
 
 
 def quantize(values):

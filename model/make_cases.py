@@ -22,6 +22,16 @@ EPOCH_CHUNKS = 160
 TAIL_CHUNKS = 12
 STATUS_DELAY = 11
 
+# the first epoch one chunk after the start, then each after the least accepted spacing
+SHORTEST_EPOCHS = [1, 1 + model.EPOCH_MIN_CHUNKS, 1 + 2 * model.EPOCH_MIN_CHUNKS]
+
+# codes of 511 chips keep the setup short; the workload's slots take lengths that differ from
+# one slot to the next, up to the largest, and its front end has a low IF that puts the upper
+# lobe below zero
+SHORT_CODE = 511
+WORKLOAD_CODES = (4096, 1023, 511, 767, 255, 1023, 639, 895)
+WORKLOAD_IF = -1.5e6
+
 
 @dataclass
 class Case:
@@ -50,44 +60,66 @@ def after_epochs(tags, chunks, channels):
 
 
 def workload():
-    setups = scenario.make_satellites(model.CHANNELS, seed=21)
-    tags = [EPOCH_CHUNKS * (k + 1) for k in range(4)]
+    setups = scenario.make_satellites(model.CHANNELS, seed=21, code_length=WORKLOAD_CODES,
+                                      carrier_offset=WORKLOAD_IF)
+    tags = [1, 1 + EPOCH_CHUNKS]
     chunks = tags[-1] + TAIL_CHUNKS
     return Case(name="workload", setups=setups, strobes=tags, chunks=chunks, seed=21,
                 reads=after_epochs(tags, chunks, range(model.CHANNELS)))
 
 
 def half_period():
-    setups = scenario.make_satellites(model.CHANNELS, seed=22)
+    setups = scenario.make_satellites(model.CHANNELS, seed=22, code_length=SHORT_CODE)
 
     # one channel per partition starts half a subcarrier period (one lobe-phase cycle) off; they
     # get strong signals, since at 48 dB-Hz the envelope misses a replica half a period early
     # in about half the epochs
     offsets = ((3, 0.5), (12, -0.5), (21, 0.5), (30, -0.5))
     for channel, offset in offsets:
-        satellite = setups[channel].satellite
-        satellite.code_phase = setups[channel].start_phase + offset
-        satellite.cn0 = 56.0
+        half_period_off(setups[channel], offset)
 
-    tags = [EPOCH_CHUNKS * (k + 1) for k in range(6)]
+    tags = SHORTEST_EPOCHS[:2]
     chunks = tags[-1] + TAIL_CHUNKS
     return Case(name="half_period", setups=setups, strobes=tags, chunks=chunks, seed=22,
                 reads=after_epochs(tags, chunks, range(model.CHANNELS)),
                 traced=[channel for channel, _ in offsets])
 
 
+def half_period_off(setup, offset):
+    setup.satellite.code_phase = setup.start_phase + offset
+    setup.satellite.cn0 = 56.0
+
+
+def saturating(setups, source, carrier_phase, channels, reverse, end):
+    # a strong satellite, aligned with its replica, that several channels track; its sign
+    # reverses at chunk reverse, before the end of the integration at chunk end, so that every
+    # accumulator it saturated has left the limit by the last chunk
+    satellite = setups[source].satellite
+    satellite.cn0 = 88.0
+    satellite.code_phase = setups[source].start_phase
+    satellite.carrier_phase = carrier_phase
+    satellite.data = ((reverse * model.CHUNK_SAMPLES, -1.0), (end * model.CHUNK_SAMPLES, 0.0))
+    for channel in channels:
+        setups[channel] = scenario.ChannelSetup(channel=channel, satellite=satellite,
+                                                start_phase=setups[source].start_phase,
+                                                doppler_estimate=satellite.doppler)
+
+
 def strobes():
-    setups = scenario.make_satellites(model.CHANNELS, seed=23)
+    setups = scenario.make_satellites(model.CHANNELS, seed=23, code_length=SHORT_CODE)
 
-    # a very strong signal on channel 31 saturates its accumulators in the longer integrations
-    setups[31].satellite.cn0 = 74.0
+    # slots 6 and 7 of every partition track two strong satellites, at carrier phases that put
+    # the one on slot 6 in +I and the one on slot 7 in -Q; reassign takes the other signs
+    saturating(setups, 30, 0.0, (6, 14, 22, 30), 122, 162)
+    saturating(setups, 31, 0.75, (7, 15, 23, 31), 122, 162)
 
-    # epochs 1 and 161 by strobe, 322 forced, 331 held until 322's updates are out, 481
-    accepted = [1, 161, 326, 481]
-    early = [2, 163, 328, 400]
-    chunks = 481 + TAIL_CHUNKS
-    reads = after_epochs([1, 161, 331, 481], chunks, range(model.CHANNELS))
-    for chunk in (12, 172, 342, 492):
+    # epoch 1 by strobe, 162 forced, 171 held until 162's updates are out (short)
+    accepted = [1, 165]
+    early = [2, 3, 166]
+    chunks = 171 + TAIL_CHUNKS
+    reads = after_epochs([1], chunks, range(model.CHANNELS))
+    reads += status_reads(chunks - 1, range(model.CHANNELS))
+    for chunk in (12, chunks - 1):
         reads.append((scenario.mid_chunk(chunk), model.REG_EARLY_COUNT))
         reads.append((scenario.mid_chunk(chunk), model.REG_EPOCH_TAG))
     return Case(name="strobes", setups=setups, strobes=sorted(accepted + early), chunks=chunks,
@@ -112,43 +144,71 @@ def handover(setup, chunk, error):
 
 
 def reassign():
-    setups = scenario.make_satellites(model.CHANNELS, seed=24)
-    tags = [1, 161, 321]
+    setups = scenario.make_satellites(model.CHANNELS, seed=24, code_length=SHORT_CODE)
+    tags = SHORTEST_EPOCHS[:2]
     chunks = tags[-1] + TAIL_CHUNKS
 
-    # channels 0 and 9 move to new satellites and 1 is stopped, after their records of epoch
-    # 161 and before the release of its updates before chunk 170
-    spares = scenario.make_satellites(2, seed=25)
-    first = restart(spares[0], 0, 168)
-    second = restart(spares[1], 9, 167)
+    # slots 6 and 7 saturate as in strobes, in -I and +Q
+    saturating(setups, 30, 0.5, (6, 14, 22, 30), 112, 151)
+    saturating(setups, 31, 0.2625, (7, 15, 23, 31), 112, 151)
 
-    events = []
-    events += [("W", scenario.mid_chunk(162), a, d) for a, d in scenario.code_load_writes(0, first.satellite.code)]
-    events += [("W", scenario.mid_chunk(163), a, d) for a, d in scenario.code_load_writes(9, second.satellite.code)]
-    events += [("W", scenario.mid_chunk(165), a, d) for a, d in scenario.stop_writes(1)]
-    events += [("W", scenario.mid_chunk(167), a, d) for a, d in scenario.start_writes(second)]
-    events += [("W", scenario.mid_chunk(168), a, d) for a, d in scenario.start_writes(first)]
-
-    # after the snapshot of epoch 321 and before its measurement: channel 1, inactive at the
-    # snapshot, starts again and gets no record; 17 restarts and 25 stops, and both records
-    # come out fresh with the loops skipped
-    events += [("W", scenario.mid_chunk(322), a, d)
-               for a, d in scenario.start_writes(handover(setups[1], 322, 0.05))]
-    events += [("W", scenario.mid_chunk(322), a, d)
-               for a, d in scenario.start_writes(handover(setups[17], 322, -0.05))]
-    events += [("W", scenario.mid_chunk(322), a, d) for a, d in scenario.stop_writes(25)]
+    # after the snapshot of epoch 151 and before its measurement: channel 1, stopped before the
+    # snapshot, starts again and gets no record; 17 restarts and 25 stops, and both records come
+    # out fresh with the loops skipped and leave the channels' status as it was
+    events = [("W", scenario.mid_chunk(100), a, d) for a, d in scenario.stop_writes(1)]
+    events += [("W", scenario.mid_chunk(152), a, d)
+               for a, d in scenario.start_writes(handover(setups[1], 152, 0.05))]
+    events += [("W", scenario.mid_chunk(152), a, d)
+               for a, d in scenario.start_writes(handover(setups[17], 152, -0.05))]
+    events += [("W", scenario.mid_chunk(152), a, d) for a, d in scenario.stop_writes(25)]
 
     return Case(name="reassign", setups=setups, strobes=tags, chunks=chunks, seed=24,
-                events=events, extra_satellites=[first.satellite, second.satellite],
-                reads=after_epochs(tags, chunks, range(model.CHANNELS)))
+                events=events, reads=after_epochs(tags, chunks, range(model.CHANNELS)))
+
+
+def header_lookalikes(code, slot):
+    # word 0 as kind 4 with enable 0, word 1 as kind 1 on the upper rate, both for slot
+    chips = {0: 0, 60: 0, 61: 0, 62: 1, 63: 0, 124: 1, 125: 0, 126: 0, 127: 0, 119: 0, 120: 0}
+    for bit in range(3):
+        chips[57 + bit] = (slot >> bit) & 1
+        chips[121 + bit] = (slot >> bit) & 1
+    for chip, value in chips.items():
+        code[chip] = value
 
 
 def updates_phase():
-    setups = scenario.make_satellites(model.CHANNELS, seed=26)
-    tags = [1, 151, 301]
-    chunks = tags[-1] + TAIL_CHUNKS
+    setups = scenario.make_satellites(model.CHANNELS, seed=26, code_length=SHORT_CODE)
+    # the case ends before the status reads that would follow its last epoch
+    tags = SHORTEST_EPOCHS
+    chunks = tags[-1] + STATUS_DELAY
+
+    # channel 21 starts half a subcarrier period late and takes its step in epoch 151
+    half_period_off(setups[21], 0.5)
+
+    # the first two code words of slot 2 in every partition are loaded again while the channels
+    # track, and read as a slot disable and a rate write of slot 5 if taken for update headers
+    reloads = (2, 10, 18, 26)
+    for channel in reloads:
+        header_lookalikes(setups[channel].satellite.code, 5)
+
+    # channels 0 and 9 move to new satellites and 1 is stopped, after their records of epoch
+    # 151 and before the release of its updates before chunk 160, which are cancelled
+    spares = scenario.make_satellites(2, seed=25, code_length=SHORT_CODE)
+    first = restart(spares[0], 0, 158)
+    second = restart(spares[1], 9, 157)
+    events = []
+    for channel in reloads:
+        events += [("W", scenario.mid_chunk(60), a, d)
+                   for a, d in scenario.code_load_writes(channel, setups[channel].satellite.code)[:6]]
+    events += [("W", scenario.mid_chunk(152), a, d) for a, d in scenario.code_load_writes(0, first.satellite.code)]
+    events += [("W", scenario.mid_chunk(153), a, d) for a, d in scenario.code_load_writes(9, second.satellite.code)]
+    events += [("W", scenario.mid_chunk(155), a, d) for a, d in scenario.stop_writes(1)]
+    events += [("W", scenario.mid_chunk(157), a, d) for a, d in scenario.start_writes(second)]
+    events += [("W", scenario.mid_chunk(158), a, d) for a, d in scenario.start_writes(first)]
+
     return Case(name="updates_phase", setups=setups, strobes=tags, chunks=chunks, seed=26,
-                reads=after_epochs(tags, chunks, range(model.CHANNELS)))
+                events=events, extra_satellites=[first.satellite, second.satellite],
+                reads=after_epochs(tags, chunks, range(model.CHANNELS)), traced=[21])
 
 
 ALL_CASES = (workload, half_period, strobes, reassign, updates_phase)

@@ -29,7 +29,7 @@ class ChannelSetup:
 
     @property
     def carrier_rate(self):
-        return rate_word(self.doppler_estimate / boc_signal.SAMPLE_RATE)
+        return rate_word((self.doppler_estimate + self.satellite.carrier_offset) / boc_signal.SAMPLE_RATE)
 
     @property
     def code_rate(self):
@@ -42,18 +42,22 @@ def rate_word(cycles_per_sample):
 
 
 def make_satellites(count, seed, cn0=(46.0, 50.0), doppler=4000.0, code_error=0.1,
-                    doppler_error=15.0):
+                    doppler_error=15.0, code_length=CODE_LENGTH, carrier_offset=0.0):
+    # code_length is one length for all, or a sequence that channel index k takes modulo its size
+    lengths = np.atleast_1d(code_length)
     rng = np.random.default_rng(seed)
     setups = []
     for index in range(count):
-        code = boc_signal.random_code(CODE_LENGTH, seed * 1000 + index)
-        start_phase = rng.uniform(0.0, CODE_LENGTH)
+        length = int(lengths[index % len(lengths)])
+        code = boc_signal.random_code(length, seed * 1000 + index)
+        start_phase = rng.uniform(0.0, length)
         satellite = boc_signal.Satellite(
             code=code,
             code_phase=start_phase + rng.uniform(-code_error, code_error),
             doppler=rng.uniform(-doppler, doppler),
             carrier_phase=rng.uniform(0.0, 1.0),
             cn0=rng.uniform(*cn0),
+            carrier_offset=carrier_offset,
         )
         estimate = satellite.doppler + rng.uniform(-doppler_error, doppler_error)
         setups.append(ChannelSetup(channel=index, satellite=satellite, start_phase=start_phase,

@@ -21,6 +21,15 @@ module afe_digitizer (
   // the sheet's window of 2.0 to 6.5 ns, because sharing the core's time steps keeps the simulation fast
   localparam realtime CHANGE_NS = 2.0;
 
+  // the RF pins must carry what the testbench drives on the top's ports
+  always @(rf_changes) begin
+    #(1.0);
+    if (rf_in_p !== rf_level || rf_in_n !== !rf_level) begin
+      $error("rf_in_p and rf_in_n are %b%b at the digitizer, the testbench drives %b%b", rf_in_p, rf_in_n,
+             rf_level, !rf_level);
+    end
+  end
+
   task automatic drive(input logic [3:0] nibble, input realtime phase_ns);
     if (core_half_ps != 0 && CHANGE_NS + core_half_ps / 1000.0 < phase_ns) begin
       do begin
@@ -32,6 +41,12 @@ module afe_digitizer (
     adc_data = nibble;
     #(edge_ns + phase_ns - $realtime);
     edge_ns = edge_ns + phase_ns;
+  endtask
+
+  task automatic wait_core(input bit level);
+    do begin
+      @(core_edges);
+    end while (core_high != level);
   endtask
 
   initial begin
@@ -46,6 +61,9 @@ module afe_digitizer (
     edge_ns = $realtime;
 
     forever begin
+      if (adc_follows_core) begin
+        wait_core(1'b1);
+      end
       adc_clk = 1'b1;
 
       // start and stop on the level of adc_en seen at the rising edge
@@ -66,9 +84,18 @@ module afe_digitizer (
       end else begin
         sample = 8'h00;
       end
-      drive(sample[7:4], high_ns);
-      adc_clk = 1'b0;
-      drive(sample[3:0], low_ns);
+      if (adc_follows_core) begin
+        #(CHANGE_NS);
+        adc_data = sample[7:4];
+        wait_core(1'b0);
+        adc_clk = 1'b0;
+        #(CHANGE_NS);
+        adc_data = sample[3:0];
+      end else begin
+        drive(sample[7:4], high_ns);
+        adc_clk = 1'b0;
+        drive(sample[3:0], low_ns);
+      end
       if (converting) begin
         index++;
       end

@@ -6,9 +6,17 @@ package trk_bench_pkg;
   int unsigned adc_offset_ps = 0;
   bit adc_run = 1'b0;
 
+  // in scan capture the digitizer launches on the edges of clk instead of its own clock
+  bit adc_follows_core = 1'b0;
+
   // core clock edges, counted by the testbench
   int unsigned core_edges = 0;
   int unsigned core_half_ps = 0;
+  bit core_high = 1'b0;
+
+  // level driven on rf_in_p, with rf_in_n its complement, and a count of its changes
+  logic rf_level = 1'b0;
+  int unsigned rf_changes = 0;
 
   // digitizer state, read by the testbench
   int launched = -1;

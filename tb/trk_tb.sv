@@ -88,6 +88,8 @@ module trk_tb;
   logic [7:0] scan_out;
   logic scan_en;
   logic test_mode;
+  logic rf_in_p;
+  logic rf_in_n;
   logic active;
 
   trk_top dut (
@@ -95,8 +97,8 @@ module trk_tb;
     .axi_clk(axi_clk),
     .rst_n(rst_n),
     .axi_rst_n(axi_rst_n),
-    .rf_in_p(1'b0),
-    .rf_in_n(1'b0),
+    .rf_in_p(rf_in_p),
+    .rf_in_n(rf_in_n),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
@@ -179,6 +181,9 @@ module trk_tb;
   longint unsigned cycle = 0;
   longint unsigned axi_cycle = 0;
 
+  // in scan capture the AXI registers run on clk, and axi_clk then follows clk for the master below
+  bit axi_on_core = 1'b0;
+
   // axi_clk rises with every other clk rising edge, from the same process so that neither clock leads
   initial begin
     int unsigned period_ps;
@@ -192,7 +197,8 @@ module trk_tb;
     #(1.0);
     forever begin
       clk = 1'b1;
-      axi_clk = ~axi_clk;
+      core_high = 1'b1;
+      axi_clk = axi_on_core ? 1'b1 : ~axi_clk;
       cycle++;
       core_edges++;
       if (axi_clk) begin
@@ -202,8 +208,26 @@ module trk_tb;
       end
       #(high_ps / 1000.0);
       clk = 1'b0;
+      core_high = 1'b0;
+      if (axi_on_core) begin
+        axi_clk = 1'b0;
+        axi_fall_ns = $realtime;
+      end
       core_edges++;
       #((period_ps - high_ps) / 1000.0);
+    end
+  end
+
+  // a complementary level on the RF ports, changed every microsecond and checked by the digitizer model
+  initial begin
+    rf_in_p = rf_level;
+    rf_in_n = !rf_level;
+    forever begin
+      #(1000.0);
+      rf_level = !rf_level;
+      rf_in_p = rf_level;
+      rf_in_n = !rf_level;
+      rf_changes++;
     end
   end
 
@@ -680,7 +704,7 @@ module trk_tb;
   end
 
   // programs the case, starts the digitizer with the E write and replays the events
-  task automatic start_case(input bit with_setup);
+  task automatic start_case(input bit with_setup, input bit with_codes = 1'b1);
     events_on = 1'b0;
     queues_held = 1'b0;
     reset_monitors();
@@ -698,7 +722,9 @@ module trk_tb;
           events_on = 1'b1;
           capture_state = CAPTURE_CHANGING;
         end
-        write_register(setup_address[i], setup_data[i]);
+        if (with_codes || !(setup_address[i] inside {CODE_DATA_LO, CODE_DATA_HI, CODE_ADDR})) begin
+          write_register(setup_address[i], setup_data[i]);
+        end
         if (setup_kind[i] == 1) begin
           set_capture(1'b1);
         end
@@ -948,6 +974,10 @@ module trk_tb;
   // common steps
 
   task automatic apply_reset();
+    // both resets fall from high, so that every asynchronous clear sees an edge whatever the start state
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    #1;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     repeat (20) @(negedge clk);
@@ -978,6 +1008,15 @@ module trk_tb;
     if (next_record < count) begin
       fail($sformatf("%s: %0d of %0d records arrived before the case ran out", what, next_record, count));
       verdict();
+    end
+  endtask
+
+  // every write and status read of the case issued and answered
+  task automatic wait_events();
+    wait (next_event >= event_sample.size() || ran_out);
+    wait ((write_queue_address.size() == 0 && stat_queue_address.size() == 0 && !write_busy && !read_busy) || ran_out);
+    if (next_event < event_sample.size()) begin
+      fail($sformatf("the case ran out with %0d of %0d events issued", next_event, event_sample.size()));
     end
   endtask
 
@@ -1121,6 +1160,9 @@ module trk_tb;
     if (records.size() == 0) begin
       fail("the case expects no records");
     end
+    if (epoch_limit == 0) begin
+      wait_events();
+    end
     repeat (200) @(negedge clk);
     check_counters(1, 0);
   endtask
@@ -1188,8 +1230,8 @@ module trk_tb;
       fail("the digitizer still converts after the core reset");
     end
 
-    // the case again from its first sample
-    start_case(1'b1);
+    // the case again from its first sample, on the codes that the memories kept through the reset
+    start_case(1'b1, 1'b0);
     wait_records(epoch_end[0], "after the core reset");
     repeat (200) @(negedge clk);
     check_counters(1, 0);
@@ -1198,14 +1240,16 @@ module trk_tb;
   // AXI reset alone while a write is in flight, with tracking running on
   task automatic run_reset_axi();
     bit in_flight;
+    int status_sample;
     logic [31:0] saved[KEPT];
     logic [31:0] restored[KEPT];
     logic [31:0] value;
     logic [1:0] response;
     bit done;
 
+    // the reset falls while the first epoch's records stream out, and the rest of them must follow
     start_case(1'b1);
-    wait_records(epoch_end[0], "before the AXI reset");
+    wait_records(epoch_end[0] / 4, "before the AXI reset");
     hold_queues();
     read_kept(saved);
     // an odd count of accesses, the last a write of CTRL, so a phantom repeat would show
@@ -1252,7 +1296,23 @@ module trk_tb;
     end
     write_register(IRQ_ENABLE, 32'h1F);
     release_queues();
-    wait_records(epoch_end[epoch_end.size() > 1 ? 1 : 0], "after the AXI reset");
+    if (next_record >= epoch_end[0]) begin
+      fail("the first epoch's records were all out before the AXI reset ended");
+    end
+    wait_records(epoch_end[0], "after the AXI reset");
+
+    // the status reads that follow the first epoch
+    status_sample = -1;
+    foreach (event_kind[i]) begin
+      if (event_kind[i] == "C" && status_sample < 0) begin
+        status_sample = event_sample[i];
+      end
+    end
+    wait (launched > status_sample || ran_out);
+    wait (stat_queue_address.size() == 0 && !read_busy);
+    if (stat_checks == 0) begin
+      fail("no status read after the AXI reset");
+    end
     repeat (200) @(negedge clk);
     check_counters(1, 0);
   endtask
@@ -1321,6 +1381,44 @@ module trk_tb;
     repeat (16) @(negedge clk);
     rst_n = 1'b1;
     check_reset_values();
+    summary();
+    run_scan_capture();
+  endtask
+
+  // scan capture puts the sample and AXI registers on clk, and the digitizer model then launches on the
+  // edges of clk, so the capture must take I at the falling edge and Q at the next rising edge of clk
+  task automatic run_scan_capture();
+    logic [31:0] value;
+
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    axi_on_core = 1'b1;
+    adc_follows_core = 1'b1;
+    adc_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    repeat (10) @(negedge clk);
+    check_reset_values();
+
+    // samples come faster than the replay takes them, so whole chunks are dropped in between
+    fwd_mode = STREAM_DROPS;
+    must_forward = 1'b0;
+    meas_mode = STREAM_FREE;
+    status_reads = 1'b0;
+    start_case(1'b0);
+    wait_bursts(6);
+    expect_register(GAP_COUNT, gaps, 32'hFFFF, "GAP_COUNT in scan capture");
+    read_register(CHUNK_COUNT, value);
+    if (value < bursts || value > bursts + 2) begin
+      fail($sformatf("CHUNK_COUNT is %0d after %0d forwarded chunks in scan capture", value, bursts));
+    end
+    if (gaps < 2) begin
+      fail($sformatf("only %0d gaps in scan capture, where the buffer must overflow", gaps));
+    end
   endtask
 
   // a ready that comes and goes, then a stopped stream until records drop
@@ -1520,7 +1618,6 @@ module trk_tb;
       "half_period": begin
         case_name = "half_period";
         adc_offset_ps = 11093;
-        epoch_limit = 3;
       end
       "reassign": begin
         case_name = "reassign";
@@ -1529,6 +1626,9 @@ module trk_tb;
       "updates_phase": begin
         case_name = "updates_phase";
         adc_offset_ps = 1000 + phase_index * 15869;
+      end
+      "scan_capture": begin
+        case_name = "updates_phase";
       end
       default: begin
         $display("ERROR: unknown test %s", test);
@@ -1566,6 +1666,7 @@ module trk_tb;
       "capture": run_capture();
       "backpressure": run_backpressure();
       "collision": run_collision();
+      "scan_capture": run_scan_capture();
       default: run_case();
     endcase
     summary();

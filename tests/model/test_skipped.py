@@ -123,18 +123,19 @@ class SkippedRecordTest(unittest.TestCase):
 
 
 class SkippedRecordCaseTest(unittest.TestCase):
-    # every channel of updates_phase starts within 0.1 chip, and its first epoch is one chunk long
+    # every channel of updates_phase but 21, which starts half a subcarrier period late, starts
+    # within 0.1 chip, and its first epoch is one chunk long
     def step_flags(self):
         result = make_cases.simulate(make_cases.updates_phase())[-1]
-        self.assertEqual(len(result.measurements), 3 * model.CHANNELS)
+        self.assertEqual(len(result.measurements), 3 * model.CHANNELS - 1)
         return [(m.tag, m.channel) for m in result.measurements if m.flags & model.FLAG_STEP]
 
     def test_no_step_after_a_short_first_epoch(self):
-        self.assertEqual(self.step_flags(), [])
+        self.assertEqual(self.step_flags(), [(151, 21)])
 
     def test_taking_es_prev_gives_false_steps(self):
         with mock.patch.object(model, "Tracker", SkippedSetsEsPrev):
-            self.assertNotEqual(self.step_flags(), [])
+            self.assertNotEqual(self.step_flags(), [(151, 21)])
 
 
 if __name__ == "__main__":
