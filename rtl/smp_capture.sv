@@ -2,6 +2,7 @@ module smp_capture (
   input  logic        smp_clk,
   input  logic        smp_rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        afe_en,
   input  logic        capture_en,
   output logic        adc_en,
@@ -15,6 +16,7 @@ module smp_capture (
   output logic [31:0] buffer_data
 );
 
+  logic       afe_enabled;
   logic       capture_enabled;
   logic [2:0] read_gray_synced;
   logic [2:0] read_count;
@@ -54,8 +56,12 @@ module smp_capture (
     .clk(smp_clk),
     .rst_n(smp_rst_n),
     .d(afe_en),
-    .q(adc_en)
+    .q(afe_enabled)
   );
+
+  // the digitizer's enable is held low in test mode so that scan shift and capture never start it,
+  // while the capture logic keeps the synchronized level and stays testable
+  assign adc_en = afe_enabled & ~test_mode;
 
   sync_2ff u_capture_en_sync (
     .clk(smp_clk),
@@ -85,13 +91,13 @@ module smp_capture (
   end
 
   // rising-edge capture and sample count
-  // a sample is real when adc_en was high at the rising edge that launched its i, one edge earlier
+  // a sample is real when the enable was high at the rising edge that launched its i, one edge earlier
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       launched_q <= 1'b0;
       sample_valid_q <= 1'b0;
     end else begin
-      launched_q <= adc_en;
+      launched_q <= afe_enabled;
       sample_valid_q <= launched_q;
     end
   end
@@ -153,7 +159,7 @@ module smp_capture (
           gap_flags_q[count_after[1:0]] <= gap_pending_q;
         end
       end
-      if (!adc_en) begin
+      if (!afe_enabled) begin
         gap_pending_q <= 1'b1;
         active_q <= 1'b0;
       end else if (boundary) begin

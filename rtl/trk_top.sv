@@ -160,6 +160,7 @@ module trk_top
     .smp_clk(smp_clk),
     .smp_rst_n(smp_rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .afe_en(afe_en),
     .capture_en(capture_en),
     .adc_en(adc_en),
