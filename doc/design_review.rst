@@ -7,7 +7,9 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it and reported the faults they could show. The first review
 looked for faults in ordinary operation (O), in limits, errors and mode
 changes (L) and in budgets (B). A second review of the plan gave findings
-S1 to S5. No requirement was eased. Runs named ``+test=`` are runs of the
+S1 to S5. A third review, of the plan as changed during the work (three
+code words a slot, unwrapped step arbitration, start phases, the update
+window, the scan structure and the measured-set snapshot), gave R1 to R5. No requirement was eased. Runs named ``+test=`` are runs of the
 top-level testbench.
 
 .. list-table::
@@ -200,3 +202,55 @@ top-level testbench.
        both corners is still to be shown after the clock tree.
      - hold and setup in ``capture`` at slow and fast after the clock
        tree, at both levels
+   * - R1
+     - The envelope comparison decides a step on one 1 ms record. At
+       40 dB-Hz the envelope delay's noise is about 15,800 against the
+       threshold of 32,768, so an aligned channel is stepped in about 3% of
+       epochs (1.2% at 42 dB-Hz), and each false step drives the replica
+       about 0.22 chip the wrong way before the comparison steps back.
+     - serious
+     - Open. A step applied only after three consecutive disagreeing
+       records of one sign was built and run on the model and the RTL. It
+       removed the false steps of the strobes case, but a channel started
+       half a period early was then resolved in only 1 of 4 runs within
+       eight epochs at 46 to 50 dB-Hz, so it was not taken. The rule and
+       the threshold need a study at low signal levels.
+     - the model's loop study; no run covers it yet
+   * - R2
+     - A channel restarted while the measurement unit works on it could
+       have its old loop state written over the start's values and an
+       old update queued after the epoch plus eight chunks.
+     - moderate
+     - Already handled: the unit keeps a set of channels started or
+       stopped since the snapshot and tests it in the cycle that commits a
+       channel's store writes and its update, so such a record is fresh,
+       writes nothing and queues nothing.
+     - ``+test=reassign``, ``+test=updates_phase``
+   * - R3
+     - Nothing held the digitizer in scan. Its enable comes from a
+       synchronizer in a scan chain, so shift patterns could start it, and
+       in capture the I and Q flops would take data asynchronous to the
+       test clock.
+     - moderate
+     - ``adc_en`` is held low while ``test_mode`` is 1, and the
+       digitizer must hold ``adc_data`` at 0 while ``adc_en`` is low (an
+       integration requirement on the analog block).
+     - ``+test=capture`` (its scan-capture part checks that the
+       digitizer stays off and that every forwarded word is 0)
+   * - R4
+     - The code loop can move the replica by more than half a lobe cycle
+       in one epoch (a start more than about 0.57 chip off, or a held rate
+       after a skipped record), which the unwrap then misreads, and the
+       comparison mends S with a second step flag.
+     - minor
+     - Open. Clamping the code error to half a lobe cycle was tried
+       together with R1's rule and not taken with it.
+     - none yet
+   * - R5
+     - A skipped record reports its resolved delay with the step count of
+       the last record whose loops ran, so during a pull-in
+       CH_STAT_RESOLVED can be one lobe cycle off.
+     - minor
+     - Kept and stated in the interface specification: a skipped record's
+       resolved delay uses the unchanged step count.
+     - ``+test=half_period`` (CH_STAT reads against the model)

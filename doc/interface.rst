@@ -201,7 +201,8 @@ The digitizer delivers one complex sample per ``adc_clk`` period as 4-bit
 two's complement I and Q (-8 to 7) on ``adc_data[3:0]``. I is launched by
 the rising edge of ``adc_clk`` and Q by the falling edge. Its enable
 ``adc_en`` is ``CTRL.afe_en`` passed through a two-flop synchronizer on
-``adc_clk``. Sample 0 is the sample whose I is launched by the first rising
+``adc_clk``, and it is held low while ``test_mode`` is 1, so that scan
+shift and capture never start the digitizer. Sample 0 is the sample whose I is launched by the first rising
 edge of ``adc_clk`` at which the digitizer sees ``adc_en`` high. Sample
 ``n`` is sample ``n mod 256`` of chunk ``n / 256``, so chunk boundaries are
 set by the digitizer's start and never by reset timing.

@@ -535,9 +535,9 @@ leaves its fresh flag as the start set it, because the start owns the
 channel's loop state.
 
 In the reference model's half-period case, each channel started half a
-subcarrier period off takes exactly one step flag. S then returns to 0
-through the unwrap as the code loop pulls the replica in, while the
-resolved delay converges. Half a period early the envelope delay stays
+subcarrier period off takes exactly one step flag. Over a longer run S then
+returns to 0 through the unwrap as the code loop pulls the replica in,
+while the resolved delay converges. Half a period early the envelope delay stays
 nearer the threshold than half a period late, so a channel that starts
 early can take its step one or two epochs late. The comparison can also
 step an aligned channel whose signal is disturbed, and the unwrap or a
@@ -1174,12 +1174,14 @@ reach inside the design.
      - channels started half a subcarrier period early and late, exactly
        one step flag each, S and the resolved delay against the model
    * - ``+test=reassign``
-     - channels restarted between an epoch and its update release, and
-       started or stopped after an epoch's snapshot (fresh records)
+     - channels started or stopped after an epoch's snapshot (fresh
+       records), accumulators that saturate and reverse
    * - ``+test=collision``
      - a read and a write in one cycle, two CH_CMD writes back to back
    * - ``+test=updates_phase``
-     - the same case at two sample-clock phases, identical records
+     - the same case at two sample-clock phases, identical records, and a
+       channel restarted between an epoch and its update release (the
+       pending update is cancelled)
 
 The model and the testbench exchange each case in its own folder under
 ``tests/cases/``.

@@ -52,6 +52,7 @@ module trk_tb;
   localparam int STREAM_STRICT = 0;
   localparam int STREAM_DROPS = 1;
   localparam int STREAM_FREE = 2;
+  localparam int STREAM_ZERO = 3;
   localparam int CAPTURE_OFF = 0;
   localparam int CAPTURE_ON = 1;
   localparam int CAPTURE_CHANGING = 2;
@@ -766,6 +767,20 @@ module trk_tb;
     int chunk;
     int spacing;
     chunk = -1;
+
+    // in test mode the digitizer is held off, so its pins stay at 0 and every forwarded word is 0
+    if (fwd_mode == STREAM_ZERO) begin
+      for (int w = 0; w < 64; w++) begin
+        if (burst[w] !== 32'h0) begin
+          fail($sformatf("burst %0d word %0d forwarded as 0x%08h in test mode, where the digitizer is off", bursts, w,
+                         burst[w]));
+          break;
+        end
+      end
+      bursts++;
+      return;
+    end
+
     if (fwd_mode == STREAM_STRICT) begin
       chunk = next_chunk;
       for (int w = 0; w < 64; w++) begin
@@ -1385,8 +1400,8 @@ module trk_tb;
     run_scan_capture();
   endtask
 
-  // scan capture puts the sample and AXI registers on clk, and the digitizer model then launches on the
-  // edges of clk, so the capture must take I at the falling edge and Q at the next rising edge of clk
+  // scan capture puts the sample and AXI registers on clk and holds the digitizer off, so the capture takes
+  // the digitizer's idle pins on clk edges and forwards chunks of zeros while the chunk counter runs
   task automatic run_scan_capture();
     logic [31:0] value;
 
@@ -1404,20 +1419,18 @@ module trk_tb;
     repeat (10) @(negedge clk);
     check_reset_values();
 
-    // samples come faster than the replay takes them, so whole chunks are dropped in between
-    fwd_mode = STREAM_DROPS;
+    fwd_mode = STREAM_ZERO;
     must_forward = 1'b0;
     meas_mode = STREAM_FREE;
     status_reads = 1'b0;
     start_case(1'b0);
     wait_bursts(6);
-    expect_register(GAP_COUNT, gaps, 32'hFFFF, "GAP_COUNT in scan capture");
+    if (converting) begin
+      fail("the digitizer converts in test mode, where its enable must stay low");
+    end
     read_register(CHUNK_COUNT, value);
     if (value < bursts || value > bursts + 2) begin
       fail($sformatf("CHUNK_COUNT is %0d after %0d forwarded chunks in scan capture", value, bursts));
-    end
-    if (gaps < 2) begin
-      fail($sformatf("only %0d gaps in scan capture, where the buffer must overflow", gaps));
     end
   endtask
 
