@@ -680,7 +680,9 @@ priority, and the AXI read waits until the store has answered. The store
 words behind them are listed in the Chivilcoy-TRK specification
 (Measurement store), and the fresh bit of CH_STAT_STEPS comes from a
 register beside CH_ACTIVE. CH_STAT_RESOLVED holds the resolved delay of the
-channel's last record, CH_STAT_CARR and CH_STAT_CODE the rates of its last
+channel's last record (for a record whose loops were skipped, e_s with the
+step count left unchanged, so it can be one lobe cycle off during a
+pull-in), CH_STAT_CARR and CH_STAT_CODE the rates of its last
 record whose loops ran, and CH_STAT_STEPS the count S as the last record
 whose loops ran or the last start left it. A record made after a start or
 stop that followed its epoch's snapshot writes none of them. A value not
