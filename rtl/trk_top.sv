@@ -492,10 +492,11 @@ module trk_top
   assign scan_out = part_scan_out;
 
   // every partition sees the same broadcast on every cycle
+  // The data of a cycle without a beat is read by no partition, so it is compared on beats only.
   property broadcast_equal;
     @(posedge clk) disable iff (!core_rst_n)
       (bcast_valid == {PARTITIONS{bcast_valid[0]}})
-      && (bcast_data == {PARTITIONS{bcast_data[0]}})
+      && (!bcast_valid[0] || (bcast_data == {PARTITIONS{bcast_data[0]}}))
       && (bcast_slot == {PARTITIONS{bcast_slot[0]}})
       && (bcast_sos == {PARTITIONS{bcast_sos[0]}})
       && (bcast_eos == {PARTITIONS{bcast_eos[0]}})

@@ -839,7 +839,7 @@ module trk_tb;
 
   // a burst cut short is let go after two idle cycles, and the port checks report its length
   always @(negedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !active) begin
       burst_words = 0;
       burst_idle = 0;
     end else if (fwd_valid) begin
@@ -948,8 +948,9 @@ module trk_tb;
     end
   endtask
 
+  // nothing is judged before the first reset has acted
   always @(negedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !active) begin
       if (beat_index != 0) begin
         records_cut++;
         $display("%t: record of channel %0d cut by the core reset after beat %0d", $realtime, record_channel,
