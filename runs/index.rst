@@ -1,0 +1,70 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - commit
+     - level
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - standard-cell area (um2)
+   * - 01
+     - ``96df6d3``
+     - ``trk_part``
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 224,804
+   * - 02
+     - ``f524b67``
+     - ``trk_part``
+     - placement, stitched
+     - +0.606
+     - 0
+     - not timed
+     -
+     -
+     - 280,025
+   * - 03
+     - ``fb481c0``
+     - ``trk_top``
+     - placement (early partition views)
+     - +0.93
+     - 0
+     - not timed
+     -
+     -
+     - 567,227
+   * - 03
+     - ``ea2c81a``
+     - ``trk_top``
+     - placement, stitched
+     - +0.205
+     - 0
+     - not timed
+     -
+     -
+     - 589,107
+   * - 04
+     - ``05e5341``
+     - ``trk_part``
+     - routed, GDS
+     - +0.107 (sign-off)
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 303,030
+
+Slack is at the slow corner in func mode, hold at the fast corner.
+Placement figures use ideal clocks and placement parasitics; sign-off
+figures use sign-off's own extraction and 5% OCV.
