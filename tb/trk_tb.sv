@@ -990,13 +990,17 @@ module trk_tb;
   // common steps
 
   task automatic apply_reset();
-    // both resets fall from high, so that every asynchronous clear sees an edge whatever the start state
+    // The simulator clears a flop only on its reset's falling edge, and a synchronizer that starts at 0 gives
+    // none. The first reset therefore falls in test mode, where the synchronizers pass the reset ports through.
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
+    test_mode = 1'b1;
     #1;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
-    repeat (20) @(negedge clk);
+    repeat (2) @(negedge clk);
+    test_mode = 1'b0;
+    repeat (18) @(negedge clk);
     active = 1'b1;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
