@@ -16,7 +16,7 @@ ci:
 	signoff run signoff/trk_part.toml --only lock,design,bench,mutants --out build/signoff/ci.trk_part -j 8
 	signoff run signoff/trk_top.toml --only lock,design,bench,mutants --out build/signoff/ci.trk_top -j 8
 	$(MAKE) place-part check-floorplan check-floorplan-fault equivalence-part
-	$(MAKE) LEVEL=trk_top place check check-fault
+	$(MAKE) LEVEL=trk_top place check check-fault part-views
 	signoff run signoff/trk_part.toml --early build/trk_part/6_stitch.def --out build/signoff/ci.trk_part.early -j 4
 	signoff run signoff/trk_top.toml --early build/trk_top/6_stitch.def --out build/signoff/ci.trk_top.early -j 4
 	$(MAKE) LEVEL=trk_part check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault
