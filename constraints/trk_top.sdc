@@ -65,11 +65,11 @@ set_output_delay {*}$axi -min 0.0 $axi_outputs
 
 # resets
 # Both resets are asynchronous, and each is synchronized in every clock domain that it reaches, the
-# partitions' included. Only their wires are bounded, to one functional period, and their release is not
-# timed against a clock. In shift and capture the synchronizers are bypassed, and the tester holds both
-# resets inactive while it shifts or captures.
+# partitions' included. Only their wires are bounded, to one period of the mode's clk, and their release is
+# not timed against a clock. In shift and capture the synchronizers are bypassed, and the tester holds both
+# resets inactive while it shifts or captures, so the bound there is the test clock's period.
 set reset_ports [get_ports {rst_n axi_rst_n}]
-set_max_delay 7.299 -ignore_clock_latency -from $reset_ports
+set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from $reset_ports
 # removal of a raw reset is left to its synchronizer, as above
 set_false_path -hold -from $reset_ports
 
