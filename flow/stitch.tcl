@@ -254,10 +254,10 @@ proc lockup_latch {chain source block_inst leading} {
   }
   [$latch findITerm D] connect $source
   [$latch findITerm GATE_N] connect $clock
-  set tied [odb::dbNet_create $block "scan_lockup_tie_$chain"]
+  set tied [odb::dbNet_create $block "scan_lockup_tie_${chain}_high"]
   [$tie findITerm $tie_port] connect $tied
   [$latch findITerm RESET_B] connect $tied
-  set output [odb::dbNet_create $block "scan_lockup_$chain"]
+  set output [odb::dbNet_create $block "scan_lockup_${chain}_q"]
   [$latch findITerm Q] connect $output
   return $output
 }
