@@ -141,3 +141,14 @@ reason = "the scan flops are swapped in after the floorplan and the chains stitc
 # the digitizer draws 8 mA from its own 1.2 V supply
 [power]
 macro_mw.afe_digitizer = 9.6
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch ahead of the falling-edge capture flops in scan chain order, open while clk is low"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within a word selects nothing"
