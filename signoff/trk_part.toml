@@ -87,3 +87,9 @@ name = "afe_digitizer"
 lef = "views/afe_digitizer.lef"
 lib = { slow = "views/afe_digitizer_slow.lib", typical = "views/afe_digitizer_typ.lib", fast = "views/afe_digitizer_fast.lib" }
 model = ["tb/trk_bench_pkg.sv", "tb/afe_digitizer_model.sv"]
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["bcast_gap"]
+reason = "the broadcast carries the chunk's gap flag for every reader; the top keeps the gap state of each epoch, so the partition has no use for it"
