@@ -32,16 +32,21 @@ layout_checks_11_finish = placement routed route_violations antennas
 # From the clock tree on every mode is timed at two corners, so each mode has two scenes, and laypnr
 # warns (STA-1556) at each command that names no scene and so takes the mode's first one.
 # Once input delays take a reference pin behind the tree, laypnr counts an input that nothing reads as an
-# unconstrained endpoint (bcast_gap of the partition), which OpenROAD doesn't. The check 'timed' then
-# fails on it, so the stages check their endpoints themselves and pass that warning alone.
-backend_allow = STA-1556,STA-9764:first bcast_gap
+# unconstrained endpoint (bcast_gap of the partition, the two low bits of each AXI address at the top),
+# which OpenROAD doesn't. The check 'timed' then fails on it, so the stages check their endpoints
+# themselves and pass that warning alone.
+backend_allow = STA-1556,STA-9764:first bcast_gap,STA-9764:first s_axi_araddr[0]
 layout_allow_7_cts = $(backend_allow)
 layout_allow_8_global_route = $(backend_allow)
 # The router names the technology LEF's rules that no routing step applies (DRT-9890): preferred via
 # enclosures, metal density, which fill and the kit's deck judge, and current density.
-layout_allow_9_route = $(backend_allow),DRT-9890
-layout_allow_10_route_repair = $(backend_allow),DRT-9890
-layout_allow_11_finish = $(backend_allow),DRT-9890
+# The antenna check names the input pins whose LEF gives no gate area (ANT-9312): at the top the digitizer's
+# enable, which has a diode beside it from global routing, its analog inputs, and each partition's bcast_gap,
+# which nothing reads.
+route_allow = $(backend_allow),DRT-9890,ANT-9312:afe_digitizer/adc_en
+layout_allow_9_route = $(route_allow)
+layout_allow_10_route_repair = $(route_allow)
+layout_allow_11_finish = $(route_allow)
 
 # $(call layout,SCRIPT,LOG,STAGE)
 # messages at which a level's stages may go on: the top's antenna inputs have no digital timing by design
