@@ -1,5 +1,9 @@
 LEVEL ?= trk_part
 
+# settings that only some levels give, empty unless the level's configuration sets them
+export CLOCK_ALIGNMENTS =
+export ANTENNA_GUARDED_BLOCKS =
+
 include tools/flow.mk
 include tools/checks.mk
 include flow/platform.mk
@@ -85,7 +89,8 @@ $(SYNTH_NETLIST_FILES): $(SYNTH_DIR)/synth.sum
 
 # settings that each stage reads
 common_settings = DESIGN_NAME DONT_USE_CELLS SIGNAL_WIRE_LAYERS CLOCK_WIRE_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-1_floorplan_settings = DIE_AREA CORE_AREA PLACE_SITE MACRO_PLACE_HALO IO_PIN_LAYER IO_PIN_LAYERS MACRO_KEEP_OUTS BAND_STAGES
+1_floorplan_settings = DIE_AREA CORE_AREA PLACE_SITE MACRO_PLACE_HALO IO_PIN_LAYER IO_PIN_LAYERS MACRO_KEEP_OUTS BAND_STAGES \
+  MEMORY_FRONT_CELLS
 2_scan_settings = SCAN_CELL_MAP SCAN_ENABLE_PIN
 3_tap_settings = MACRO_PLACE_HALO
 4_grid_settings =
@@ -151,7 +156,7 @@ backend_inputs = flow/scenes.tcl tools/flow.mk $(mode_constraints) $(FAST_LIB_FI
 
 7_cts_scripts = flow/cts.tcl $(backend_inputs)
 7_cts_settings = TIMING_MODES CTS_CLUSTER_SIZE CTS_MAX_SKEW CLOCK_BRANCH_BUFFER CLOCK_BRANCH_SIZES EARLY_CLOCK_PINS \
-  MEMORY_CLOCK_ADVANCE MACRO_PLACE_HALO DESIGN_REPAIR_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_UNCERTAINTY \
+  MEMORY_CLOCK_ADVANCE CLOCK_ALIGNMENTS MACRO_PLACE_HALO DESIGN_REPAIR_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_UNCERTAINTY \
   HOLD_DELAY_CELLS
 
 $(eval $(call layout_stage,7_cts,$(RESULTS_DIR)/6_stitch.odb))
@@ -160,7 +165,7 @@ cts: $(RESULTS_DIR)/7_cts.odb
 
 8_global_route_scripts = flow/global_route.tcl $(backend_inputs)
 8_global_route_settings = TIMING_MODES EARLY_CLOCK_PINS DESIGN_REPAIR_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_UNCERTAINTY \
-  HOLD_DELAY_CELLS GLOBAL_ROUTE_ADJUSTMENTS GLOBAL_ROUTE_ROUNDS ANTENNA_DIODE_CELL ANTENNA_RATIO_MARGIN
+  HOLD_DELAY_CELLS GLOBAL_ROUTE_ADJUSTMENTS GLOBAL_ROUTE_ROUNDS ANTENNA_DIODE_CELL ANTENNA_RATIO_MARGIN ANTENNA_GUARDED_BLOCKS
 
 $(eval $(call layout_stage,8_global_route,$(RESULTS_DIR)/7_cts.odb))
 
@@ -186,7 +191,7 @@ $(eval $(call layout_stage,10_route_repair,$(RESULTS_DIR)/9_route.odb))
 
 $(eval $(call layout_stage,11_finish,$(RESULTS_DIR)/10_route_repair.odb))
 
-$(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v: $(RESULTS_DIR)/11_finish.odb
+$(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/11_finish.odb
 
 finish: $(RESULTS_DIR)/11_finish.odb
 
@@ -195,9 +200,10 @@ KLAYOUT_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 GDS_FILES = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds) \
   $(ADDITIONAL_GDS)
 
-$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/11_finish.odb scripts/gds_merge.py
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/11_finish.odb scripts/gds_merge.py $(ADDITIONAL_GDS)
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(RESULTS_DIR)/final.def --top $(DESIGN_NAME) \
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
+	  $(foreach box,$(GDS_BLACKBOXES),--blackbox $(box)) \
 	  --map $(KLAYOUT_MAP) --out $@ > $(LOG_DIR)/gds_merge.log 2>&1 || { cat $(LOG_DIR)/gds_merge.log; exit 1; }
 	@tail -1 $(LOG_DIR)/gds_merge.log
 
@@ -207,3 +213,36 @@ $(RESULTS_DIR)/final.png: $(RESULTS_DIR)/11_finish.odb scripts/layout_picture.tc
 	  { tail $(LOG_DIR)/picture.log; exit 1; }
 
 gds: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.png
+
+# flat timing across both levels and the clock report, from the final layouts or the latest placed top
+FLAT_TOP_NETLIST ?= $(firstword $(wildcard build/trk_top/final.v) build/trk_top/6_stitch.v)
+FLAT_TOP_DEF ?= $(firstword $(wildcard build/trk_top/final.def) build/trk_top/6_stitch.def)
+FLAT_ARGS = --part-netlist build/trk_part/final.v --part-def build/trk_part/final.def \
+  --top-netlist $(FLAT_TOP_NETLIST) --top-def $(FLAT_TOP_DEF)
+
+.PHONY: flat-timing flat-timing-fault clock-report clock-report-fault
+
+flat-timing:
+	python3 scripts/flat_timing/flat_timing.py $(FLAT_ARGS)
+
+clock-report:
+	python3 scripts/clock_report/clock_report.py $(FLAT_ARGS)
+
+# a copy of the top netlist without u_part3 must stop the flat timing
+flat-timing-fault:
+	@mkdir -p build/flat/faults
+	@awk '/^ trk_part u_part3 / {skip = 1} !skip {print} skip && /\);$$/ {skip = 0}' $(FLAT_TOP_NETLIST) > build/flat/faults/no_part3.v
+	@! python3 scripts/flat_timing/flat_timing.py $(FLAT_ARGS) --top-netlist build/flat/faults/no_part3.v --modes func \
+	  --out build/flat/faults/no_part3 > /dev/null
+	@grep -q 'no instance u_part3' build/flat/faults/no_part3/summary.txt
+	@echo "the flat timing failed on the netlist without u_part3, as it must"
+
+# a partition SPEF with one loaded net taken out must stop the clock report
+clock-report-fault:
+	@mkdir -p build/flat/faults
+	@awk '/^\*D_NET/ {n++; skip = (n == 1000)} !skip {print} skip && /^\*END/ {skip = 0}' build/trk_part/final.spef \
+	  > build/flat/faults/part_missing_net.spef
+	@! python3 scripts/clock_report/clock_report.py $(FLAT_ARGS) --part-spef-slow build/flat/faults/part_missing_net.spef \
+	  --part-spef-fast build/flat/faults/part_missing_net.spef --out build/flat/faults/clock_missing_net > /dev/null
+	@grep -q 'FAIL part at slow: .*nets without parasitics' build/flat/faults/clock_missing_net/clock_report.txt
+	@echo "the clock report failed on the SPEF without one net, as it must"

@@ -3,6 +3,23 @@ load_scenes
 
 set block [ord::get_db_block]
 
+# partial placement blockages steer the global placement only, and would keep the tree and the repairs from
+# buffering across them
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# nets to a block's analog pins carry no digital signal, so no buffer or repair may touch them
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "ANALOG" && [$iterm getNet] ne "NULL"} {
+      set_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
+  }
+}
+
 # a buffer at every port, so that the parent drives and loads one known cell
 buffer_ports -inputs -outputs
 detailed_placement
@@ -49,6 +66,9 @@ proc driver_of {net} {
 proc position {iterm} {
   lassign [$iterm getAvgXY] found x y
   list $x $y
+}
+proc pin_of {iterm} {
+  get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # each leaf net with its clock, told by the gate or port above the tree, the count of inverters to it and
@@ -166,8 +186,11 @@ proc before_pin {iterm} {
 lassign $::env(MEMORY_CLOCK_ADVANCE) least_advance most_advance
 set middle [expr {($least_advance + $most_advance) / 2}]
 set slow_scene [lindex $::env(TIMING_MODES) 0]_slow
-proc advance_of {name scene} {
-  expr {[mean_clock_arrival clk $scene] - [clock_arrival [get_pins $name] $scene]}
+proc advance_of {name scene {mean ""}} {
+  if {$mean eq ""} {
+    set mean [mean_clock_arrival clk $scene]
+  }
+  expr {$mean - [clock_arrival [get_pins $name] $scene]}
 }
 
 # the cell of a branch buffer that brings the memories' advances nearest the middle of their range
@@ -190,7 +213,69 @@ proc size_for_advance {buffer names scene middle} {
   estimate_parasitics -placement
 }
 
-size_for_advance $trunk [lmap early $early_pins {lindex $early 2}] $slow_scene $middle
+set early_names [lmap early $early_pins {lindex $early 2}]
+size_for_advance $trunk $early_names $slow_scene $middle
+
+# tap of the memory branch
+# Where the registers sit far behind the root, as at a parent whose blocks bring their own latency, the
+# branch starts instead at the tree net whose arrival puts the memories nearest the middle of their range.
+# A tap must have room for one more load under the fanout limit. The trials take the registers' mean once,
+# without the branch, because it takes seconds at the parent.
+set mean [mean_clock_arrival clk $slow_scene]
+set worst [tcl::mathfunc::max {*}[lmap name $early_names {advance_of $name $slow_scene $mean}]]
+if {$worst > $most_advance} {
+  # the branch keeps its strong buffer here, since a weak one would slow the memories' clock edge and
+  # lengthen their hold
+  set trunk_inst [$block findInst [get_full_name $trunk]]
+  $trunk_inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_BRANCH_BUFFER)]
+  estimate_parasitics -placement
+  set trunk_input [lindex [lmap iterm [$trunk_inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set trunk_root [$trunk_input getNet]
+  set root_arrival [clock_arrival [pin_of $trunk_input] $slow_scene]
+  set branch_delay [expr {[tcl::mathfunc::max {*}[lmap name $early_names {clock_arrival [get_pins $name] $slow_scene}]] - $root_arrival}]
+  lassign [position $trunk_input] trunk_x trunk_y
+
+  # the branch's input loads the root and so moves every register behind it
+  $trunk_input disconnect
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk $slow_scene]
+  set wanted [expr {$mean - $middle - $branch_delay}]
+
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $trunk_root || [llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      continue
+    }
+    if {[catch {clock_arrival [pin_of $driver] $slow_scene} arrival] || abs($arrival - $wanted) > 0.3} {
+      continue
+    }
+    lassign [position $driver] x y
+    lappend candidates [list $net [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]]
+  }
+
+  set best ""
+  foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 11] {
+    lassign $candidate net distance
+    $trunk_input connect $net
+    estimate_parasitics -placement
+    set gap [tcl::mathfunc::max {*}[lmap name $early_names {expr {abs([advance_of $name $slow_scene $mean] - $middle)}}]]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+    }
+    $trunk_input disconnect
+  }
+  if {$best eq ""} {
+    error [format "no tree net arrives near %.3f ns at %s for the memory branch" $wanted $slow_scene]
+  }
+  $trunk_input connect $best
+  estimate_parasitics -placement
+  puts [format "memory branch taps %s, %.3f ns from the middle of the range" [$best getName] $best_gap]
+}
 foreach early $early_pins {
   lassign $early iterm root name
   set label [string map {. _ / _} $name]
@@ -211,6 +296,51 @@ foreach early $early_pins {
     error [format "%s is clocked %.3f ns ahead of the registers, outside %s ns" $name $advance $::env(MEMORY_CLOCK_ADVANCE)]
   }
 }
+
+# clocks aligned with another clock's registers
+# Such a clock comes from the same source outside and is timed with the other, but its own tree is short. A
+# chain of buffers goes between its port and the gates that lead it into its tree, until its registers' mean
+# arrival meets the other's. In the test modes those gates take clk from the tree, which has balanced them
+# already, so the chain stays out of that way.
+foreach pair $::env(CLOCK_ALIGNMENTS) {
+  lassign [split $pair :] clock reference
+  set net [[$block findBTerm $clock] getNet]
+  set target [mean_clock_arrival $reference $slow_scene]
+  set gap [expr {$target - [mean_clock_arrival $clock $slow_scene]}]
+  set chain 0
+  while {$gap > 0} {
+    if {$chain == 60} {
+      error [format "%s is still %.3f ns ahead of %s after %d buffers" $clock $gap $reference $chain]
+    }
+    set buffer [insert_buffer -buffer_cell $::env(CLOCK_BRANCH_BUFFER) -net [get_nets [$net getName]] \
+      -buffer_name ${clock}_align -net_name ${clock}_align]
+    estimate_parasitics -placement
+    set step [expr {$gap - ($target - [mean_clock_arrival $clock $slow_scene])}]
+    set gap [expr {$gap - $step}]
+    incr chain
+    lappend branch_buffers $buffer
+    if {$gap < 0 || $step <= 0} {
+      set inst [$block findInst [get_full_name $buffer]]
+      set best ""
+      foreach size $::env(CLOCK_BRANCH_SIZES) {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set remaining [expr {abs($target - [mean_clock_arrival $clock $slow_scene])}]
+        if {$best eq "" || $remaining < $best_remaining} {
+          set best $size
+          set best_remaining $remaining
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      estimate_parasitics -placement
+      break
+    }
+  }
+  set gap [expr {$target - [mean_clock_arrival $clock $slow_scene]}]
+  puts [format "%s: %d buffers after its port, registers %.3f ns from the mean of %s at %s" \
+    $clock $chain $gap $reference $slow_scene]
+}
+
 set_dont_touch $branch_buffers
 detailed_placement
 

@@ -6,7 +6,9 @@ set block [ord::get_db_block]
 
 # diodes at blocks whose abstracts give no antenna figures
 # The antenna check sees nothing beyond the edge of such a block, so each of its inputs and each gate that it
-# drives gets a diode beside it. The kit's memories carry their figures and get none.
+# drives gets a diode beside it. The kit's memories carry their figures and get none. The blocks named in
+# ANTENNA_GUARDED_BLOCKS get diodes although their abstracts carry figures, because sign-off and the kit's
+# deck pass most faults on nets across a block's edge, and nothing after this stage would catch a wrong figure.
 set diode [[ord::get_db] findMaster $::env(ANTENNA_DIODE_CELL)]
 set diode_pin [lindex [lmap mterm [$diode getMTerms] {expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}}] 0]
 set diodes 0
@@ -21,12 +23,12 @@ foreach inst [$block getInsts] {
       incr figures
     }
   }
-  if {$figures} {
+  if {$figures && [$master getName] ni $::env(ANTENNA_GUARDED_BLOCKS)} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
       continue
     }
     set guarded [expr {[$iterm isInputSignal] ? [list $iterm] : [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]}]
@@ -42,7 +44,7 @@ foreach inst [$block getInsts] {
 if {$diodes} {
   global_connect
   detailed_placement
-  puts "$diodes diodes at blocks without antenna figures"
+  puts "$diodes diodes at the pins of blocks"
 }
 
 # routing capacity

@@ -45,11 +45,32 @@ proc read_mode {mode} {
   }
 }
 
+# The port budgets take their reference register from every scene loaded. Read again in the same session,
+# the first mode would also see the other modes, whose clocks are still ideal there and reach registers that
+# the first mode's clk never reaches (those behind the test clock muxes), and could take one of these. The
+# other modes' clocks are therefore held at their first cells while it is read.
 proc read_modes {} {
-  foreach mode $::env(TIMING_MODES) {
+  set first [lindex $::env(TIMING_MODES) 0]
+  set others [lrange $::env(TIMING_MODES) 1 end]
+  set held {}
+  foreach mode $others {
+    set_mode $mode
+    set loads {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend loads {*}[get_pins -of_objects [get_nets -of_objects $source] -filter "direction == input"]
+      }
+    }
+    set_disable_timing $loads
+    dict set held $mode $loads
+  }
+  read_mode $first
+  foreach mode $others {
+    set_mode $mode
+    unset_disable_timing [dict get $held $mode]
     read_mode $mode
   }
-  set_mode [lindex $::env(TIMING_MODES) 0]
+  set_mode $first
 }
 
 # worst slack of each path group, late and early, in every scene

@@ -16,12 +16,18 @@ foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
 }
 
-# writing_views leaves the driver off the clock port, where the parent's tree would otherwise be counted twice
+# extracted wires of the routed block
+# The kit's extraction rules hold one nominal model, so every corner reads the same parasitics.
+read_spef $::env(VIEWS_SPEF)
+
+# the block's own tree, so that its latency goes into every arc and into the clock pin's insertion delay
+# writing_views leaves the driver off the clock port, where the parent's tree would otherwise be counted twice.
+set ::clock_tree_built 1
 set writing_views 1
 read_sdc $::env(VIEWS_SDC)
-
-set_wire_rc -signal -layers $::env(SIGNAL_WIRE_LAYERS)
-set_wire_rc -clock -layers $::env(CLOCK_WIRE_LAYERS)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${name}_$::env(VIEWS_CORNER) -cell_name $name $::env(VIEWS_OUTPUT)
+
+# the latency that the parent's tree is balanced against
+puts [format "mean register clock arrival %.3f ns" [mean_clock_arrival clk]]

@@ -1,6 +1,7 @@
 """Merge a routed DEF with the layouts of its cells and memories into one GDS."""
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -13,6 +14,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then the cells' LEFs")
     parser.add_argument("--gds", action="append", required=True, help="layouts of the cells and memories")
     parser.add_argument("--map", required=True, help="layer map of the kit")
+    parser.add_argument("--blackbox", action="append", default=[],
+                        help="master that has no drawn layout and stays an empty cell")
     parser.add_argument("--out", required=True, help="merged GDS")
     args = parser.parse_args()
 
@@ -23,10 +26,10 @@ def main():
         layout.read(path)
         cell_layouts.append(layout)
 
-    # LEF paths are given whole, so the vias and pins don't depend on the folder that the DEF lies in
+    # LEF paths are made absolute, because the reader takes relative ones from the DEF's folder
     config = db.LEFDEFReaderConfiguration()
     config.map_file = args.map
-    config.lef_files = args.lef
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     config.macro_layouts = cell_layouts
     config.macro_resolution_mode = 2
@@ -40,14 +43,20 @@ def main():
     if top is None:
         sys.exit(f"{args.def_file} holds no cell {args.top}")
 
-    # every placed master must come with a drawn layout
+    # every placed master must come with a drawn layout, but for the black boxes, which are written empty
     missing = set()
     for instance in top.each_inst():
         child = instance.cell
-        if child.is_ghost_cell() or child.bbox().empty():
+        if child.name in args.blackbox:
+            child.clear()
+            child.ghost_cell = False
+        elif child.is_ghost_cell() or child.bbox().empty():
             missing.add(child.name)
     if missing:
         sys.exit(f"no layout for {len(missing)} masters: {' '.join(sorted(missing))}")
+    unused = set(args.blackbox) - {instance.cell.name for instance in top.each_inst()}
+    if unused:
+        sys.exit(f"black boxes not placed in {args.top}: {' '.join(sorted(unused))}")
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"

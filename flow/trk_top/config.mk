@@ -19,6 +19,8 @@ export IO_PIN_MACROS = rf_in_*:afe_digitizer
 export MACRO_KEEP_OUTS = afe_digitizer:40
 # cells held in the band over each partition's ports, by name prefix, with % for the partition's number
 export BAND_STAGES = u_dump%. u_bcast.g_part[%]. u_upd.g_part[%].
+# registers held in front of the store's pins: its read data and the arbiter's address, data and controls
+export MEMORY_FRONT_CELLS = u_ctrl.u_store. u_ctrl.u_arbiter.memory_
 # the top's cells share the band and the west zone with some 200 band signals, so they take at most half of the free area
 export CELL_UTILIZATION_MAX = 50
 
@@ -31,7 +33,9 @@ export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
 
 # placement
-export PLACE_DENSITY = 0.60
+# At 0.60 the west zone could not hold the measurement unit, which spread east along the band: 417 signals
+# crossed it between the first two partitions after placement, against 181 at 0.75.
+export PLACE_DENSITY = 0.75
 export PLACE_SEED = 1
 
 # routing and wire estimates
@@ -47,18 +51,24 @@ layout_inputs += $(layout_views)
 # a stage passes its values on to the stages and synthesis that it rebuilds, so each is set whole
 memory_lefs := $(ADDITIONAL_LEFS)
 memory_libs := $(ADDITIONAL_LIBS)
-build/$(DESIGN_NAME)/%.odb check check-fault: ADDITIONAL_LEFS = $(memory_lefs) views/afe_digitizer.lef $(part_views)/trk_part.lef
-build/$(DESIGN_NAME)/%.odb check check-fault: ADDITIONAL_LIBS = $(memory_libs) views/afe_digitizer_slow.lib $(part_views)/trk_part_slow.lib
+top_layout_targets = build/$(DESIGN_NAME)/%.odb build/$(DESIGN_NAME)/final.gds build/$(DESIGN_NAME)/final.png check check-fault
+$(top_layout_targets): ADDITIONAL_LEFS = $(memory_lefs) views/afe_digitizer.lef $(part_views)/trk_part.lef
+$(top_layout_targets): ADDITIONAL_LIBS = $(memory_libs) views/afe_digitizer_slow.lib $(part_views)/trk_part_slow.lib
+# the stages after placement time the fast corner too
+export ADDITIONAL_FAST_LIBS = views/afe_digitizer_fast.lib $(part_views)/trk_part_fast.lib
 build/synth/$(DESIGN_NAME)/%: ADDITIONAL_LEFS = $(memory_lefs)
 build/synth/$(DESIGN_NAME)/%: ADDITIONAL_LIBS = $(memory_libs)
 
-# partition views, from its placed database until it is routed
+# partition views, from its routed database and extracted wires
 # The partition's own flow brings its database up to date first, and reruns only the stages whose inputs
 # changed, so the views and every top stage after them are rebuilt only when the partition changes.
-PART_VIEWS_DB ?= build/trk_part/6_stitch.odb
+PART_VIEWS_DB ?= build/trk_part/final.odb
+PART_VIEWS_SPEF ?= build/trk_part/final.spef
 
 $(PART_VIEWS_DB): FORCE
 	@$(MAKE) --no-print-directory LEVEL=trk_part $@
+
+$(PART_VIEWS_SPEF): $(PART_VIEWS_DB)
 
 part_setting = $(shell sed -n 's/^export $(1) = //p' flow/trk_part/config.mk)
 view_tag_slow = slow_1p08V
@@ -75,9 +85,46 @@ $(part_views)/%.lef: $(PART_VIEWS_DB) flow/views.tcl
 	@VIEWS_DB=$(PART_VIEWS_DB) VIEWS_CORNER=abstract VIEWS_OUTPUT=$@ \
 	  $(call layout_check,flow/views.tcl,$(@D)/logs/abstract.log) || { tail -20 $(@D)/logs/abstract.log; exit 1; }
 
-$(part_views)/trk_part_%.lib: $(PART_VIEWS_DB) flow/views.tcl constraints/trk_part.func.sdc constraints/trk_part.sdc
+$(part_views)/trk_part_%.lib: $(PART_VIEWS_DB) $(PART_VIEWS_SPEF) flow/views.tcl constraints/trk_part.func.sdc constraints/trk_part.sdc
 	@mkdir -p $(@D)/logs
-	@VIEWS_DB=$(PART_VIEWS_DB) VIEWS_CORNER=$* VIEWS_LIBS='$(call view_libs,$*)' VIEWS_OUTPUT=$@ \
-	  VIEWS_SDC=constraints/trk_part.func.sdc SIGNAL_WIRE_LAYERS='$(call part_setting,SIGNAL_WIRE_LAYERS)' \
-	  CLOCK_WIRE_LAYERS='$(call part_setting,CLOCK_WIRE_LAYERS)' \
+	@VIEWS_DB=$(PART_VIEWS_DB) VIEWS_SPEF=$(PART_VIEWS_SPEF) VIEWS_CORNER=$* VIEWS_LIBS='$(call view_libs,$*)' \
+	  VIEWS_OUTPUT=$@ VIEWS_SDC=constraints/trk_part.func.sdc \
 	  $(call layout_check,flow/views.tcl,$(@D)/logs/$*.log) || { tail -20 $(@D)/logs/$*.log; exit 1; }
+
+# clock tree
+# The partitions' clock pins are sinks whose own latency, about 1.4 ns at the slow corner, comes from their
+# timing views, so the tree reaches them that much earlier than the top's registers.
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.15
+export CLOCK_BRANCH_BUFFER = sg13g2_buf_8
+export CLOCK_BRANCH_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+# the sample buffer's read port and the measurement store; the buffer's write port is on the sample clock
+export EARLY_CLOCK_PINS = u_buffer.u_mem/B_CLK u_ctrl.u_store.u_mem/A_CLK
+export MEMORY_CLOCK_ADVANCE = 0.6 0.8
+# axi_clk is divided from clk outside and aligned with it at the ports, so its registers take clk's insertion delay
+export CLOCK_ALIGNMENTS = axi_clk:clk
+
+# repair after the tree
+# Sign-off times the slow corner on wires extracted with its maximum rules, about 11% above the flow's nominal
+# ones, and read setup 0.16 ns below the flow's last figure on a first run, so repairs keep 0.2 ns in hand.
+export DESIGN_REPAIR_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.05
+export MEMORY_HOLD_UNCERTAINTY = 0.1
+export HOLD_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
+# global routing
+export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
+export GLOBAL_ROUTE_ROUNDS = 100
+export ANTENNA_DIODE_CELL = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 10
+export ANTENNA_GUARDED_BLOCKS = trk_part
+
+# fill
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# layout
+# the partition is drawn from its own run, and the digitizer, whose layout comes with the analog block,
+# stays an empty cell
+ADDITIONAL_GDS = build/trk_part/final.gds
+GDS_BLACKBOXES = afe_digitizer

@@ -153,6 +153,91 @@ if {$placed != [llength [get_ports *]]} {
   error "ports left without a place: $placed placed of [llength [get_ports *]]"
 }
 
+# a region that holds the cells whose names start with one of the prefixes, with the logic that only they
+# read, which would otherwise crowd the region's edges
+# Without a top edge, the region is as tall as it must be to hold its cells at half density, because the
+# placer keeps every other cell out of a region.
+proc hold_in_region {name left bottom right top prefixes} {
+  global block dbu
+  set region [odb::dbRegion_create $block $name]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set instance_name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $instance_name] == 0} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+  set named [llength [$group getInsts]]
+  if {$named == 0} {
+    error "no cells found for $name"
+  }
+
+  # each gate whose loads all lie in the group joins it, back through the gates that feed it
+  set queue [$group getInsts]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set source [lindex [lmap candidate [$net getITerms] {expr {[$candidate isOutputSignal] ? $candidate : [continue]}}] 0]
+      if {$source eq ""} {
+        continue
+      }
+      set gate [$source getInst]
+      set master [$gate getMaster]
+      if {[$gate getGroup] ne "NULL" || [$master isBlock] || [$master findMTerm CLK] ne "NULL" ||
+          [$master findMTerm GATE] ne "NULL" || [$master findMTerm GATE_N] ne "NULL"} {
+        continue
+      }
+      set inside 1
+      foreach output [$gate getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        if {[llength [[$output getNet] getBTerms]]} {
+          set inside 0
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && [[$load getInst] getGroup] ne $group} {
+            set inside 0
+          }
+        }
+      }
+      if {$inside} {
+        $group addInst $gate
+        lappend queue $gate
+      }
+    }
+  }
+  if {$top eq ""} {
+    set area 0.0
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set top [expr {$bottom + round(2.0 * $area / ($right - $left))}]
+  }
+  odb::dbBox_create $region $left $bottom $right $top
+  puts [format "%s: x %.2f to %.2f, y %.2f to %.2f, %d named cells and %d gates of their own" $name \
+    [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] [expr {double($bottom) / $dbu}] \
+    [expr {double($top) / $dbu}] $named [expr {[llength [$group getInsts]] - $named}]]
+}
+
+# the store's own registers in front of its pins
+# The store's pins face north, and a register of its read data or write data placed south of it drew its wire
+# over the memory, where only Metal5 and TopMetal1 pass between the memory grid's straps.
+set store_box [[$block findInst $store] getBBox]
+set store_front [expr {[$store_box yMax] + round($halo_y * $dbu)}]
+hold_in_region store_front [$store_box xMin] $store_front [$store_box xMax] "" $::env(MEMORY_FRONT_CELLS)
+
 # band stages above their partitions' port columns
 # Each partition's dump stage and final broadcast and update registers are held in a region of the band over
 # the partition's east column, from its westmost port to its east edge, so that the wires down to the ports
@@ -166,25 +251,20 @@ foreach partition $partitions {
     }
   }
   set right [[[$block findInst $partition] getBBox] xMax]
-  set region [odb::dbRegion_create $block band$number]
-  odb::dbBox_create $region $left [expr {round(($band_bottom + $halo_y) * $dbu)}] $right [$core yMax]
-  set group [odb::dbGroup_create $region band$number]
-  set members 0
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    foreach prefix $::env(BAND_STAGES) {
-      if {[string first [string map [list % $number] $prefix] $name] == 0} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  if {$members == 0} {
-    error "no band stage cells found for $partition"
-  }
-  puts [format "band%d over %s: x %.2f to %.2f, %d cells" $number $partition \
-    [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] $members]
+  hold_in_region band$number $left [expr {round(($band_bottom + $halo_y) * $dbu)}] $right [$core yMax] \
+    [string map [list % $number] $::env(BAND_STAGES)]
+  lappend stage_spans $left $right
+}
+
+# the band between the stage regions
+# It carries the links along the strip on Metal3 and Metal5, so the placer may fill only a fifth of it. The
+# measurement unit then keeps to the west zone and the band's west end, rather than spilling past the first
+# stage region, where the collector's and the update sender's registers had drawn 130 signals back across it.
+# The clock tree stage removes these blockages, so that the tree and the repairs can buffer along the band.
+set band_fill 20
+foreach {west east} [lrange $stage_spans 1 end-1] {
+  set blockage [odb::dbBlockage_create $block $west [expr {round($band_bottom * $dbu)}] $east [$core yMax]]
+  $blockage setMaxDensity $band_fill
 }
 
 foreach inst [concat $partitions $digitizer $buffer $store] {
