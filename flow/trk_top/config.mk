@@ -65,8 +65,10 @@ build/synth/$(DESIGN_NAME)/%: ADDITIONAL_LIBS = $(memory_libs)
 PART_VIEWS_DB ?= build/trk_part/final.odb
 PART_VIEWS_SPEF ?= build/trk_part/final.spef
 
+# The partition is built in an environment of its own, so that none of the top's exported settings reach it.
 $(PART_VIEWS_DB): FORCE
-	@$(MAKE) --no-print-directory LEVEL=trk_part $@
+	@env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" TMPDIR="$${TMPDIR:-/tmp}" PYTHON_EXE="$$PYTHON_EXE" \
+	  $(MAKE) --no-print-directory LEVEL=trk_part $@
 
 $(PART_VIEWS_SPEF): $(PART_VIEWS_DB)
 
@@ -105,10 +107,8 @@ export MEMORY_CLOCK_ADVANCE = 0.6 0.8
 export CLOCK_ALIGNMENTS = axi_clk:clk
 
 # repair after the tree
-# Sign-off times the slow corner on wires extracted with its maximum rules, about 11% above the flow's nominal
-# ones, and read setup 0.16 ns below the flow's last figure on a first run, so repairs keep 0.2 ns in hand.
 export DESIGN_REPAIR_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0.2
+export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 export MEMORY_HOLD_UNCERTAINTY = 0.1
 export HOLD_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
@@ -119,6 +119,10 @@ export GLOBAL_ROUTE_ROUNDS = 100
 export ANTENNA_DIODE_CELL = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 10
 export ANTENNA_GUARDED_BLOCKS = trk_part
+
+# repair on extracted wires
+# the capacitance scales of sign-off's slow and fast corners
+export EXTRACTION_CAP_SCALES = slow 1.12 fast 0.88
 
 # fill
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
