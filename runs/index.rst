@@ -64,6 +64,26 @@ Runs
      - 0
      - 0
      - 303,030
+   * - 05
+     - ``5c1df46``
+     - ``trk_part``
+     - whole sign-off, SIGNOFF PASS
+     - +0.107
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 303,034
+   * - 06
+     - ``1f34722``
+     - ``trk_top``
+     - routed, whole sign-off
+     - -0.437
+     - -0.718
+     - met
+     - 0
+     - see record
+     - 604,371
 
 Slack is at the slow corner in func mode, hold at the fast corner.
 Placement figures use ideal clocks and placement parasitics; sign-off
