@@ -24,7 +24,7 @@ project, which has no locked files beside it)::
 
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no locked files beside that copy)
   PASS  design       14 of 14 items passed, 2 s
   PASS  size         2 of 2 items passed, 5 s
   FAIL  structure    4 of 6 items passed, 21 s
