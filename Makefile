@@ -3,6 +3,8 @@ LEVEL ?= trk_part
 # settings that only some levels give, empty unless the level's configuration sets them
 export CLOCK_ALIGNMENTS =
 export ANTENNA_GUARDED_BLOCKS =
+export EXTRACTION_CAP_SCALES =
+export CTS_CLUSTER_DIAMETER =
 
 include tools/flow.mk
 include tools/checks.mk
@@ -155,7 +157,7 @@ export LAYER_RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 backend_inputs = flow/scenes.tcl tools/flow.mk $(mode_constraints) $(FAST_LIB_FILES) $(LAYER_RC_FILE)
 
 7_cts_scripts = flow/cts.tcl $(backend_inputs)
-7_cts_settings = TIMING_MODES CTS_CLUSTER_SIZE CTS_MAX_SKEW CLOCK_BRANCH_BUFFER CLOCK_BRANCH_SIZES EARLY_CLOCK_PINS \
+7_cts_settings = TIMING_MODES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_BRANCH_BUFFER CLOCK_BRANCH_SIZES EARLY_CLOCK_PINS \
   MEMORY_CLOCK_ADVANCE CLOCK_ALIGNMENTS MACRO_PLACE_HALO DESIGN_REPAIR_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_UNCERTAINTY \
   HOLD_DELAY_CELLS
 
@@ -182,12 +184,12 @@ route: $(RESULTS_DIR)/9_route.odb
 
 10_route_repair_scripts = flow/route_repair.tcl $(backend_inputs) $(RCX_RULES)
 10_route_repair_settings = TIMING_MODES EARLY_CLOCK_PINS DESIGN_REPAIR_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
-  MEMORY_HOLD_UNCERTAINTY HOLD_DELAY_CELLS
+  MEMORY_HOLD_UNCERTAINTY HOLD_DELAY_CELLS EXTRACTION_CAP_SCALES
 
 $(eval $(call layout_stage,10_route_repair,$(RESULTS_DIR)/9_route.odb))
 
 11_finish_scripts = flow/finish.tcl $(backend_inputs) $(RCX_RULES)
-11_finish_settings = TIMING_MODES EARLY_CLOCK_PINS FILL_CELLS
+11_finish_settings = TIMING_MODES EARLY_CLOCK_PINS FILL_CELLS EXTRACTION_CAP_SCALES
 
 $(eval $(call layout_stage,11_finish,$(RESULTS_DIR)/10_route_repair.odb))
 

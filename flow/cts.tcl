@@ -3,12 +3,19 @@ load_scenes
 
 set block [ord::get_db_block]
 
-# partial placement blockages steer the global placement only, and would keep the tree and the repairs from
-# buffering across them
+# placement regions and partial blockages steer the global placement only
+# Left in place, they would keep the tree's and the repairs' cells out of the regions and the band, so that
+# leaf wires into a region ran long and the edge at its registers came within 3 ps of sign-off's limit.
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
     odb::dbBlockage_destroy $blockage
   }
+}
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
 }
 
 # nets to a block's analog pins carry no digital signal, so no buffer or repair may touch them
@@ -35,8 +42,13 @@ foreach name [early_clock_pins] {
 }
 
 # register tree
-# The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster is larger.
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+# The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster is larger. Where a level bounds the
+# clusters' span as well, a leaf net can't gather registers from far apart, whose wire slows the edge at them.
+set cluster_options [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
+if {$::env(CTS_CLUSTER_DIAMETER) ne ""} {
+  lappend cluster_options -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
+clock_tree_synthesis {*}$cluster_options -max_skew $::env(CTS_MAX_SKEW)
 report_cts -out_file $::env(REPORTS_DIR)/$::env(STAGE).tree.rpt
 
 # leaf nets across a memory

@@ -28,10 +28,10 @@ report_floorplan_figures
 save_stage
 
 # timing on extracted wires
-# The kit's rules hold one nominal model, so both corners read the same parasitics here.
+# The kit's rules hold one nominal model, which each corner reads with its own scale where the level sets them.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/final.spef
-read_spef $::env(RESULTS_DIR)/final.spef
+read_parasitics $::env(RESULTS_DIR)/final.spef
 check_endpoints
 report_scenes
 report_clock_figures

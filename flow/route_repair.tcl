@@ -1,7 +1,7 @@
 source [file dirname [info script]]/scenes.tcl
 set ::clock_tree_built 1
 load_scenes
-read_spef [file rootname $::env(INPUT_DB)].spef
+read_parasitics [file rootname $::env(INPUT_DB)].spef
 report_scenes
 file rename -force $::env(REPORTS_DIR)/$::env(STAGE).slack.rpt $::env(REPORTS_DIR)/$::env(STAGE).routed_slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/$::env(STAGE).routed_limits.rpt

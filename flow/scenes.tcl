@@ -229,6 +229,37 @@ proc report_clock_figures {} {
   close $figures
 }
 
+# extracted parasitics for every scene
+# Sign-off scales the extracted capacitance by corner (EXTRACTION_CAP_SCALES, such as slow 1.12 fast 0.88), so
+# each scene reads a copy of the flow's own extraction with its corner's scale. Read once for all scenes, the
+# nominal figures had shown 0.42 ns more setup slack at the slow corner than sign-off found.
+proc read_parasitics {spef} {
+  if {$::env(EXTRACTION_CAP_SCALES) eq ""} {
+    read_spef $spef
+    return
+  }
+  foreach {corner scale} $::env(EXTRACTION_CAP_SCALES) {
+    set copy [file rootname $spef]_$corner.spef
+    set in [open $spef]
+    set out [open $copy w]
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+([0-9.]+)\s+(\S+)} $line -> unit name]} {
+        puts $out "*C_UNIT [expr {$unit * $scale}] $name"
+        break
+      }
+      puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    foreach scene [get_scenes *] {
+      if {[string match *_$corner [get_name $scene]]} {
+        read_spef -corner [get_name $scene] $copy
+      }
+    }
+  }
+}
+
 # a fresh check of the routing and the antenna rules, which must find nothing
 proc check_routing {} {
   set report $::env(REPORTS_DIR)/$::env(STAGE).check_drc.rpt

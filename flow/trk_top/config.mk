@@ -97,6 +97,8 @@ $(part_views)/trk_part_%.lib: $(PART_VIEWS_DB) $(PART_VIEWS_SPEF) flow/views.tcl
 # The partitions' clock pins are sinks whose own latency, about 1.4 ns at the slow corner, comes from their
 # timing views, so the tree reaches them that much earlier than the top's registers.
 export CTS_CLUSTER_SIZE = 8
+# each leaf gathers registers within 60 um, so that no leaf wire runs long
+export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.15
 export CLOCK_BRANCH_BUFFER = sg13g2_buf_8
 export CLOCK_BRANCH_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
@@ -107,7 +109,9 @@ export MEMORY_CLOCK_ADVANCE = 0.6 0.8
 export CLOCK_ALIGNMENTS = axi_clk:clk
 
 # repair after the tree
-export DESIGN_REPAIR_MARGIN = 20
+# Slew and load keep two fifths of their limits in hand. Nets that run round the store from its south side
+# reach the limits' last fifth once routed, and at 20% one of them still took 2.1 ns to switch.
+export DESIGN_REPAIR_MARGIN = 40
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 export MEMORY_HOLD_UNCERTAINTY = 0.1
