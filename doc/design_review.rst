@@ -209,13 +209,30 @@ top-level testbench.
        epochs (1.2% at 42 dB-Hz), and each false step drives the replica
        about 0.22 chip the wrong way before the comparison steps back.
      - serious
-     - Open. A step applied only after three consecutive disagreeing
-       records of one sign was built and run on the model and the RTL. It
-       removed the false steps of the strobes case, but a channel started
-       half a period early was then resolved in only 1 of 4 runs within
-       eight epochs at 46 to 50 dB-Hz, so it was not taken. The rule and
-       the threshold need a study at low signal levels.
-     - the model's loop study; no run covers it yet
+     - Partly fixed. The disagreement ``d_env - t`` is filtered over a
+       channel's records (gain 1/4, state in store word 4 [63:32], cleared
+       by a step and by the record that clears fresh) before the
+       comparison, and DELAY_SCALE is raised to 1280 so that a channel
+       half a period early still passes the threshold. A step after three
+       disagreeing records in a row, tried first, failed there because
+       the mean of ``d_env - t`` half a period early lies inside the
+       threshold at a DELAY_SCALE of 768, so only noise carried single
+       records over it, and rarely three in a row. Step flags of
+       aligned channels fall from 3.8% to 0.76% of records at 40 dB-Hz
+       (6,336 records, seeds 51 and 52) and from 1.7% to 0.08% at
+       42 dB-Hz (seeds 53 and 54). Every start half a period off steps
+       by epoch 4 (late) and 8 (early) at 50 dB-Hz and late ones by
+       epoch 4 at 46 dB-Hz, but 3 of 32 early starts at 46 dB-Hz and 11
+       of 32 at 40 dB-Hz take no step within 16 epochs, and 4 at
+       40 dB-Hz step the wrong way. At 40 dB-Hz most remaining flags undo
+       a false unwrap of a noisy ``e_s``, which the filter corrects three
+       records late. Open at 40 dB-Hz.
+     - ``python3 model/loop_study.py`` (the figures),
+       ``python3 -m unittest discover -s tests/model -p
+       test_step_rule.py``, ``+test=half_period`` (steps in the second
+       and third records whose loops run, against the model), and
+       ``+test=strobes`` and ``+test=reassign``, whose clipped channels
+       no longer step
    * - R2
      - A channel restarted while the measurement unit works on it could
        have its old loop state written over the start's values and an
@@ -243,9 +260,15 @@ top-level testbench.
        after a skipped record), which the unwrap then misreads, and the
        comparison mends S with a second step flag.
      - minor
-     - Open. Clamping the code error to half a lobe cycle was tried
-       together with R1's rule and not taken with it.
-     - none yet
+     - ``e_code`` is clamped to 16-bit signed. At the default KK1 of 93
+       the correction moves the replica by at most 0.114 chip an epoch,
+       and 0.227 chip over the two epochs of a held rate, less than half a
+       lobe cycle (0.25 chip). The largest move between epoch chunks in
+       the loop study's runs is 0.167 chip.
+     - ``python3 -m unittest discover -s tests/model -p
+       test_step_rule.py`` (the bound at the default gains, which the
+       18-bit clamp fails, and the moves of 32 half-period starts at
+       50 dB-Hz), ``python3 model/loop_study.py``
    * - R5
      - A skipped record reports its resolved delay with the step count of
        the last record whose loops ran, so during a pull-in

@@ -420,8 +420,8 @@ Every beat carries its beat index in [63:60] (0 to 8) and the channel in
        started or stopped after this epoch's snapshot
    * - 4
      - step
-     - the envelope comparison stepped the subcarrier count (an unwrap
-       alone does not set it)
+     - the envelope comparison, filtered over the channel's records,
+       stepped the subcarrier count (an unwrap alone does not set it)
    * - 5
      - saturated
      - any ``sat`` flag is set

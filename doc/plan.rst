@@ -426,7 +426,8 @@ Measurement store
 -----------------
 
 ``dump_collect`` accepts every word of the link and writes it to store word
-8 x (8 x partition + slot) + word index. It has priority on the store,
+8 x (8 x partition + slot) + word index, word 4 through the low half of the
+memory's bit mask only. It has priority on the store,
 CH_STAT reads have the lowest, and the measurement unit and the update
 sender take the cycles in between. Channel c owns words 8c to 8c + 7.
 
@@ -436,8 +437,11 @@ sender take the cycles in between. Channel c owns words 8c to 8c + 7.
 
    * - Word
      - Content
-   * - 0 to 4
+   * - 0 to 3
      - the last dump as received (payload in [55:0])
+   * - 4
+     - [31:0] the last dump's word 4 as received (payload bits 224 to 255),
+       [63:32] the filtered disagreement ``dis`` (signed)
    * - 5
      - [31:0] carrier frequency state f_c, [63:32] carrier rate r_c last
        computed
@@ -495,12 +499,15 @@ one multiplier. Products are taken at full width before a shift, and
       This follows ``e_s`` through its wrap while the code loop moves the
       replica by less than half a lobe cycle per epoch.
    b. Compare. The resolved delay error is ``t = e_s + S x 65536`` (32-bit
-      signed), and ``diff = d_env - t``. The step is ``n = 0`` for
-      -32768 <= diff <= 32768, a quarter of a subcarrier period either
-      way, and ``n = (diff + 32768) >>> 16`` otherwise. S increases by n,
-      and the record's step flag is set when n is not 0.
+      signed), and ``diff = d_env - t``. The disagreement is filtered over
+      records, ``dis = dis + ((diff - dis) >>> 2)`` with a 33-bit
+      difference, and the new ``dis`` is compared. The step is ``n = 0``
+      for -32768 <= dis <= 32768, a quarter of a subcarrier period either
+      way, and ``n = (dis + 32768) >>> 16`` otherwise, in which case
+      ``dis`` is cleared. S increases by n, and the record's step flag is
+      set when n is not 0.
    c. Results. With the new S, ``resolved = e_s + S x 65536`` (32 bits),
-      ``e_code`` is the same sum clamped to 18-bit signed, and ``es_prev``
+      ``e_code`` is the same sum clamped to 16-bit signed, and ``es_prev``
       takes ``e_s``.
 
    No step is sent to the partitions, because a whole-cycle step of a lobe
@@ -524,9 +531,13 @@ loops run. A record that is short, gap or fresh skips them: n is 0, the
 step flag is clear, S, ``es_prev``, the loop state and the rates stay as
 they were, and no loop update is queued. Its resolved delay
 ``e_s + S x 65536`` with the unchanged S is still reported through
-CH_STAT_RESOLVED, and it is the only field that such a record writes to
-the store (word 7 [63:32]). The record clears the channel's fresh flag.
-An ``e_s`` from a short integration thus never enters the unwrap.
+CH_STAT_RESOLVED, and it writes only that field (word 7 [63:32]) and
+``dis`` (word 4 [63:32]) to the store. ``dis`` keeps its value, except in
+the record that clears the channel's fresh flag, which sets it to 0. An
+``e_s`` or ``d_env`` from a short integration thus never enters the unwrap
+or the filter, and every channel start begins from ``dis`` = 0, because
+the loops of a started channel never run before its fresh flag is
+cleared.
 
 A channel that is started or stopped after the snapshot and before its
 record is made still gets a record from its dump, flagged fresh with the
@@ -534,14 +545,71 @@ loops skipped. That record writes none of the channel's store words and
 leaves its fresh flag as the start set it, because the start owns the
 channel's loop state.
 
-In the reference model's half-period case, each channel started half a
-subcarrier period off takes exactly one step flag. Over a longer run S then
-returns to 0 through the unwrap as the code loop pulls the replica in,
-while the resolved delay converges. Half a period early the envelope delay stays
-nearer the threshold than half a period late, so a channel that starts
-early can take its step one or two epochs late. The comparison can also
-step an aligned channel whose signal is disturbed, and the unwrap or a
-later comparison then brings S back.
+A single record is too noisy to decide a step. At 40 dB-Hz ``diff``
+spreads by about 12,600 (one standard deviation) around an aligned
+channel at a DELAY_SCALE of 768, and comparing each record alone stepped
+3.8% of aligned records. The filter's gain of 1/4 narrows the spread to
+0.38 of a record's. DELAY_SCALE is raised to 1280 (below), because the
+envelope discriminator flattens beyond a quarter chip and its mean
+reading half a period early lies inside the threshold at 768. The 16-bit
+clamp of ``e_code`` bounds the code loop's correction to 0.114 chip an
+epoch at the default KK1, so a held rate after a skipped record moves
+the replica by at most 0.227 chip before the next unwrap, less than half
+a lobe cycle (0.25 chip).
+
+The reference model's loop study gives these figures, with 32 channels
+a run started within 0.1 chip and 15 Hz, or half a subcarrier period off
+(16 early and 16 late a run, 16 epochs, epochs counted from the start).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Case
+     - Filtered, DELAY_SCALE 1280
+     - One record alone, 768, 18-bit ``e_code``
+   * - aligned, 40 dB-Hz, step flags
+     - 48 in 6,336 records (0.76%)
+     - 119 in 3,136 records (3.8%)
+   * - aligned, 42 dB-Hz, step flags
+     - 5 in 6,336 records (0.08%)
+     - 52 in 3,136 records (1.7%)
+   * - half a period late, 46 and 50 dB-Hz
+     - all 64 step by epoch 4
+     - not run
+   * - half a period early, 50 dB-Hz
+     - all 32 step by epoch 8
+     - not run
+   * - half a period early, 46 dB-Hz
+     - 29 of 32 step by epoch 12, 3 not within 16 epochs
+     - not run
+   * - half a period late, 40 dB-Hz
+     - 31 of 32 step by epoch 6
+     - not run
+   * - half a period early, 40 dB-Hz
+     - 21 of 32 step within 16 epochs, 4 of them the wrong way
+     - not run
+   * - largest move of a replica between epoch chunks
+     - 0.167 chip
+     -
+
+The rule does not keep step flags of aligned channels below 0.1% of
+records at 40 dB-Hz, and it does not step every early start at 40 and
+46 dB-Hz within 16 epochs. Most flags of aligned channels at 40 dB-Hz
+(43 of the 48) return S to 0. There ``e_s`` of an aligned channel jumps
+by more than half a lobe cycle between records (78 of the 6,336
+records), and the unwrap counts a cycle that is not there. Comparing
+each record alone stepped it back in the same record, while the filter
+takes three records, during which the code loop pulls the replica up to
+about 0.34 chip the wrong way. A channel half a period early is not
+reliably resolved at 40 dB-Hz either. Before its step its ``diff``
+averages -11,927 at 40 dB-Hz against a spread of 37,927, -31,217 at
+46 dB-Hz and -47,299 at 50 dB-Hz, because the noise compresses the
+normalized envelope difference and the code loop, following ``e_s``,
+holds the replica near the false lock point 0.57 chip early, where the
+envelope differs little from its reading at alignment. Such a channel
+tracks the false lock until the noise carries ``dis`` over the
+threshold.
 
 The unit takes at most 200 cycles per channel, which the update delay N
 below depends on.
@@ -569,10 +637,12 @@ channel.
      - 93, 37
      - code loop gains of 0.4 and 0.01 per epoch
    * - DELAY_SCALE
-     - 768
-     - three times D, the slope ratio of an ideal triangle
+     - 1280
+     - five times D, so that the filtered disagreement of a channel half a
+       subcarrier period early passes the threshold at 50 dB-Hz and in
+       most runs at 46 dB-Hz
    * - GROUP_DELAY
-     - -11,921
+     - -18,686
      - makes ``d_env`` equal ``e_s`` at code alignment, where the lobe
        filter's delay of one cycle offsets D
    * - SC_RATIO
@@ -794,8 +864,8 @@ replay.
      - 337
 
 N = 7 would leave 5,704 cycles at P = 4, which is too few, so N is 8. The
-unit takes 138 cycles a channel on the RTL (about 140 with a channel start
-in the same window), 4,418 cycles for 32 channels with every loop running,
+unit takes 139 cycles a channel on the RTL (about 141 with a channel start
+in the same window), 4,450 cycles for 32 channels with every loop running,
 so it ends about 5.2 chunks after it starts. Every dump of epoch chunk E is in the store long before the header of
 E + 1, because slot 7's dump leaves at about cycle 480 and the link
 delivers it within the wait derived next.

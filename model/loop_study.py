@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import math
+import multiprocessing
 import os
 import sys
 import time
 
-os.environ.setdefault("OMP_NUM_THREADS", "2")
-os.environ.setdefault("OPENBLAS_NUM_THREADS", "2")
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 
 import numpy as np
 
@@ -19,6 +20,12 @@ OUTPUT = os.path.join(ROOT, "build", "model", "loop_study.txt")
 EPOCH_CHUNKS = 160
 EPOCH_SAMPLES = EPOCH_CHUNKS * model.CHUNK_SAMPLES
 RELEASE_FRACTION = (model.UPDATE_DELAY_CHUNKS + 1) / EPOCH_CHUNKS
+
+# the rule that the filter replaced: one record compared alone, an 18-bit code error
+SINGLE_RECORD_GAINS = dict(scenario.DEFAULT_GAINS)
+SINGLE_RECORD_GAINS.update({model.REG_DELAY_SCALE: 768, model.REG_GROUP_DELAY: -11921 & 0xFFFF})
+PULLED_IN_CHIPS = 0.1
+HALF_LOBE_CHIPS = 0.25
 
 
 def open_loop_gains(delay_scale=256, group_delay=0):
@@ -217,9 +224,149 @@ def closed_loop(gains, seed, epochs, offsets=None, offset_cn0=None):
     return result, history
 
 
+def tracking_run(job):
+    # one closed-loop run of 32 channels at one C/N0, with the given channels started off by the
+    # given offsets in chips; returns the records whose loops ran and the replicas' errors
+    seed, cn0, epochs, offsets = job[:4]
+    if len(job) > 4 and job[4]:
+        saved = model.DISAGREEMENT_SHIFT, model.CODE_ERROR_LIMIT
+        model.DISAGREEMENT_SHIFT, model.CODE_ERROR_LIMIT = 0, 1 << 17
+        try:
+            return tracking_run(job[:4] + (False, SINGLE_RECORD_GAINS))
+        finally:
+            model.DISAGREEMENT_SHIFT, model.CODE_ERROR_LIMIT = saved
+    gains = job[5] if len(job) > 5 else None
+    setups = scenario.make_satellites(model.CHANNELS, seed, cn0=(cn0, cn0))
+    for channel, offset in offsets.items():
+        setups[channel].satellite.code_phase = setups[channel].start_phase + offset
+    tags = [EPOCH_CHUNKS * (k + 1) for k in range(epochs)]
+    in_phase, quadrature = scenario.synthesize([s.satellite for s in setups], tags[-1] + 2, seed)
+
+    def observe(chunk, tracker):
+        if chunk + 1 not in tags:
+            return None
+        sample = (chunk + 1) * model.CHUNK_SAMPLES
+        return [scenario.code_error(s, tracker.array.context[s.channel], sample) for s in setups]
+
+    events = [("S", scenario.mid_chunk(tag)) for tag in tags]
+    result = model.run(in_phase, quadrature, scenario.setup_writes(setups, gains), events,
+                       observer=observe)
+    records = [(m.channel, m.tag // EPOCH_CHUNKS, m.step, m.steps, m.discriminator, m.subcarrier_error,
+                m.envelope_delay) for m in result.measurements if not m.flags & model.FLAG_SKIPPED]
+    errors = np.array([entry for entry in result.history if entry is not None])
+    return job, records, errors
+
+
+def jumps(runs):
+    # records whose e_s differs from the channel's previous one by more than half a lobe cycle
+    count = 0
+    for _, records, _ in runs:
+        previous = {}
+        for channel, _, _, _, _, subcarrier_error, _ in records:
+            if channel in previous and abs(subcarrier_error - previous[channel]) > model.HALF_LOBE_CYCLE:
+                count += 1
+            previous[channel] = subcarrier_error
+    return count
+
+
+def pulled_in_epoch(errors):
+    # the first epoch from which the replica stays within PULLED_IN_CHIPS to the end of the run
+    inside = np.abs(errors) < PULLED_IN_CHIPS
+    if not inside[-1]:
+        return None
+    epoch = len(errors)
+    while epoch > 0 and inside[epoch - 1]:
+        epoch -= 1
+    return epoch + 1
+
+
+def step_rule_figures(say, processes, false_epochs, pull_epochs):
+    jobs = [(51, 40.0, false_epochs, {}), (52, 40.0, false_epochs, {}),
+            (53, 42.0, false_epochs, {}), (54, 42.0, false_epochs, {})]
+    jobs += [(seed, cn0, false_epochs // 2, {}, True) for seed, cn0, _, _ in jobs]
+    half = {channel: (0.5 if channel % 2 else -0.5) for channel in range(model.CHANNELS)}
+    for cn0, seeds in ((40.0, (61, 62)), (46.0, (63, 64)), (50.0, (65, 66))):
+        jobs += [(seed, cn0, pull_epochs, half) for seed in seeds]
+    with multiprocessing.get_context("fork").Pool(processes) as pool:
+        outcomes = pool.map(tracking_run, jobs, chunksize=1)
+
+    say("false steps of aligned channels, started within 0.1 chip and 15 Hz, %d epochs a run, "
+        "first-order filter of gain 1/%d, DELAY_SCALE %d"
+        % (false_epochs, 1 << model.DISAGREEMENT_SHIFT, scenario.DEFAULT_GAINS[model.REG_DELAY_SCALE]))
+    largest_move = 0.0
+    for cn0 in (40.0, 42.0):
+        for single in (False, True):
+            runs = [(job, records, errors) for job, records, errors in outcomes
+                    if job[1] == cn0 and not job[3] and (len(job) > 4) == single]
+            records = [r for _, rs, _ in runs for r in rs]
+            flags = [r for r in records if r[2]]
+            spread = np.std([r[6] - (r[5] + r[3] * model.LOBE_CYCLE) for r in records])
+            if not single:
+                largest_move = max([largest_move] + [np.abs(np.diff(e, axis=0)).max() for _, _, e in runs])
+            unwrapped = sum(1 for _, _, step, steps, *_ in flags if steps == 0)
+            say("  %.0f dB-Hz, %s, seeds %s: %d step flags on %d channels in %d records whose loops "
+                "ran (%.3f%%), %d of them to S = 0; d_env - t std %.0f; e_s jumped by more than "
+                "half a lobe cycle in %d records"
+                % (cn0, "one record alone at 768" if single else "filtered at %d" %
+                   scenario.DEFAULT_GAINS[model.REG_DELAY_SCALE],
+                   ", ".join(str(job[0]) for job, _, _ in runs), len(flags),
+                   len({(job[0], r[0]) for job, rs, _ in runs for r in rs if r[2]}), len(records),
+                   100.0 * len(flags) / len(records), unwrapped, spread, jumps(runs)))
+
+    say()
+    say("channels started half a subcarrier period off, 16 early and 16 late a run, %d epochs; "
+        "epochs counted from the start, whose first record is short" % pull_epochs)
+    for cn0 in (40.0, 46.0, 50.0):
+        runs = [(job, records, errors) for job, records, errors in outcomes if job[1] == cn0 and job[3]]
+        largest_move = max([largest_move] + [np.abs(np.diff(e, axis=0)).max() for _, _, e in runs])
+        for side, sign in (("early", -1), ("late", +1)):
+            first_steps = []
+            pulled = []
+            extra = 0
+            wrong = 0
+            before = []
+            for job, records, errors in runs:
+                for channel, offset in job[3].items():
+                    if (offset > 0) != (sign > 0):
+                        continue
+                    steps = [(epoch, step) for c, epoch, step, _, _, _, _ in records if c == channel and step]
+                    last = steps[0][0] if steps else pull_epochs + 1
+                    before += [envelope - (subcarrier_error + s * model.LOBE_CYCLE)
+                               for c, epoch, _, s, _, subcarrier_error, envelope in records
+                               if c == channel and epoch < last]
+                    if steps:
+                        first_steps.append(steps[0][0])
+                        wrong += steps[0][1] != sign
+                        extra += len(steps) - 1
+                    pulled.append(pulled_in_epoch(errors[:, channel]))
+            done = [p for p in pulled if p is not None]
+            say("  %.0f dB-Hz %-5s seeds %s: first step flag by epoch %s (median %s) in %d of %d, "
+                "%d of the wrong sign, %d further flags; replica within %.1f chip from epoch %s "
+                "(median %s) in %d of %d; d_env - t before the step mean %+.0f, std %.0f"
+                % (cn0, side, ", ".join(str(job[0]) for job, _, _ in runs),
+                   max(first_steps) if first_steps else "-",
+                   int(np.median(first_steps)) if first_steps else "-", len(first_steps), len(pulled),
+                   wrong, extra, PULLED_IN_CHIPS, max(done) if done else "-",
+                   int(np.median(done)) if done else "-", len(done), len(pulled),
+                   np.mean(before), np.std(before)))
+
+    kk1 = scenario.DEFAULT_GAINS[model.REG_KK1]
+    bound = (model.CODE_ERROR_LIMIT * kk1 / 256.0) * EPOCH_SAMPLES / 2.0 ** 32
+    say()
+    say("code loop: the clamp of e_code at %d moves the replica by at most %.3f chip an epoch at "
+        "KK1 %d, %.3f chip over two epochs at a held rate, against half a lobe cycle of %.2f chip; "
+        "largest move between epoch chunks in these runs %.3f chip"
+        % (model.CODE_ERROR_LIMIT, bound, kk1, 2 * bound, HALF_LOBE_CHIPS, largest_move))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Derive and check the default loop gains.")
     parser.add_argument("--epochs", type=int, default=12)
+    parser.add_argument("--false-epochs", type=int, default=100,
+                        help="epochs of each aligned run for the false step rate")
+    parser.add_argument("--pull-epochs", type=int, default=16,
+                        help="epochs of each run with half-period starts")
+    parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--output", default=OUTPUT)
     arguments = parser.parse_args()
     started = time.time()
@@ -265,7 +412,8 @@ def main():
             % (low, high, readings.min(), readings.max(), readings.mean()))
 
     settings = []
-    for label, delay_scale in (("centre fit", round(256.0 * fit_s[0] / fit_d[0])), ("triangle", 768)):
+    for label, delay_scale in (("centre fit", round(256.0 * fit_s[0] / fit_d[0])), ("triangle", 768),
+                               ("five times D", 1280)):
         group_delay = round(fit_d[1] * delay_scale / 256.0 - fit_s[1])
         settings.append((label, delay_scale, group_delay))
         say("  %s: DELAY_SCALE %d, GROUP_DELAY %d" % (label, delay_scale, group_delay))
@@ -293,12 +441,11 @@ def main():
 
     offsets = {3: 0.5, 12: -0.5, 21: 0.5, 30: -0.5, 7: 0.5, 15: -0.5, 23: 0.5, 31: -0.5}
     chosen = None
-    for label, delay_scale, group_delay in settings:
+    for label, delay_scale, group_delay in settings[-1:]:
         gains = dict(loop_gains)
         gains.update({model.REG_DELAY_SCALE: delay_scale, model.REG_GROUP_DELAY: group_delay & 0xFFFF,
                       model.REG_SC_RATIO: 1})
-        if label == "triangle":
-            chosen = gains
+        chosen = gains
         say()
         say("closed loop, %s, 32 channels at 46 to 50 dB-Hz, start within 0.1 chip and 15 Hz" % label)
         say("  epoch   code error mean/std (chip)   carrier error mean/std (cycle)   "
@@ -316,7 +463,7 @@ def main():
             say("half a subcarrier period off, %s, %s; per epoch the step flag, steps, the resolved "
                 "delay in lobe cycles and the replica's error in chips at the epoch chunk" % (
                     label, "46 to 50 dB-Hz" if cn0 is None else "these channels at %.0f dB-Hz" % cn0))
-            result, history = closed_loop(gains, 33, 8, offsets, cn0)
+            result, history = closed_loop(gains, 33, 10, offsets, cn0)
             for channel, offset in offsets.items():
                 records = [m for m in result.measurements if m.channel == channel]
                 say("  ch%-2d %+.1f  flags %s  steps %s" % (
@@ -328,7 +475,12 @@ def main():
                                                        for _, errors, _, _ in history))
 
     say()
-    say("defaults (the triangle setting):")
+    if chosen != scenario.DEFAULT_GAINS:
+        say("the defaults of scenario.py differ from these, and the runs below use scenario.py's")
+    step_rule_figures(say, arguments.processes, arguments.false_epochs, arguments.pull_epochs)
+
+    say()
+    say("defaults (five times D):")
     for address in sorted(chosen):
         value = chosen[address]
         if address == model.REG_GROUP_DELAY:

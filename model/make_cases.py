@@ -25,6 +25,10 @@ STATUS_DELAY = 11
 # the first epoch one chunk after the start, then each after the least accepted spacing
 SHORTEST_EPOCHS = [1, 1 + model.EPOCH_MIN_CHUNKS, 1 + 2 * model.EPOCH_MIN_CHUNKS]
 
+# the filtered comparison steps the early starts in their third record whose loops run, and the
+# last epoch shows them after the step
+HALF_PERIOD_EPOCHS = 5
+
 # codes of 511 chips keep the setup short; the workload's slots take lengths that differ from
 # one slot to the next, up to the largest, and its front end has a low IF that puts the upper
 # lobe below zero
@@ -78,7 +82,7 @@ def half_period():
     for channel, offset in offsets:
         half_period_off(setups[channel], offset)
 
-    tags = SHORTEST_EPOCHS[:2]
+    tags = [1 + k * model.EPOCH_MIN_CHUNKS for k in range(HALF_PERIOD_EPOCHS)]
     chunks = tags[-1] + TAIL_CHUNKS
     return Case(name="half_period", setups=setups, strobes=tags, chunks=chunks, seed=22,
                 reads=after_epochs(tags, chunks, range(model.CHANNELS)),

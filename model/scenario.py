@@ -14,8 +14,8 @@ DEFAULT_GAINS = {
     model.REG_KC2: 8,
     model.REG_KK1: 93,
     model.REG_KK2: 37,
-    model.REG_DELAY_SCALE: 768,
-    model.REG_GROUP_DELAY: -11921 & 0xFFFF,
+    model.REG_DELAY_SCALE: 1280,
+    model.REG_GROUP_DELAY: -18686 & 0xFFFF,
     model.REG_SC_RATIO: 1,
 }
 

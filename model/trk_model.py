@@ -20,7 +20,8 @@ WINDOW_OPEN_CYCLES = {4: 561, 3: 737}
 
 ACC_MIN = -(1 << 19)
 ACC_MAX = (1 << 19) - 1
-CODE_ERROR_LIMIT = 1 << 17
+CODE_ERROR_LIMIT = 1 << 15
+DISAGREEMENT_SHIFT = 2
 LOBE_CYCLE = 1 << 16
 HALF_LOBE_CYCLE = 1 << 15
 QUARTER_CHIP = 1 << 30
@@ -143,11 +144,12 @@ def check_signed(name, value, width):
         raise ModelError("%s = %d does not fit %d bits signed" % (name, value, width))
 
 
-def arbitrate(steps, es_prev, subcarrier_error, envelope_delay):
+def arbitrate(steps, es_prev, subcarrier_error, envelope_delay, disagreement=0):
     check_signed("steps", steps, 16)
     check_signed("es_prev", es_prev, 16)
     check_signed("e_s", subcarrier_error, 16)
     check_signed("d_env", envelope_delay, 25)
+    check_signed("disagreement", disagreement, 32)
 
     # unwrap
     jump = subcarrier_error - es_prev
@@ -156,17 +158,19 @@ def arbitrate(steps, es_prev, subcarrier_error, envelope_delay):
     elif jump < -HALF_LOBE_CYCLE:
         steps = signed(steps + 1, 16)
 
-    # compare with the envelope
+    # filter the disagreement with the envelope and compare it
     estimate = wrap32(subcarrier_error + steps * LOBE_CYCLE)
     difference = wrap32(envelope_delay - estimate)
+    disagreement = disagreement + ((difference - disagreement) >> DISAGREEMENT_SHIFT)
     step = 0
-    if not -HALF_LOBE_CYCLE <= difference <= HALF_LOBE_CYCLE:
-        step = (difference + HALF_LOBE_CYCLE) >> 16
+    if not -HALF_LOBE_CYCLE <= disagreement <= HALF_LOBE_CYCLE:
+        step = (disagreement + HALF_LOBE_CYCLE) >> 16
+        disagreement = 0
     steps = signed(steps + step, 16)
 
     resolved = wrap32(subcarrier_error + steps * LOBE_CYCLE)
     code_error = max(-CODE_ERROR_LIMIT, min(CODE_ERROR_LIMIT - 1, resolved))
-    return steps, step, resolved, code_error
+    return steps, step, resolved, code_error, disagreement
 
 
 def group_layout(samples_per_cycle):
@@ -400,6 +404,8 @@ class ChannelLoop:
     es_prev: int = None
     resolved: int = None
     fresh: bool = False
+    # store word 4 [63:32], cleared by the record that clears fresh
+    disagreement: int = 0
 
     def start(self, carrier, code):
         self.carrier_frequency = carrier
@@ -424,6 +430,7 @@ class Measurement:
     steps: int
     resolved: int
     code_error: int
+    disagreement: int = 0
     beats: list = field(default_factory=list)
 
 
@@ -668,15 +675,19 @@ class Tracker:
         if skipped:
             resolved = wrap32(subcarrier_error + steps * LOBE_CYCLE)
 
-            # es_prev is left alone, because the e_s of a short or fresh integration can be noise
-            # and would unwrap the next record at random. A start or stop after the snapshot owns
+            # es_prev and the disagreement are left alone, because the e_s of a short or fresh
+            # integration can be noise and would unwrap or step the next record at random, but the
+            # record that clears fresh restarts the filter. A start or stop after the snapshot owns
             # the channel's store words, so its record writes none of them.
             if not restarted:
+                if loop.fresh:
+                    loop.disagreement = 0
                 loop.fresh = False
                 loop.resolved = resolved
         else:
-            steps, step, resolved, code_error = arbitrate(steps, loop.es_prev, subcarrier_error,
-                                                          envelope_delay)
+            steps, step, resolved, code_error, disagreement = arbitrate(
+                steps, loop.es_prev, subcarrier_error, envelope_delay, loop.disagreement)
+            loop.disagreement = disagreement
             loop.steps = steps
             loop.es_prev = subcarrier_error
             loop.resolved = resolved
@@ -699,7 +710,8 @@ class Tracker:
         measurement = Measurement(channel=channel, tag=epoch.tag, flags=flags, early=early, late=late,
                                   discriminator=discriminator, carrier_error=carrier_error,
                                   subcarrier_error=subcarrier_error, envelope_delay=envelope_delay,
-                                  step=step, steps=steps, resolved=resolved, code_error=code_error)
+                                  step=step, steps=steps, resolved=resolved, code_error=code_error,
+                                  disagreement=loop.disagreement)
         measurement.beats = record_beats(channel, epoch, flags, accumulators, saturated,
                                          early, late, discriminator, carrier_error, subcarrier_error)
         return measurement

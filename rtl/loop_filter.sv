@@ -14,6 +14,8 @@ module loop_filter (
   input  logic [31:0] code_state,
   input  logic [15:0] steps,
   input  logic [15:0] last_subcarrier_error,
+  input  logic [31:0] disagreement,
+  input  logic clear,
 
   input  logic [15:0] kc1,
   input  logic [15:0] kc2,
@@ -29,6 +31,7 @@ module loop_filter (
   output logic step_taken,
   output logic [15:0] steps_next,
   output logic [31:0] resolved_delay,
+  output logic [31:0] disagreement_next,
   output logic [31:0] carrier_state_next,
   output logic [31:0] carrier_rate,
   output logic [31:0] code_state_next,
@@ -36,10 +39,11 @@ module loop_filter (
 );
 
   localparam int LAST_STEP = 21;
+  localparam int DISAGREEMENT_SHIFT = 2;
 
   logic busy;
   logic [4:0] step;
-  logic signed [17:0] code_error;
+  logic signed [15:0] code_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,11 +101,11 @@ module loop_filter (
         gain = kc1;
       end
       3'd3: begin
-        operand = code_error;
+        operand = 18'(code_error);
         gain = kk2;
       end
       default: begin
-        operand = code_error;
+        operand = 18'(code_error);
         gain = kk1;
       end
     endcase
@@ -143,17 +147,22 @@ module loop_filter (
     end
   end
 
-  // step arbitration: unwrap against the last record's e_s, then compare with the envelope
+  // step arbitration: unwrap against the last record's e_s, filter the disagreement with the
+  // envelope, then compare it
   logic signed [16:0] jump;
   logic signed [15:0] unwrapped_steps;
   logic signed [31:0] estimate;
   logic signed [27:0] envelope_delay;
   logic signed [31:0] difference;
+  logic signed [32:0] filter_delta;
+  logic signed [31:0] filtered;
   logic signed [32:0] rounded;
   logic signed [16:0] cycle_steps;
   logic signed [31:0] next_resolved;
 
-  assign rounded = 33'(difference) + 33'sd32768;
+  assign difference = 32'(envelope_delay) - estimate;
+  assign filtered = disagreement_next;
+  assign rounded = 33'(filtered) + 33'sd32768;
   assign next_resolved = {steps_next, 16'd0} + 32'(signed'(subcarrier_error));
 
   // each product is complete at the step after its slot
@@ -183,28 +192,37 @@ module loop_filter (
         envelope_delay <= 28'(product >>> 8) - 28'(signed'(group_delay));
       end
       5'd6: begin
-        difference <= 32'(envelope_delay) - estimate;
+        filter_delta <= 33'(difference) - 33'(signed'(disagreement));
       end
       5'd7: begin
-        if (skip || (difference >= -32'sd32768 && difference <= 32'sd32768)) begin
+        disagreement_next <= signed'(disagreement) + 32'(filter_delta >>> DISAGREEMENT_SHIFT);
+      end
+      5'd8: begin
+        if (skip || (filtered >= -32'sd32768 && filtered <= 32'sd32768)) begin
           cycle_steps <= '0;
         end else begin
           cycle_steps <= 17'(rounded >>> 16);
         end
       end
-      5'd8: begin
-        steps_next <= unwrapped_steps + 16'(cycle_steps);
-        step_taken <= (cycle_steps != 17'sd0);
-      end
       5'd9: begin
         carrier_state_next <= carrier_state + 32'(product >>> 8);
+        steps_next <= unwrapped_steps + 16'(cycle_steps);
+        step_taken <= (cycle_steps != 17'sd0);
+        // a step and the record that clears fresh both restart the filter
+        if (skip && !clear) begin
+          disagreement_next <= disagreement;
+        end else if (skip || cycle_steps != 17'sd0) begin
+          disagreement_next <= '0;
+        end
+      end
+      5'd10: begin
         resolved_delay <= next_resolved;
-        if (next_resolved > 32'sd131071) begin
-          code_error <= 18'sd131071;
-        end else if (next_resolved < -32'sd131072) begin
-          code_error <= -18'sd131072;
+        if (next_resolved > 32'sd32767) begin
+          code_error <= 16'sd32767;
+        end else if (next_resolved < -32'sd32768) begin
+          code_error <= -16'sd32768;
         end else begin
-          code_error <= 18'(next_resolved);
+          code_error <= 16'(next_resolved);
         end
       end
       5'd13: begin

@@ -190,10 +190,13 @@ module meas_unit (
     .gated_clk(last_word_clk)
   );
 
+  // the collector leaves the high half of word 4 to the disagreement filter
   logic [27:0] last_word;
+  logic [31:0] disagreement;
 
   always_ff @(posedge last_word_clk) begin
     last_word <= read_data[27:0];
+    disagreement <= read_data[63:32];
   end
 
   assign dump[251:224] = last_word;
@@ -349,6 +352,7 @@ module meas_unit (
   logic step_taken;
   logic [15:0] steps_next;
   logic [31:0] resolved_delay;
+  logic [31:0] disagreement_next;
   logic [31:0] carrier_state_next;
   logic [31:0] carrier_rate;
   logic [31:0] code_state_next;
@@ -381,6 +385,8 @@ module meas_unit (
     .code_state(code_state),
     .steps(steps),
     .last_subcarrier_error(last_subcarrier_error),
+    .disagreement(disagreement),
+    .clear(fresh_now),
     .kc1(held_kc1),
     .kc2(held_kc2),
     .kk1(held_kk1),
@@ -394,6 +400,7 @@ module meas_unit (
     .step_taken(step_taken),
     .steps_next(steps_next),
     .resolved_delay(resolved_delay),
+    .disagreement_next(disagreement_next),
     .carrier_state_next(carrier_state_next),
     .carrier_rate(carrier_rate),
     .code_state_next(code_state_next),
@@ -405,7 +412,7 @@ module meas_unit (
   logic step_flag;
 
   assign saturated = |dump[251:240];
-  assign last_write = skipped | (write_count == 2'd2);
+  assign last_write = (skipped & (write_count == 2'd1)) | (write_count == 2'd3);
   assign step_flag = step_taken & ~restarted_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -530,7 +537,7 @@ module meas_unit (
     end
   end
 
-  // store access: seven reads, then one to three writes
+  // store access: seven reads, then two or four writes
   always_comb begin
     store_request = 1'b0;
     store_write = 1'b0;
@@ -542,7 +549,8 @@ module meas_unit (
     end else if (state == WRITE) begin
       store_request = ~restarted_now;
       store_write = 1'b1;
-      // a skipped record writes only its resolved delay, in the high half of word 7
+      // a skipped record writes only its resolved delay and the filter, in the high halves of
+      // words 7 and 4
       case (write_count)
         2'd0: begin
           store_address = {channel, 3'd7};
@@ -550,6 +558,11 @@ module meas_unit (
           store_halves = {1'b1, ~skipped};
         end
         2'd1: begin
+          store_address = {channel, 3'd4};
+          store_data = {disagreement_next, 32'd0};
+          store_halves = 2'b10;
+        end
+        2'd2: begin
           store_address = {channel, 3'd6};
           store_data = {subcarrier_error, steps_next, code_state_next};
         end

@@ -57,7 +57,7 @@ module store_arbiter (
     if (collect_request) begin
       next_write = 1'b1;
       next_owner = 2'd0;
-      next_halves = 2'b11;
+      next_halves = {collect_address[2:0] != 3'd4, 1'b1};
       next_address = collect_address;
       next_data = collect_data;
     end else if (update_request) begin
@@ -98,7 +98,7 @@ module store_arbiter (
     halves <= next_halves;
   end
 
-  // a write may leave one half of the word alone (store words 5 and 7)
+  // a write may leave one half of the word alone (store words 4, 5 and 7)
   assign memory_mask = {{32{halves[1]}}, {32{halves[0]}}};
 
   // read return: the memory samples one cycle after the grant, the wrapper's output

@@ -70,9 +70,9 @@ class CaseContentTest(unittest.TestCase):
 
     def test_one_step_for_each_channel_started_half_a_period_off(self):
         stepped = [(r["tag"], r["channel"]) for r in case_records("half_period") if r["step"]]
-        self.assertEqual(stepped, [(151, 3), (151, 12), (151, 21), (151, 30)])
+        self.assertEqual(stepped, [(301, 3), (301, 21), (451, 12), (451, 30)])
         stepped = [(r["tag"], r["channel"]) for r in case_records("updates_phase") if r["step"]]
-        self.assertEqual(stepped, [(151, 21)])
+        self.assertEqual(stepped, [])
 
     def test_code_words_that_look_like_headers(self):
         # the data beat of each code word loaded again at chunk 60 reads as kind 4 and kind 1 for slot 5

@@ -16,53 +16,71 @@ def wrap16(value):
 
 class ArbitrationTest(unittest.TestCase):
     def test_agreement_leaves_steps(self):
-        self.assertEqual(model.arbitrate(0, 1000, 3000, 20000), (0, 0, 3000, 3000))
-        self.assertEqual(model.arbitrate(-2, 0, -500, -131572), (-2, 0, -131572, -131072))
+        self.assertEqual(model.arbitrate(0, 1000, 3000, 20000), (0, 0, 3000, 3000, 4250))
+        self.assertEqual(model.arbitrate(-2, 0, -500, -131572), (-2, 0, -131572, -32768, 0))
 
     def test_unwrap_threshold(self):
         # a jump of exactly half a lobe cycle is taken as it stands
         self.assertEqual(model.arbitrate(0, -16384, 16384, 16384)[0], 0)
         self.assertEqual(model.arbitrate(0, 16384, -16384, -16384)[0], 0)
-        self.assertEqual(model.arbitrate(1, -16384, 16385, 16385), (0, 0, 16385, 16385))
-        self.assertEqual(model.arbitrate(-1, 16384, -16385, -16385), (0, 0, -16385, -16385))
+        self.assertEqual(model.arbitrate(1, -16384, 16385, 16385), (0, 0, 16385, 16385, 0))
+        self.assertEqual(model.arbitrate(-1, 16384, -16385, -16385), (0, 0, -16385, -16385, 0))
 
     def test_unwrap_follows_the_replica(self):
         # one step up, then e_s wraps while the code loop pulls the replica in
-        steps, step, resolved, code_error = model.arbitrate(1, -25000, 30000, 30000)
+        steps, step, resolved, code_error, _ = model.arbitrate(1, -25000, 30000, 30000)
         self.assertEqual((steps, step, resolved, code_error), (0, 0, 30000, 30000))
-        steps, step, resolved, code_error = model.arbitrate(0, 30000, -30000, 35536)
-        self.assertEqual((steps, step, resolved), (1, 0, 35536))
+        steps, step, resolved, code_error, _ = model.arbitrate(0, 30000, -30000, 35536)
+        self.assertEqual((steps, step, resolved, code_error), (1, 0, 35536, 32767))
 
     def test_unwrap_and_step_in_one_record(self):
-        # an es_prev far off unwraps, and the envelope steps back
-        self.assertEqual(model.arbitrate(0, 30526, -9348, 1922), (0, -1, -9348, -9348))
+        # an es_prev far off unwraps, and one record of disagreement only moves the filter
+        self.assertEqual(model.arbitrate(0, 30526, -9348, 1922), (1, 0, 56188, 32767, -13567))
+        # with the filter already past -40000 the envelope steps back and clears it
+        self.assertEqual(model.arbitrate(0, 30526, -9348, 1922, -40000), (0, -1, -9348, -9348, 0))
+
+    def test_filter_gain(self):
+        # a steady disagreement of one lobe cycle crosses the threshold in the third record
+        disagreement = 0
+        history = []
+        for _ in range(3):
+            steps, step, _, _, disagreement = model.arbitrate(0, 0, 0, 65536, disagreement)
+            history.append((step, disagreement))
+        self.assertEqual(history, [(0, 16384), (0, 28672), (1, 0)])
+        # the shift rounds down, and the threshold itself is inside
+        self.assertEqual(model.arbitrate(0, 0, 0, -1, 0)[4], -1)
+        self.assertEqual(model.arbitrate(0, 0, 0, 32768, 32768)[1:5:3], (0, 32768))
+        self.assertEqual(model.arbitrate(0, 0, 0, 32772, 32768)[1:5:3], (1, 0))
 
     def test_two_cycle_step_and_clamp(self):
-        steps, step, resolved, code_error = model.arbitrate(0, 0, 100, 131172)
-        self.assertEqual((steps, step, resolved, code_error), (2, 2, 131172, 131071))
-        self.assertEqual(model.arbitrate(-3, 0, 0, -196608)[3], -131072)
+        steps, step, resolved, code_error, disagreement = model.arbitrate(0, 0, 100, 131172, 131072)
+        self.assertEqual((steps, step, resolved, code_error, disagreement), (2, 2, 131172, 32767, 0))
+        self.assertEqual(model.arbitrate(-3, 0, 0, -196608)[3], -32768)
 
     def test_half_period_start(self):
         # the replica starts one lobe cycle ahead of the signal and the loop removes 40% of the
-        # resolved delay per epoch, with an ideal envelope reading
+        # code loop's error per epoch, with an ideal envelope reading
         delay = 65536
         steps = 0
         es_prev = 0
+        disagreement = 0
         flags = []
-        for _ in range(10):
+        for _ in range(14):
             subcarrier_error = wrap16(delay)
-            steps, step, resolved, code_error = model.arbitrate(steps, es_prev, subcarrier_error, delay)
-            self.assertEqual(resolved, delay)
+            steps, step, resolved, code_error, disagreement = model.arbitrate(
+                steps, es_prev, subcarrier_error, delay, disagreement)
+            if flags.count(1):
+                self.assertEqual(resolved, delay)
             flags.append(step)
             es_prev = subcarrier_error
             delay -= (4 * code_error) // 10
-        self.assertEqual(flags, [1] + [0] * 9)
+        self.assertEqual(flags, [0, 0, 1] + [0] * 11)
         self.assertEqual(steps, 0)
         self.assertLess(abs(delay), 500)
 
     def test_out_of_range_inputs_are_refused(self):
         for arguments in ((0, 0, 32768, 0), (0, 0, -32769, 0), (0, -40000, 0, 0), (32768, 0, 0, 0),
-                          (0, 0, 0, 1 << 24)):
+                          (0, 0, 0, 1 << 24), (0, 0, 0, 0, 1 << 31)):
             with self.assertRaises(model.ModelError, msg=str(arguments)):
                 model.arbitrate(*arguments)
 
@@ -112,11 +130,17 @@ class MeasureTest(unittest.TestCase):
                                  (1 << 60) | (5 << 57) | (2 << 55) | (r_k & model.MASK32)])
 
     def test_step_when_envelope_disagrees(self):
-        # the envelope reads late by about half a period while the phases agree
+        # the envelope reads late by about half a period while the phases agree, and the filter
+        # takes two such records to pass the threshold
+        m = self.measure(upper=0.0, lower=0.0, early=90000, late=10000)
+        self.assertEqual((m.step, self.loop.steps), (0, 0))
+        self.assertEqual(self.loop.disagreement, (m.envelope_delay - m.subcarrier_error) >> 2)
+        self.assertEqual(m.disagreement, self.loop.disagreement)
         m = self.measure(upper=0.0, lower=0.0, early=90000, late=10000)
         self.assertEqual(m.step, 1)
-        self.assertEqual(m.code_error, m.subcarrier_error + 65536)
+        self.assertEqual(m.code_error, 32767)
         self.assertEqual(self.loop.steps, 1)
+        self.assertEqual(self.loop.disagreement, 0)
         self.assertEqual(self.loop.resolved, 65536 + m.subcarrier_error)
         self.assertTrue(m.flags & model.FLAG_STEP)
 
@@ -124,7 +148,7 @@ class MeasureTest(unittest.TestCase):
         frequency = self.loop.code_frequency
         m = self.measure(upper=0.0, lower=0.0, early=90000, late=10000)
         self.assertEqual((m.step, self.loop.steps), (0, 1))
-        self.assertEqual(m.code_error, m.subcarrier_error + 65536)
+        self.assertEqual(m.code_error, 32767)
         self.assertEqual(self.loop.code_frequency, frequency + ((m.code_error * 42) >> 12))
 
     def test_unwrap_in_a_record(self):

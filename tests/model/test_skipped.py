@@ -82,9 +82,9 @@ class SkippedRecordTest(unittest.TestCase):
         self.assertEqual(m.resolved, m.subcarrier_error)
 
     def test_first_loop_record_fails_when_es_prev_is_taken(self):
-        # the noisy e_s unwraps S to +1 and the envelope steps it back, which leaves a false flag
+        # the noisy e_s unwraps S to +1, and one record of disagreement does not step it back
         m = first_loop_record(SkippedSetsEsPrev)
-        self.assertEqual((m.flags, m.step, m.steps), (model.FLAG_STEP, -1, 0))
+        self.assertEqual((m.flags, m.step, m.steps), (0, 0, 1))
 
     def test_skipped_record_changes_no_loop_record(self):
         without, within = with_and_without_skipped(model.Tracker)
@@ -123,19 +123,20 @@ class SkippedRecordTest(unittest.TestCase):
 
 
 class SkippedRecordCaseTest(unittest.TestCase):
-    # every channel of updates_phase but 21, which starts half a subcarrier period late, starts
-    # within 0.1 chip, and its first epoch is one chunk long
-    def step_flags(self):
+    # every channel of updates_phase but 21, which starts half a subcarrier period late and has
+    # not yet stepped by the end of the case, starts within 0.1 chip, and its first epoch is one
+    # chunk long
+    def moved_steps(self):
         result = make_cases.simulate(make_cases.updates_phase())[-1]
         self.assertEqual(len(result.measurements), 3 * model.CHANNELS - 1)
-        return [(m.tag, m.channel) for m in result.measurements if m.flags & model.FLAG_STEP]
+        return [(m.tag, m.channel) for m in result.measurements if m.flags & model.FLAG_STEP or m.steps]
 
     def test_no_step_after_a_short_first_epoch(self):
-        self.assertEqual(self.step_flags(), [(151, 21)])
+        self.assertEqual(self.moved_steps(), [])
 
     def test_taking_es_prev_gives_false_steps(self):
         with mock.patch.object(model, "Tracker", SkippedSetsEsPrev):
-            self.assertNotEqual(self.step_flags(), [(151, 21)])
+            self.assertNotEqual(self.moved_steps(), [])
 
 
 if __name__ == "__main__":
