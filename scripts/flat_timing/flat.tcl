@@ -144,7 +144,13 @@ foreach {name pins} [list into $inputs out_of $outputs] {
 # digitizer capture window
 if {[get_clocks -quiet smp_clk] ne ""} {
   set data [get_pins u_afe/adc_data*]
-  set ends [get_fanout -from $data -flat -endpoints_only]
+  # the router's diodes on these nets load them but time nothing
+  set ends {}
+  foreach pin [get_fanout -from $data -flat -endpoints_only] {
+    if {![string match *antenna* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend ends $pin
+    }
+  }
   set names [lsort [lmap pin $ends {get_full_name $pin}]]
   set strays [lsearch -all -inline -not $names u_capture.*]
   if {[llength $ends] != 8 || [llength $strays]} {
