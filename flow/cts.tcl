@@ -364,7 +364,7 @@ report_scenes
 file rename -force $::env(REPORTS_DIR)/$::env(STAGE).slack.rpt $::env(REPORTS_DIR)/$::env(STAGE).tree_slack.rpt
 
 # repairs at both corners and in every mode
-repair_design -slew_margin $::env(DESIGN_REPAIR_MARGIN) -cap_margin $::env(DESIGN_REPAIR_MARGIN)
+repair_design_all_nets
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 repair_hold

@@ -65,7 +65,7 @@ report_scenes
 file rename -force $::env(REPORTS_DIR)/$::env(STAGE).slack.rpt $::env(REPORTS_DIR)/$::env(STAGE).route_slack.rpt
 
 # repairs on the routed wires, in every scene
-repair_design -slew_margin $::env(DESIGN_REPAIR_MARGIN) -cap_margin $::env(DESIGN_REPAIR_MARGIN)
+repair_design_all_nets
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_hold
 detailed_placement

@@ -10,7 +10,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RE
 # Long nets on the upper layers read up to 1.7 times the capacitance of their estimates once extracted, so what
 # the estimates missed is mended here, and only the nets that the repairs touch are routed again.
 global_route -start_incremental
-repair_design -slew_margin $::env(DESIGN_REPAIR_MARGIN) -cap_margin $::env(DESIGN_REPAIR_MARGIN)
+repair_design_all_nets
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_hold
 detailed_placement

@@ -94,6 +94,31 @@ proc report_scenes {} {
   }
 }
 
+# slew, load and fanout repair, with the scan enable free
+# Every mode holds scan_en constant, and repair passes over constant nets, whose slew then reads as zero.
+# Sign-off limits their slew all the same, and a scan enable branch that ran round a memory on one small
+# buffer reached 2.6 ns. The case is lifted for this repair and set again from each mode's constraints.
+proc repair_design_all_nets {} {
+  foreach mode $::env(TIMING_MODES) {
+    set constraints [open constraints/$::env(DESIGN_NAME).$mode.sdc]
+    set found [regexp -line {^set_case_analysis\s+(\S+)\s+\[get_ports scan_en\]} [read $constraints] -> value]
+    close $constraints
+    if {!$found} {
+      error "no case for scan_en in the $mode constraints"
+    }
+    dict set cases $mode $value
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_mode [lindex $::env(TIMING_MODES) 0]
+  repair_design -slew_margin $::env(DESIGN_REPAIR_MARGIN) -cap_margin $::env(DESIGN_REPAIR_MARGIN)
+  foreach mode $::env(TIMING_MODES) {
+    set_mode $mode
+    set_case_analysis [dict get $cases $mode] [get_ports scan_en]
+  }
+  set_mode [lindex $::env(TIMING_MODES) 0]
+}
+
 # every endpoint is timed, except input ports that nothing reads
 proc check_endpoints {} {
   with_output_to_variable text {check_setup -unconstrained_endpoints -verbose}
