@@ -1024,14 +1024,64 @@ and three channels of at most 40 um, 6,020 um in all, plus the edge
 margins, about 6.1 mm. Its height is the partitions' 765 um, the band's
 130 um and the edge margins, about 0.91 mm.
 
-The floorplan so far gives the partition an outline of 1,152 x 771.12 um
-on the kit's rows and tracks. After scan insertion its standard cells fill
-41.4% of the core less the macros, and 57.3% by the tools' figure. The
-top's die is 6,053.28 x 910.98 um. The partitions stand on the south edge
-of the core at x = 1,382.40, 2,554.56, 3,726.72 and 4,898.88 um, 20.16 um
-apart, so ``u_part3`` ends at the east edge of the core, and the band takes
-the rows from 774.90 to 907.20 um above them. The outline is derived again
-at RTL freeze from the partitions' measured cell area at 54%.
+The outline was fixed at RTL freeze from the partition's measured cell
+area. After scan insertion its standard cells take 264,790 um2 (11,978
+cells), and the memories 236,850 um2. At 54% the core less the memories is
+490,352 um2, so the core is 727,202 um2. The width stays at the 1,147.2 um
+that the memory column and the east column need (784.48 um of memory, the
+15 um halo and 347.7 um of east column), so the height is 633.9 um, which
+rounds to 168 rows of 3.78 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Partition at RTL freeze
+     - Value
+     - Estimate
+   * - core
+     - 1,147.20 x 635.04 um, 728,518 um2
+     - 0.880 mm2 die
+   * - die (core and a 2.4 um and 3.78 um margin)
+     - 1,152.00 x 642.60 um, 740,275 um2
+     - 1,150 x 765 um
+   * - standard cells after scan over the core less the memories
+     - 53.9%
+     - 54%
+   * - tools' figure, counting the memories as cells
+     - 68.9%
+     - 66.4%
+
+The top's height is the partition's 642.60 um under the band's 35 rows
+(132.30 um), with the core's margins of 3.78 um, so 782.46 um. Its width
+is the west zone and the four partitions with channels of 20.16 um. At the
+first estimate's 1,382.4 um the west zone held about 0.18 mm2 less than in
+the taller outline before freeze, the top's logic spilled into the band
+over ``u_part0``, and global routing overflowed in 58 places. The zone
+was widened to 1,612.8 um, which keeps the area that it had before
+(1,382.4 um x 903.4 um / 774.9 um, on the site grid).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Top at RTL freeze
+     - Value
+   * - die
+     - 6,283.68 x 782.46 um, 4,916,747 um2 (8.0:1)
+   * - core
+     - 6,278.88 x 774.90 um
+   * - partitions (x of the west edge)
+     - 1,612.80, 2,784.96, 3,957.12 and 5,129.28 um, on the south edge
+       of the core
+   * - channels between partitions
+     - 20.16 um
+   * - band
+     - rows from 646.38 to 778.68 um
+
+The strip is 8.0:1 against about 7:1 in the requirements, because the
+partitions' memories fix their width while 54% makes them lower than the
+estimate.
 
 
 Floorplan
@@ -1045,11 +1095,14 @@ The digitizer sits at the west edge, centred on the strip's height, in a
 Its AVDD and AVSS arrive on TopMetal2 straps from the west edge, and no
 digital grid crosses it. The RF ports ``rf_in_p`` and ``rf_in_n`` face its
 west pins. The capture logic sits just east of the halo at the digitizer's
-east face. From south to north east of the halo lie the sample buffer along
-the south edge with its pins facing north, the replay logic, the
-measurement store with its pins facing north, and the measurement unit,
-dump collector and update sender at the band's west end. The
-forwarded-sample ports sit on the south edge beside the buffer. ``clk``,
+east face. East of the halo the sample buffer lies on the south edge with
+its pins facing north, and the measurement store lies under the band with
+its pins facing south. One field of rows between them holds the capture,
+replay and control logic, with the measurement unit, dump collector and
+update sender towards the band's west end. The store was first planned
+halfway up the zone, but the measurement unit was then placed on both sides
+of it, and its wires overflowed the few vertical tracks over the memory.
+The forwarded-sample ports sit on the south edge beside the buffer. ``clk``,
 ``axi_clk`` and the resets enter on the west edge south of the digitizer.
 The AXI slave sits in the north-west corner above the halo, next to its
 ports on the north edge. No macro lies across the band's exit.
@@ -1067,7 +1120,7 @@ Inside a partition the three memories form a column on the west side. One
 code memory sits at the north edge with its pins facing south, the other at
 the south edge with its pins facing north, and the context memory between
 them with logic rows on both sides. The correlator fills the rows between
-the memories and the 366 um east column. The partition's ports sit on its
+the memories and the 347.7 um east column. The partition's ports sit on its
 north face in the east column, since no vertical layer crosses a memory
 inside the partition. No macro is rotated by 90 degrees at either level.
 

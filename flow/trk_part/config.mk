@@ -5,13 +5,14 @@ export MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 SYNTH_BLACKBOXES =
 
 # floorplan
-export DIE_AREA = 0 0 1152.00 771.12
-export CORE_AREA = 2.40 3.78 1149.60 767.34
+# 168 rows, so that the standard cells after scan fill 54% of the core less the memories
+export DIE_AREA = 0 0 1152.00 642.60
+export CORE_AREA = 2.40 3.78 1149.60 638.82
 export MACRO_PLACE_HALO = 15 15
 export IO_PIN_LAYER = Metal4
 export IO_PIN_SIDES = *:north
-# the plan's 54% of standard cells after scan insertion, and two points for the buffers that placement adds
-export CELL_UTILIZATION_MAX = 56
+# the plan's 54% of standard cells after scan insertion, and the three to four points that placement's buffers add
+export CELL_UTILIZATION_MAX = 58
 
 # scan
 export SCAN_CHAINS = 2

@@ -6,9 +6,9 @@ export MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SYNTH_BLACKBOXES = trk_part afe_digitizer
 
 # floorplan
-# the partitions' 771.12 um under a band of 35 rows (132.3 um), and a west zone of 1382.4 um for the digitizer and memories
-export DIE_AREA = 0 0 6053.28 910.98
-export CORE_AREA = 2.40 3.78 6050.88 907.20
+# the partitions' 642.60 um under a band of 35 rows (132.3 um), and a west zone of 1612.8 um for the digitizer and memories
+export DIE_AREA = 0 0 6283.68 782.46
+export CORE_AREA = 2.40 3.78 6281.28 778.68
 export MACRO_PLACE_HALO = 15 15
 export IO_PIN_LAYERS = north:Metal4 south:Metal4 east:Metal3 west:Metal3
 export IO_PIN_SIDES = s_axi_*:north meas_*:north epoch_in:north irq:north fwd_*:south \

@@ -84,25 +84,20 @@ foreach layer {Metal5 TopMetal1 TopMetal2} {
     [$digitizer_box xMin] [$digitizer_box yMin] [$digitizer_box xMax] [$digitizer_box yMax]
 }
 
-# memories east of the keep-out, pins facing north
-# The sample buffer lies on the south edge. The store sits just above the rows at the digitizer's data pins,
-# which hold the capture logic, and leaves the band's west end to the measurement unit, collector and update sender.
+# memories east of the keep-out, the sample buffer on the south edge with its pins facing north and the
+# store under the band with its pins facing south
+# Both face the one field of rows between them, which holds the capture, replay and control logic. With the
+# store halfway up the zone, the measurement unit was placed on both sides of it, and its wires overflowed
+# the few vertical tracks over the memory.
 set memory_left [snap_up [expr {$keep_right + $halo_x}] $core_left $site_width]
 set buffer [instances_of RM_IHPSG13_2P_* 1]
 place_macro -macro_name $buffer -orientation MX -location [list $memory_left $core_bottom] -exact
 lassign [size_of $buffer] buffer_width buffer_height
 
-set data_pins_top 0
-foreach iterm [[$block findInst $digitizer] getITerms] {
-  if {[string match adc_* [[$iterm getMTerm] getName]]} {
-    set data_pins_top [expr {max($data_pins_top, double([[$iterm getBBox] yMax]) / $dbu)}]
-  }
-}
-set capture_rows 7
-set store_bottom [expr {$data_pins_top + $capture_rows * $row_height + $halo_y}]
-set store_bottom [snap_up $store_bottom $core_bottom $row_height]
 set store [instances_of RM_IHPSG13_1P_* 1]
-place_macro -macro_name $store -orientation MX -location [list $memory_left $store_bottom] -exact
+lassign [size_of $store] store_width store_height
+set store_bottom [expr {$core_bottom + floor(($band_bottom - $halo_y - $store_height - $core_bottom) / $row_height) * $row_height}]
+place_macro -macro_name $store -orientation R0 -location [list $memory_left $store_bottom] -exact
 
 # pins, each group in line with the logic that it serves
 array set pin_layer [string map {: " "} $::env(IO_PIN_LAYERS)]
@@ -128,7 +123,9 @@ proc place_pins {patterns side start pitch} {
 
 set pitch 1.92
 set placed [place_pins {s_axi_*} north [expr {$core_left + 10.0}] $pitch]
-incr placed [place_pins {meas_ready meas_valid meas_data* epoch_in irq} north $memory_left $pitch]
+# the measurement stream east of the store, where its wires come up from the rows under the store
+set stream_left [snap_up [expr {$memory_left + $store_width + $halo_x}] $core_left $site_width]
+incr placed [place_pins {meas_ready meas_valid meas_data* epoch_in irq} north $stream_left $pitch]
 incr placed [place_pins {fwd_valid fwd_data*} south [expr {$memory_left + $buffer_width + $halo_x}] $pitch]
 
 set east_count [llength [get_ports {scan_* test_mode}]]
@@ -155,8 +152,8 @@ if {$placed != [llength [get_ports *]]} {
 
 # a region that holds the cells whose names start with one of the prefixes, with the logic that only they
 # read, which would otherwise crowd the region's edges
-# Without a top edge, the region is as tall as it must be to hold its cells at half density, because the
-# placer keeps every other cell out of a region.
+# Without a top or a bottom edge, the region is as tall as it must be to hold its cells at half density,
+# because the placer keeps every other cell out of a region.
 proc hold_in_region {name left bottom right top prefixes} {
   global block dbu
   set region [odb::dbRegion_create $block $name]
@@ -217,13 +214,18 @@ proc hold_in_region {name left bottom right top prefixes} {
       }
     }
   }
-  if {$top eq ""} {
+  if {$top eq "" || $bottom eq ""} {
     set area 0.0
     foreach inst [$group getInsts] {
       set master [$inst getMaster]
       set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
-    set top [expr {$bottom + round(2.0 * $area / ($right - $left))}]
+    set height [expr {round(2.0 * $area / ($right - $left))}]
+    if {$top eq ""} {
+      set top [expr {$bottom + $height}]
+    } else {
+      set bottom [expr {$top - $height}]
+    }
   }
   odb::dbBox_create $region $left $bottom $right $top
   puts [format "%s: x %.2f to %.2f, y %.2f to %.2f, %d named cells and %d gates of their own" $name \
@@ -232,11 +234,11 @@ proc hold_in_region {name left bottom right top prefixes} {
 }
 
 # the store's own registers in front of its pins
-# The store's pins face north, and a register of its read data or write data placed south of it drew its wire
-# over the memory, where only Metal5 and TopMetal1 pass between the memory grid's straps.
+# A register of the store's read data or write data placed on the far side of it would draw its wire over
+# the memory, where only Metal5 and TopMetal1 pass between the memory grid's straps.
 set store_box [[$block findInst $store] getBBox]
-set store_front [expr {[$store_box yMax] + round($halo_y * $dbu)}]
-hold_in_region store_front [$store_box xMin] $store_front [$store_box xMax] "" $::env(MEMORY_FRONT_CELLS)
+set store_front [expr {[$store_box yMin] - round($halo_y * $dbu)}]
+hold_in_region store_front [$store_box xMin] "" [$store_box xMax] $store_front $::env(MEMORY_FRONT_CELLS)
 
 # band stages above their partitions' port columns
 # Each partition's dump stage and final broadcast and update registers are held in a region of the band over
