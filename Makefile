@@ -1,5 +1,8 @@
 LEVEL ?= trk_part
 
+# hand-off views of both levels
+.DEFAULT_GOAL := all
+
 # settings that only some levels give, empty unless the level's configuration sets them
 export CLOCK_ALIGNMENTS =
 export ANTENNA_GUARDED_BLOCKS =
@@ -15,12 +18,12 @@ include flow/$(LEVEL)/config.mk
 .PHONY: ci synth-part synth-top place-part check-floorplan check-floorplan-fault equivalence-part \
   synth place check check-fault equivalence FORCE
 
-# every landing: sources and benches, the partition's flow through placement with its checks and proof,
-# and the early sign-off of both levels on what was placed or synthesized
+# every landing: sources, benches, mutants and, since RTL freeze, coverage, the partition's flow through
+# placement with its checks and proof, and the early sign-off of both levels on what was placed
 # the test command of continuous integration
 ci:
-	signoff run signoff/trk_part.toml --only lock,design,bench,mutants --out build/signoff/ci.trk_part -j 8
-	signoff run signoff/trk_top.toml --only lock,design,bench,mutants --out build/signoff/ci.trk_top -j 8
+	signoff run signoff/trk_part.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.trk_part -j 8
+	signoff run signoff/trk_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.trk_top -j 8
 	$(MAKE) place-part check-floorplan check-floorplan-fault equivalence-part
 	$(MAKE) LEVEL=trk_top place check check-fault part-views
 	signoff run signoff/trk_part.toml --early build/trk_part/6_stitch.def --out build/signoff/ci.trk_part.early -j 4
@@ -215,6 +218,81 @@ $(RESULTS_DIR)/final.png: $(RESULTS_DIR)/11_finish.odb scripts/layout_picture.tc
 	  { tail $(LOG_DIR)/picture.log; exit 1; }
 
 gds: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.png
+
+# timing and abstract views of the level, from its routed database and extracted wires
+# Each corner is written in a session of its own, so that no view takes another corner's delays.
+VIEWS_DIR = $(RESULTS_DIR)/views
+view_tag_slow = slow_1p08V
+view_tag_typ = typ_1p20V
+view_tag_fast = fast_1p32V
+view_libs = $(wildcard $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(view_tag_$(1))_*.lib) \
+  $(foreach macro,$(MACROS),$(wildcard $(KIT_REF)/sg13g2_sram/lib/$(macro)_$(view_tag_$(1))_*.lib)) \
+  $(subst CORNER,$(1),$(VIEW_BLOCK_LIBS))
+view_files = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,slow typ fast,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+.PHONY: views
+views: $(view_files)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/final.odb flow/views.tcl
+	@mkdir -p $(@D)/logs
+	@VIEWS_DB=$(RESULTS_DIR)/final.odb VIEWS_CORNER=abstract VIEWS_OUTPUT=$@ \
+	  $(call layout_check,flow/views.tcl,$(@D)/logs/abstract.log) || { tail -20 $(@D)/logs/abstract.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef flow/views.tcl $(mode_constraints)
+	@mkdir -p $(@D)/logs
+	@VIEWS_DB=$(RESULTS_DIR)/final.odb VIEWS_SPEF=$(RESULTS_DIR)/final.spef VIEWS_CORNER=$* VIEWS_LIBS='$(call view_libs,$*)' \
+	  VIEWS_OUTPUT=$@ VIEWS_SDC=constraints/$(DESIGN_NAME).func.sdc \
+	  $(call layout_check,flow/views.tcl,$(@D)/logs/$*.log) || { tail -20 $(@D)/logs/$*.log; exit 1; }
+
+# the hand-off set of the level: layout, abstract, timing at each corner, netlist, parasitics and constraints
+HANDOFF_DIR = build/handoff/$(DESIGN_NAME)
+
+.PHONY: all handoff handoff-level
+all: handoff
+
+handoff:
+	$(MAKE) LEVEL=trk_part handoff-level
+	$(MAKE) LEVEL=trk_top handoff-level
+
+handoff-level: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.png $(view_files)
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(RESULTS_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	cp $(RESULTS_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
+	cp $(RESULTS_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
+	cp $(view_files) $(mode_constraints) $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
+
+# every level rebuilt to its layout and views, the sign-off command on each, then the project's own checks
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_JOBS = 6
+
+.PHONY: signoff own-checks
+signoff: handoff
+	@status=0; \
+	for level in trk_part trk_top; do \
+	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own_checks_part = check check-fault equivalence check-reset-x check-reset-x-fault \
+  check-scan-shift check-scan-shift-fault
+own_checks_top = check check-fault check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault \
+  flat-timing flat-timing-fault clock-report clock-report-fault
+
+own-checks:
+	@status=0; \
+	for target in $(own_checks_part); do \
+	  $(MAKE) LEVEL=trk_part $$target SCAN_NETLIST=build/trk_part/final.v || { echo "FAIL trk_part $$target"; status=1; }; \
+	done; \
+	for target in $(own_checks_top); do \
+	  $(MAKE) LEVEL=trk_top $$target SCAN_NETLIST=build/trk_top/final.v SCAN_PART_NETLIST=build/trk_part/final.v || \
+	    { echo "FAIL trk_top $$target"; status=1; }; \
+	done; \
+	python3 -m unittest discover -s tests/model || status=1; \
+	tests/views/check_views.sh || status=1; \
+	exit $$status
 
 # flat timing across both levels and the clock report, from the final layouts or the latest placed top
 FLAT_TOP_NETLIST ?= $(firstword $(wildcard build/trk_top/final.v) build/trk_top/6_stitch.v)

@@ -27,6 +27,16 @@ set writing_views 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
+# clock ports take no driver either, where a level's constraints give its inputs one
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set source_name [get_full_name $source]
+    if {[string first / $source_name] < 0} {
+      set_drive 0 [get_ports $source_name]
+    }
+  }
+}
+
 write_timing_model -library_name ${name}_$::env(VIEWS_CORNER) -cell_name $name $::env(VIEWS_OUTPUT)
 
 # the latency that the parent's tree is balanced against

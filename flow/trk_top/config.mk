@@ -60,38 +60,20 @@ build/synth/$(DESIGN_NAME)/%: ADDITIONAL_LEFS = $(memory_lefs)
 build/synth/$(DESIGN_NAME)/%: ADDITIONAL_LIBS = $(memory_libs)
 
 # partition views, from its routed database and extracted wires
-# The partition's own flow brings its database up to date first, and reruns only the stages whose inputs
-# changed, so the views and every top stage after them are rebuilt only when the partition changes.
-PART_VIEWS_DB ?= build/trk_part/final.odb
-PART_VIEWS_SPEF ?= build/trk_part/final.spef
-
 # The partition is built in an environment of its own, so that none of the top's exported settings reach it.
-$(PART_VIEWS_DB): FORCE
+# Its flow reruns only the stages whose inputs changed, so the views and every top stage after them are
+# rebuilt only when the partition changes.
+part_views_files = $(part_views)/trk_part.lef $(foreach corner,slow typ fast,$(part_views)/trk_part_$(corner).lib)
+
+$(part_views_files) build/trk_part/final.gds: FORCE
 	@env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" TMPDIR="$${TMPDIR:-/tmp}" PYTHON_EXE="$$PYTHON_EXE" \
 	  $(MAKE) --no-print-directory LEVEL=trk_part $@
 
-$(PART_VIEWS_SPEF): $(PART_VIEWS_DB)
-
-part_setting = $(shell sed -n 's/^export $(1) = //p' flow/trk_part/config.mk)
-view_tag_slow = slow_1p08V
-view_tag_typ = typ_1p20V
-view_tag_fast = fast_1p32V
-view_libs = $(wildcard $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(view_tag_$(1))_*.lib) \
-  $(foreach macro,$(call part_setting,MACROS),$(wildcard $(KIT_REF)/sg13g2_sram/lib/$(macro)_$(view_tag_$(1))_*.lib))
-
 .PHONY: part-views
-part-views: $(part_views)/trk_part.lef $(foreach corner,slow typ fast,$(part_views)/trk_part_$(corner).lib)
+part-views: $(part_views_files)
 
-$(part_views)/%.lef: $(PART_VIEWS_DB) flow/views.tcl
-	@mkdir -p $(@D)/logs
-	@VIEWS_DB=$(PART_VIEWS_DB) VIEWS_CORNER=abstract VIEWS_OUTPUT=$@ \
-	  $(call layout_check,flow/views.tcl,$(@D)/logs/abstract.log) || { tail -20 $(@D)/logs/abstract.log; exit 1; }
-
-$(part_views)/trk_part_%.lib: $(PART_VIEWS_DB) $(PART_VIEWS_SPEF) flow/views.tcl constraints/trk_part.func.sdc constraints/trk_part.sdc
-	@mkdir -p $(@D)/logs
-	@VIEWS_DB=$(PART_VIEWS_DB) VIEWS_SPEF=$(PART_VIEWS_SPEF) VIEWS_CORNER=$* VIEWS_LIBS='$(call view_libs,$*)' \
-	  VIEWS_OUTPUT=$@ VIEWS_SDC=constraints/trk_part.func.sdc \
-	  $(call layout_check,flow/views.tcl,$(@D)/logs/$*.log) || { tail -20 $(@D)/logs/$*.log; exit 1; }
+# the top's own timing views see the digitizer and the partition through theirs
+VIEW_BLOCK_LIBS = views/afe_digitizer_CORNER.lib $(part_views)/trk_part_CORNER.lib
 
 # clock tree
 # The partitions' clock pins are sinks whose own latency, about 1.4 ns at the slow corner, comes from their
