@@ -828,6 +828,11 @@ Requests that meet
      - the second write's response waits until the first request is sent
    * - CH_CMD and CODE_ADDR requests pending together
      - sent in arrival order
+   * - ``rst_n`` asserted while a code load or loop update is sent to the
+       partitions
+     - the word that a partition took in the last cycle before the reset
+       may or may not be written to its memory, so a code load cut by a
+       core reset must be repeated
    * - start and stop on one channel
      - sent in arrival order
    * - staging or CODE_DATA register written after CH_CMD or CODE_ADDR
