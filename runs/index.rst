@@ -84,7 +84,38 @@ Runs
      - 0
      - see record
      - 604,371
+   * - 07
+     - ``22a218c``
+     - ``trk_part``
+     - routed, GDS, outline at 54%
+     - +0.595 (sign-off)
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 304,663
+   * - 07
+     - ``94570f2``
+     - ``trk_top``
+     - routed, GDS, outline at 54%
+     - +0.360 (sign-off)
+     - 0
+     - +0.091
+     - 82
+     - 0
+     - 612,616
+   * - 07
+     - ``94570f2``
+     - both, flat
+     - routed, flat timing
+     - +0.105
+     - 0
+     - +0.086
+     -
+     -
+     -
 
 Slack is at the slow corner in func mode, hold at the fast corner.
 Placement figures use ideal clocks and placement parasitics; sign-off
-figures use sign-off's own extraction and 5% OCV.
+figures use sign-off's own extraction and 5% OCV. Overflow counts the
+gcells over capacity after global routing.
