@@ -6,9 +6,9 @@ export MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SYNTH_BLACKBOXES = trk_part afe_digitizer
 
 # floorplan
-# the partitions' 771.12 um under a band of 35 rows (132.3 um), and a west zone of 1382.4 um for the digitizer and memories
-export DIE_AREA = 0 0 6053.28 910.98
-export CORE_AREA = 2.40 3.78 6050.88 907.20
+# the partitions' 642.60 um under a band of 35 rows (132.3 um), and a west zone of 1612.8 um for the digitizer and memories
+export DIE_AREA = 0 0 6283.68 782.46
+export CORE_AREA = 2.40 3.78 6281.28 778.68
 export MACRO_PLACE_HALO = 15 15
 export IO_PIN_LAYERS = north:Metal4 south:Metal4 east:Metal3 west:Metal3
 export IO_PIN_SIDES = s_axi_*:north meas_*:north epoch_in:north irq:north fwd_*:south \
@@ -60,38 +60,20 @@ build/synth/$(DESIGN_NAME)/%: ADDITIONAL_LEFS = $(memory_lefs)
 build/synth/$(DESIGN_NAME)/%: ADDITIONAL_LIBS = $(memory_libs)
 
 # partition views, from its routed database and extracted wires
-# The partition's own flow brings its database up to date first, and reruns only the stages whose inputs
-# changed, so the views and every top stage after them are rebuilt only when the partition changes.
-PART_VIEWS_DB ?= build/trk_part/final.odb
-PART_VIEWS_SPEF ?= build/trk_part/final.spef
-
 # The partition is built in an environment of its own, so that none of the top's exported settings reach it.
-$(PART_VIEWS_DB): FORCE
+# Its flow reruns only the stages whose inputs changed, so the views and every top stage after them are
+# rebuilt only when the partition changes.
+part_views_files = $(part_views)/trk_part.lef $(foreach corner,slow typ fast,$(part_views)/trk_part_$(corner).lib)
+
+$(part_views_files) build/trk_part/final.gds: FORCE
 	@env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" TMPDIR="$${TMPDIR:-/tmp}" PYTHON_EXE="$$PYTHON_EXE" \
 	  $(MAKE) --no-print-directory LEVEL=trk_part $@
 
-$(PART_VIEWS_SPEF): $(PART_VIEWS_DB)
-
-part_setting = $(shell sed -n 's/^export $(1) = //p' flow/trk_part/config.mk)
-view_tag_slow = slow_1p08V
-view_tag_typ = typ_1p20V
-view_tag_fast = fast_1p32V
-view_libs = $(wildcard $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(view_tag_$(1))_*.lib) \
-  $(foreach macro,$(call part_setting,MACROS),$(wildcard $(KIT_REF)/sg13g2_sram/lib/$(macro)_$(view_tag_$(1))_*.lib))
-
 .PHONY: part-views
-part-views: $(part_views)/trk_part.lef $(foreach corner,slow typ fast,$(part_views)/trk_part_$(corner).lib)
+part-views: $(part_views_files)
 
-$(part_views)/%.lef: $(PART_VIEWS_DB) flow/views.tcl
-	@mkdir -p $(@D)/logs
-	@VIEWS_DB=$(PART_VIEWS_DB) VIEWS_CORNER=abstract VIEWS_OUTPUT=$@ \
-	  $(call layout_check,flow/views.tcl,$(@D)/logs/abstract.log) || { tail -20 $(@D)/logs/abstract.log; exit 1; }
-
-$(part_views)/trk_part_%.lib: $(PART_VIEWS_DB) $(PART_VIEWS_SPEF) flow/views.tcl constraints/trk_part.func.sdc constraints/trk_part.sdc
-	@mkdir -p $(@D)/logs
-	@VIEWS_DB=$(PART_VIEWS_DB) VIEWS_SPEF=$(PART_VIEWS_SPEF) VIEWS_CORNER=$* VIEWS_LIBS='$(call view_libs,$*)' \
-	  VIEWS_OUTPUT=$@ VIEWS_SDC=constraints/trk_part.func.sdc \
-	  $(call layout_check,flow/views.tcl,$(@D)/logs/$*.log) || { tail -20 $(@D)/logs/$*.log; exit 1; }
+# the top's own timing views see the digitizer and the partition through theirs
+VIEW_BLOCK_LIBS = views/afe_digitizer_CORNER.lib $(part_views)/trk_part_CORNER.lib
 
 # clock tree
 # The partitions' clock pins are sinks whose own latency, about 1.4 ns at the slow corner, comes from their
