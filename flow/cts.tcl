@@ -3,14 +3,9 @@ load_scenes
 
 set block [ord::get_db_block]
 
-# placement regions and partial blockages steer the global placement only
-# Left in place, they would keep the tree's and the repairs' cells out of the regions and the band, so that
-# leaf wires into a region ran long and the edge at its registers came within 3 ps of sign-off's limit.
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
+# placement regions steer the placement only
+# Left in place, they would keep the tree's and the repairs' cells out of the regions, so that leaf wires
+# into a region ran long and the edge at its registers came within 3 ps of sign-off's limit.
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }

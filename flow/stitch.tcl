@@ -296,6 +296,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $output
     }
+
+    # Without buffers, the block output's net still bears the port's name while it now feeds the first
+    # flop, and a netlist written with both would confuse the two.
+    if {[llength $buffers] == 0} {
+      $old rename "scan_chain${chain}_through"
+    }
     set lockup [expr {$leading ? ", the first $leading on the falling edge behind a lockup latch" : ""}]
     puts "chain $chain: through [[$iterm getInst] getName]/[[$iterm getMTerm] getName], then [llength $walk] flops$lockup"
     puts "chain $chain: [llength $buffers] buffers removed from the block output to scan_out\[$chain\]"
