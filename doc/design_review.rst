@@ -9,7 +9,9 @@ looked for faults in ordinary operation (O), in limits, errors and mode
 changes (L) and in budgets (B). A second review of the plan gave findings
 S1 to S5. A third review, of the plan as changed during the work (three
 code words a slot, unwrapped step arbitration, start phases, the update
-window, the scan structure and the measured-set snapshot), gave R1 to R5. No requirement was eased. Runs named ``+test=`` are runs of the
+window, the scan structure and the measured-set snapshot), gave R1 to R5.
+A fourth review, of the floorplan as first fixed at RTL freeze, gave F1 to
+F5. No requirement was eased. Runs named ``+test=`` are runs of the
 top-level testbench.
 
 .. list-table::
@@ -277,3 +279,48 @@ top-level testbench.
      - Kept and stated in the interface specification: a skipped record's
        resolved delay uses the unchanged step count.
      - ``+test=half_period`` (CH_STAT reads against the model)
+   * - F1
+     - With the store under the band and the stream's ports east of it,
+       371 nets crossed the band at the west edge of ``u_part0``, 59% of
+       its 630 Metal3 and Metal5 tracks against the plan's 50%, because
+       the stream's buffer put 337 cells in the band over ``u_part0``'s
+       memory column, where no blockage kept the west zone's logic out.
+       Global routing overflowed in 82 places there.
+     - moderate
+     - The band's blockage of 20% density also covers ``u_part0``'s
+       memory column, so the west zone's logic stays west of the band's
+       exit.
+     - the top's global route (overflow and its places, runs/08)
+   * - F2
+     - The first derivation kept the estimate's 347.7 um east column and
+       gave a strip of 6,283.68 x 782.46 um (8.0:1) against about 7:1. The
+       memories fix only 799.5 um of the partition's width, and the ports
+       need 256 um of the column.
+     - moderate
+     - The east column is 280 um and the partition 1,084.32 x 680.40 um
+       (178 rows, 54.1%), so the strip is 5,938.56 x 820.26 um (7.2:1).
+     - the floorplan check (utilization, pins on their side) and the
+       specification's derivation
+   * - F3
+     - Six VDD and five VSS TopMetal2 straps stop east of the digitizer's
+       keep-out and are fed from the east edge only, about 9 ohm each,
+       which the plan's feed at both ends did not state.
+     - minor
+     - Stated in the specification. The TopMetal1 mesh carries their
+       current to the straps beside them.
+     - sign-off's ``ir`` on the final layout
+   * - F4
+     - The broadcast's and update bus's middle stages, meant for the band
+       between ``u_part1`` and ``u_part2``, were placed near the west
+       zone, which left a hop of over 4 mm to ``u_part3`` in one cycle.
+     - minor
+     - The middle stages are held in a region of the band over the
+       channel between ``u_part1`` and ``u_part2``.
+     - the floorplan's region report and the flat timing
+   * - F5
+     - The capture flops followed the sample buffer's write port to the
+       south edge, 200 um from the digitizer's data pins.
+     - minor
+     - The I and Q flops are held in a region at the data pins, just east
+       of the keep-out.
+     - the flat timing's capture window at both corners

@@ -1097,10 +1097,12 @@ margins, about 6.1 mm. Its height is the partitions' 765 um, the band's
 The outline was fixed at RTL freeze from the partition's measured cell
 area. After scan insertion its standard cells take 264,790 um2 (11,978
 cells), and the memories 236,850 um2. At 54% the core less the memories is
-490,352 um2, so the core is 727,202 um2. The width stays at the 1,147.2 um
-that the memory column and the east column need (784.48 um of memory, the
-15 um halo and 347.7 um of east column), so the height is 633.9 um, which
-rounds to 168 rows of 3.78 um.
+490,352 um2, so the core is 727,202 um2. The memory column takes 799.5 um
+of the width (784.48 um of memory and the 15 um halo). The east column is
+280 um, where the 179 signal ports sit on the north face at a pitch of
+1.44 um (three Metal4 tracks) with 10 um to each end. The core is then
+1,079.52 um wide, and the height of 673.6 um rounds to 178 rows of
+3.78 um.
 
 .. list-table::
    :header-rows: 1
@@ -1110,26 +1112,23 @@ rounds to 168 rows of 3.78 um.
      - Value
      - Estimate
    * - core
-     - 1,147.20 x 635.04 um, 728,518 um2
+     - 1,079.52 x 672.84 um, 726,344 um2
      - 0.880 mm2 die
-   * - die (core and a 2.4 um and 3.78 um margin)
-     - 1,152.00 x 642.60 um, 740,275 um2
+   * - die (core and margins of 2.4 um and 3.78 um)
+     - 1,084.32 x 680.40 um, 737,771 um2
      - 1,150 x 765 um
    * - standard cells after scan over the core less the memories
-     - 53.9%
+     - 54.1%
      - 54%
    * - tools' figure, counting the memories as cells
-     - 68.9%
+     - 69.1%
      - 66.4%
 
-The top's height is the partition's 642.60 um under the band's 35 rows
-(132.30 um), with the core's margins of 3.78 um, so 782.46 um. Its width
-is the west zone and the four partitions with channels of 20.16 um. At the
-first estimate's 1,382.4 um the west zone held about 0.18 mm2 less than in
-the taller outline before freeze, the top's logic spilled into the band
-over ``u_part0``, and global routing overflowed in 58 places. The zone
-was widened to 1,612.8 um, which keeps the area that it had before
-(1,382.4 um x 903.4 um / 774.9 um, on the site grid).
+The top's height is the partition's 680.40 um under the band's 35 rows
+(132.30 um), with the core's margins of 3.78 um, so 820.26 um. Its width
+is the west zone and the four partitions with channels of 20.16 um. The
+west zone keeps the 1.25 mm2 that it had before freeze, so ``u_part0``
+starts at 1,538.40 um.
 
 .. list-table::
    :header-rows: 1
@@ -1138,20 +1137,25 @@ was widened to 1,612.8 um, which keeps the area that it had before
    * - Top at RTL freeze
      - Value
    * - die
-     - 6,283.68 x 782.46 um, 4,916,747 um2 (8.0:1)
+     - 5,938.56 x 820.26 um, 4,871,163 um2 (7.2:1)
    * - core
-     - 6,278.88 x 774.90 um
+     - 5,933.76 x 812.70 um
    * - partitions (x of the west edge)
-     - 1,612.80, 2,784.96, 3,957.12 and 5,129.28 um, on the south edge
+     - 1,538.40, 2,642.88, 3,747.36 and 4,851.84 um, on the south edge
        of the core
    * - channels between partitions
      - 20.16 um
    * - band
-     - rows from 646.38 to 778.68 um
+     - rows from 684.18 to 816.48 um
 
-The strip is 8.0:1 against about 7:1 in the requirements, because the
-partitions' memories fix their width while 54% makes them lower than the
-estimate.
+A first derivation kept the estimate's east column of 347.7 um and gave a
+partition of 1,152.00 x 642.60 um and a strip of 6,283.68 x 782.46 um
+(8.0:1). The ports need only 256 um of the column, so it was narrowed to
+bring the strip nearer the required 7:1. With the first derivation's
+height, a west zone of the estimate's 1,382.4 um held about 0.18 mm2 less
+than before freeze, the top's logic spilled into the band over
+``u_part0``, and global routing overflowed in 58 places. The zone's area
+is therefore kept.
 
 
 Floorplan
@@ -1190,7 +1194,7 @@ Inside a partition the three memories form a column on the west side. One
 code memory sits at the north edge with its pins facing south, the other at
 the south edge with its pins facing north, and the context memory between
 them with logic rows on both sides. The correlator fills the rows between
-the memories and the 347.7 um east column. The partition's ports sit on its
+the memories and the 280 um east column. The partition's ports sit on its
 north face in the east column, since no vertical layer crosses a memory
 inside the partition. No macro is rotated by 90 degrees at either level.
 
@@ -1204,7 +1208,9 @@ Metal5 straps cross each memory to reach its Metal4 supply pins. The top
 routes signals on Metal1 to TopMetal1 and uses TopMetal2 for power only,
 joining each partition's TopMetal1 pins from TopMetal2. The digital
 supplies are fed at the ends of the TopMetal2 straps on the east and west
-edges.
+edges. The straps at the digitizer's height stop east of its keep-out, so
+they are fed from the east edge alone, and the TopMetal1 mesh under them
+carries their current from the straps beside them.
 
 The digital static IR drop of 3% is split as 1% in the partition and 2% at
 the top, since the two drops add. AVDD and AVSS are held to 2%. The

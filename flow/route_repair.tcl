@@ -10,9 +10,37 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RE
 # Long nets on the upper layers read up to 1.7 times the capacitance of their estimates once extracted, so what
 # the estimates missed is mended here, and only the nets that the repairs touch are routed again.
 global_route -start_incremental
+
+# drive of the reset wires along the strip
+# The partitions' timing views credit their own clock latency to the reset pin, so the repairs see
+# about 1.2 ns more slack on these wires than flat timing across both levels, which missed their bound by
+# 0.011 ns at the far partition. Each buffer and inverter from the port to the blocks' pins is given a
+# drive of 8 instead.
+foreach port $::env(RESET_WIRE_PORTS) {
+  set nets [list [get_nets -of_objects [get_ports $port]]]
+  set resized 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_lib_cells -of_objects $cell]
+      if {![get_property $master is_buffer] && ![get_property $master is_inverter]} {
+        continue
+      }
+      if {[regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} [get_name $master] -> family drive] && $drive < 8} {
+        replace_cell [get_full_name $cell] ${family}_8
+        incr resized
+      }
+      lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+  puts "$port: $resized buffers and inverters of its wires given a drive of 8"
+}
+
 repair_design_all_nets
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_hold
+
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(STAGE).drc.rpt -verbose 1

@@ -5,9 +5,9 @@ export MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 SYNTH_BLACKBOXES =
 
 # floorplan
-# 168 rows, so that the standard cells after scan fill 54% of the core less the memories
-export DIE_AREA = 0 0 1152.00 642.60
-export CORE_AREA = 2.40 3.78 1149.60 638.82
+# an east column of 280 um and 178 rows, so that the standard cells after scan fill 54% of the core less the memories
+export DIE_AREA = 0 0 1084.32 680.40
+export CORE_AREA = 2.40 3.78 1081.92 676.62
 export MACRO_PLACE_HALO = 15 15
 export IO_PIN_LAYER = Metal4
 export IO_PIN_SIDES = *:north
@@ -38,9 +38,10 @@ export EARLY_CLOCK_PINS = u_code0.u_mem/A_CLK u_code1.u_mem/A_CLK u_ctx.u_mem/A_
 export MEMORY_CLOCK_ADVANCE = 0.6 0.8
 
 # repair after the tree
-# Slew and load keep a fifth of their limits in hand, because the estimated wires of global routes read
-# lighter than extraction at the slow corner.
-export DESIGN_REPAIR_MARGIN = 20
+# Slew and load keep two fifths of their limits in hand, because the estimated wires of global routes read
+# lighter than extraction at the slow corner. A net that runs round the context memory read 0.38 pF
+# extracted against the limit of 0.30 with a margin of a fifth.
+export DESIGN_REPAIR_MARGIN = 40
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 export MEMORY_HOLD_UNCERTAINTY = 0.1
@@ -51,6 +52,10 @@ export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1
 export GLOBAL_ROUTE_ROUNDS = 100
 export ANTENNA_DIODE_CELL = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 10
+
+# repair on extracted wires
+# the capacitance scales of sign-off's slow and fast corners
+export EXTRACTION_CAP_SCALES = slow 1.12 fast 0.88
 
 # fill
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

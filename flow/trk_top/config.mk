@@ -6,9 +6,9 @@ export MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SYNTH_BLACKBOXES = trk_part afe_digitizer
 
 # floorplan
-# the partitions' 642.60 um under a band of 35 rows (132.3 um), and a west zone of 1612.8 um for the digitizer and memories
-export DIE_AREA = 0 0 6283.68 782.46
-export CORE_AREA = 2.40 3.78 6281.28 778.68
+# the partitions' 680.40 um under a band of 35 rows (132.3 um), and a west zone of 1538.4 um for the digitizer and memories
+export DIE_AREA = 0 0 5938.56 820.26
+export CORE_AREA = 2.40 3.78 5936.16 816.48
 export MACRO_PLACE_HALO = 15 15
 export IO_PIN_LAYERS = north:Metal4 south:Metal4 east:Metal3 west:Metal3
 export IO_PIN_SIDES = s_axi_*:north meas_*:north epoch_in:north irq:north fwd_*:south \
@@ -19,6 +19,8 @@ export IO_PIN_MACROS = rf_in_*:afe_digitizer
 export MACRO_KEEP_OUTS = afe_digitizer:40
 # cells held in the band over each partition's ports, by name prefix, with % for the partition's number
 export BAND_STAGES = u_dump%. u_bcast.g_part[%]. u_upd.g_part[%].
+# the digitizer's capture flops, held at its data pins
+export CAPTURE_CELLS = u_capture.i_fall_q u_capture.sample_q
 # registers held in front of the store's pins: its read data and the arbiter's address, data and controls
 export MEMORY_FRONT_CELLS = u_ctrl.u_store. u_ctrl.u_arbiter.memory_
 # the top's cells share the band and the west zone with some 200 band signals, so they take at most half of the free area
@@ -107,6 +109,8 @@ export ANTENNA_RATIO_MARGIN = 10
 export ANTENNA_GUARDED_BLOCKS = trk_part
 
 # repair on extracted wires
+# the reset along the strip, whose wires flat timing holds to one period up to the partitions' synchronizers
+export RESET_WIRE_PORTS = rst_n
 # the capacitance scales of sign-off's slow and fast corners
 export EXTRACTION_CAP_SCALES = slow 1.12 fast 0.88
 

@@ -233,6 +233,20 @@ proc hold_in_region {name left bottom right top prefixes} {
     [expr {double($top) / $dbu}] $named [expr {[llength [$group getInsts]] - $named}]]
 }
 
+# the digitizer's capture flops at its data pins, just east of the keep-out
+# Left free, they followed the sample buffer's write port to the south edge, 200 um from the pins.
+set data_pins_bottom [$core yMax]
+set data_pins_top 0
+foreach iterm [[$block findInst $digitizer] getITerms] {
+  if {[string match adc_data* [[$iterm getMTerm] getName]]} {
+    set data_pins_bottom [expr {min($data_pins_bottom, [[$iterm getBBox] yMin])}]
+    set data_pins_top [expr {max($data_pins_top, [[$iterm getBBox] yMax])}]
+  }
+}
+set capture_left [snap_up $keep_right $core_left $site_width]
+hold_in_region capture [expr {round($capture_left * $dbu)}] [expr {$data_pins_bottom - round(10.0 * $dbu)}] \
+  [expr {round(($capture_left + 60.0) * $dbu)}] [expr {$data_pins_top + round(10.0 * $dbu)}] $::env(CAPTURE_CELLS)
+
 # the store's own registers in front of its pins
 # A register of the store's read data or write data placed on the far side of it would draw its wire over
 # the memory, where only Metal5 and TopMetal1 pass between the memory grid's straps.
@@ -258,13 +272,17 @@ foreach partition $partitions {
   lappend stage_spans $left $right
 }
 
-# the band between the stage regions
+# the band over the first partition's memory column and between the stage regions
 # It carries the links along the strip on Metal3 and Metal5, so the placer may fill only a fifth of it. The
 # measurement unit then keeps to the west zone and the band's west end, rather than spilling past the first
 # stage region, where the collector's and the update sender's registers had drawn 130 signals back across it.
-# The clock tree stage removes these blockages, so that the tree and the repairs can buffer along the band.
+# Over the first memory column the stream's buffer had put 337 cells, whose wires overflowed the band's exit.
+# The blockages are removed after global placement, so that the legalizer, the tree and the repairs can put
+# cells along the band.
 set band_fill 20
-foreach {west east} [lrange $stage_spans 1 end-1] {
+set first_left [[[$block findInst [lindex $partitions 0]] getBBox] xMin]
+set spans [concat $first_left [lrange $stage_spans 0 end-1]]
+foreach {west east} $spans {
   set blockage [odb::dbBlockage_create $block $west [expr {round($band_bottom * $dbu)}] $east [$core yMax]]
   $blockage setMaxDensity $band_fill
 }
