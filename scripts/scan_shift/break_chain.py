@@ -55,7 +55,8 @@ def main():
     # cut: the scan data pin of one flop left open
     # swap: two neighbours exchange their scan data nets, which loops one onto itself
     # enable: one flop's scan enable tied low, which only the simulation can see
-    # lockup: the flop behind a lockup latch takes the latch's input directly
+    # lockup: the flop behind a lockup latch, or the hold buffer in front of that flop, takes the latch's
+    # input directly
     if arguments.fault == "cut":
         start, end = instance_text(netlist, first)
         match = pin_connection(netlist, start, end, "SCD")
@@ -67,15 +68,16 @@ def main():
         netlist = netlist[:match.start(1)] + "1'b0" + netlist[match.end(1):]
         print(f"tied the scan enable of {first} low")
     elif arguments.fault == "lockup":
-        if not after_latch or after_latch[0][1] != "flop":
-            sys.exit("no lockup latch of this netlist is followed by a flop")
-        latch, role, flop = after_latch[0]
+        input_pins = {"flop": "SCD", "buffer": "A"}
+        if not after_latch or after_latch[0][1] not in input_pins:
+            sys.exit("no lockup latch of this netlist is followed by a flop or a buffer")
+        latch, role, following = after_latch[0]
         start, end = instance_text(netlist, latch)
         data = pin_connection(netlist, start, end, "D").group(1)
-        start, end = instance_text(netlist, flop)
-        match = pin_connection(netlist, start, end, "SCD")
+        start, end = instance_text(netlist, following)
+        match = pin_connection(netlist, start, end, input_pins[role])
         netlist = netlist[:match.start(1)] + data + netlist[match.end(1):]
-        print(f"took lockup latch {latch} out from ahead of {flop}")
+        print(f"took lockup latch {latch} out from ahead of {following}")
     else:
         edits = []
         for name in (first, second):
