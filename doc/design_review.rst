@@ -290,7 +290,8 @@ top-level testbench.
      - The band's blockage of 20% density also covers ``u_part0``'s
        memory column, so the west zone's logic stays west of the band's
        exit.
-     - the top's global route (overflow and its places, runs/08)
+     - the top's global route: overflow 51, none at the band's exit
+       (runs/08)
    * - F2
      - The first derivation kept the estimate's 347.7 um east column and
        gave a strip of 6,283.68 x 782.46 um (8.0:1) against about 7:1. The
@@ -314,9 +315,12 @@ top-level testbench.
        between ``u_part1`` and ``u_part2``, were placed near the west
        zone, which left a hop of over 4 mm to ``u_part3`` in one cycle.
      - minor
-     - The middle stages are held in a region of the band over the
-       channel between ``u_part1`` and ``u_part2``.
-     - the floorplan's region report and the flat timing
+     - Left to the placer. Held in a region over the channel, the stages
+       drew both links twice over ``u_part1`` (to the middle and back to
+       the first two partitions' stages), and global routing overflowed
+       by 255 against 51 without the region. The long hop meets timing,
+       since the worst flat setup path lies inside ``u_part0``.
+     - the flat timing (runs/08)
    * - F5
      - The capture flops followed the sample buffer's write port to the
        south edge, 200 um from the digitizer's data pins.

@@ -1,6 +1,9 @@
 Outline at RTL freeze
 =====================
 
+This record is the first derivation at RTL freeze. A review of its
+floorplan led to the narrower partition and the layouts of record 08.
+
 The partition's outline was derived from its cell area after scan insertion
 (264,790 um2 at 11,978 cells) at 54% of the core less the memories, which
 gives 168 rows on the width that the memory column and the east column

@@ -114,6 +114,36 @@ Runs
      -
      -
      -
+   * - 08
+     - ``73f0216``
+     - ``trk_part``
+     - routed, GDS, SIGNOFF PASS
+     - +0.248
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 313,022
+   * - 08
+     - ``73f0216``
+     - ``trk_top``
+     - routed, GDS, SIGNOFF PASS
+     - +0.235
+     - 0
+     - +0.096
+     - 51
+     - 0
+     - 616,285
+   * - 08
+     - ``73f0216``
+     - both, flat
+     - routed, flat timing
+     - +0.017
+     - 0
+     - +0.088
+     -
+     -
+     -
 
 Slack is at the slow corner in func mode, hold at the fast corner.
 Placement figures use ideal clocks and placement parasitics; sign-off

@@ -1,16 +1,31 @@
 name,figure,value
 trk_part,bench_burst_cycles,587
 trk_part,bench_chunk_cycles,669
-trk_part,cell_area_um2,303034
-trk_part,core_area_um2,875956
-trk_part,die_area_um2,888330
+trk_part,cell_area_um2,313022
+trk_part,core_area_um2,726344
+trk_part,die_area_um2,737771
 trk_part,excepted_endpoints,394
 trk_part,exceptions,8
-trk_part,hold_slack_ns,0.080751
+trk_part,hold_slack_ns,0.052578
 trk_part,max_delays_ns,7.299
 trk_part,period_ns,7.299
-trk_part,power_mw,9.66742
-trk_part,setup_slack_ns,0.1074
+trk_part,power_mw,9.75835
+trk_part,setup_slack_ns,0.247607
 trk_part,synth_cells,11978
 trk_part,timed_endpoints,17956
-trk_part,wire_length_um,1.23591e+06
+trk_part,wire_length_um,1.51148e+06
+trk_top,bench_burst_cycles,587
+trk_top,bench_chunk_cycles,669
+trk_top,cell_area_um2,616285
+trk_top,core_area_um2,4.82237e+06
+trk_top,die_area_um2,4.87116e+06
+trk_top,excepted_endpoints,10918
+trk_top,exceptions,20
+trk_top,hold_slack_ns,0.095744
+trk_top,max_delays_ns,57.299
+trk_top,period_ns,7.299
+trk_top,power_mw,60.485
+trk_top,setup_slack_ns,0.235318
+trk_top,synth_cells,20351
+trk_top,timed_endpoints,45031
+trk_top,wire_length_um,2.83157e+06
