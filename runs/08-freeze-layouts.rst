@@ -247,3 +247,14 @@ every chain of both final netlists, flat timing and the clock report, and
 each planted fault. The top's lockup-latch fault first found no flop
 directly behind the latch, since hold repair had put a buffer there; the
 fault now bypasses that buffer and the check fails on it as it must.
+
+make signoff
+------------
+
+``make signoff SIGNOFF_JOBS=10`` ran on a clean clone of commit
+``0017929`` with an empty home folder. Both levels were rebuilt from the RTL
+to GDS, and their final DEF and netlists were byte for byte those of the
+runs above. Both sign-off runs gave SIGNOFF PASS (lock not applicable in
+that clone, which has no locked files beside it; top DRC 2,388 s), and
+every project check passed, each planted fault included. The target ended
+with exit 0 after 4,276 s.
