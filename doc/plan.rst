@@ -47,6 +47,13 @@ Levels and names
      -
      -
 
+The own-cell column holds the first estimates. Synthesis at four samples a
+cycle (``SAMPLES_PER_CYCLE`` = 4) measured 11,978 cells a partition and
+20,358 of the top's own (32,336 unique), so the planned sizes are
+corrected to 12,000 for the partition and 20,000 for the top's own logic;
+the locked limits hold a ceiling at twice each planned size (24,000 and
+40,000 cells).
+
 The partition is hardened once and placed four times. Its RTL has no
 parameter override and no per-instance strap. Every memory sits in a
 wrapper (``sram_2p_256x32``, ``sram_1p_256x64``, ``sram_1p_64x64``) as the

@@ -1,7 +1,7 @@
 # Limits of the tracking partition, from the specification.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000
+cells = 24000
 
 [limits]
 ir_drop_pct = 1.0
@@ -18,6 +18,12 @@ uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]
 name = ["clk"]
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = ["clk"]
 modes = ["func"]
 period_ns = 7.299
 uncertainty_ns = [0.05, 0.22]
@@ -25,3 +31,7 @@ uncertainty_ns = [0.05, 0.22]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.22]
+
+[[goal]]
+figure = "die_area_um2"
+max = 737772

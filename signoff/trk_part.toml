@@ -28,13 +28,6 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# capture pulses come from the tester at the shift rate of 20 MHz
-[[timing.clock]]
-name = ["clk"]
-modes = ["capture"]
-period_ns = 50.0
-uncertainty_ns = [0.05, 0.22]
-
 # port budgets, derived from the top's links in constraints/trk_part.sdc
 [[timing.port]]
 name = ["bcast_*", "upd_*", "dump_ready"]

@@ -1,7 +1,7 @@
 # Limits of the top level, from the specification.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 30000
+cells = 40000
 
 [limits]
 ir_drop_pct = 2.0
@@ -13,6 +13,12 @@ top_supply_layer = "TopMetal2"
 [[timing.clock]]
 name = ["clk"]
 modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["capture"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.22]
 
@@ -68,3 +74,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_max_chunk_cycles"
 max = 857
+
+[[goal]]
+figure = "die_area_um2"
+max = 4871164

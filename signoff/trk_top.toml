@@ -44,13 +44,6 @@ lef = "build/trk_part/views/trk_part.lef"
 gds = "build/trk_part/final.gds"
 lib = { slow = "build/trk_part/views/trk_part_slow.lib", typical = "build/trk_part/views/trk_part_typ.lib", fast = "build/trk_part/views/trk_part_fast.lib" }
 
-# capture pulses come from the tester at the shift rate of 20 MHz
-[[timing.clock]]
-name = ["clk"]
-modes = ["capture"]
-period_ns = 50.0
-uncertainty_ns = [0.05, 0.22]
-
 [[timing.analog_port]]
 name = ["rf_in_p", "rf_in_n"]
 reason = "the antenna inputs run straight to the digitizer's analog pins and carry no digital timing"
