@@ -55,6 +55,9 @@ layout_allow_trk_top = STA-9760:first rf_in_n
 layout = STAGE_SCRIPT=$(1) STAGE_CHECKS='$(layout_checks_$(3))' STAGE_ALLOW='$(layout_allow_$(DESIGN_NAME))' \
   $(LAYOUT) $(LAYOUT_FLAGS) $(if $(layout_allow_$(3)),--allow '$(layout_allow_$(3))') -log $(2) tools/stage.tcl > /dev/null 2>&1
 
+# extraction and timing outside the stages: flat timing, the view check and the clock report
+TIMING_PROGRAM = $(LAYOUT)
+
 # $(call layout_check,SCRIPT,LOG)
 layout_check = $(LAYOUT) -threads $(NUM_CORES) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
 
