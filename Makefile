@@ -227,7 +227,7 @@ VIEWS_DIR = $(RESULTS_DIR)/views
 view_tag_slow = slow_1p08V
 view_tag_typ = typ_1p20V
 view_tag_fast = fast_1p32V
-view_libs = $(wildcard $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(view_tag_$(1))_*.lib) \
+view_libs = $(wildcard $(SIGNOFF_LIB_DIR)/sg13g2_stdcell_$(view_tag_$(1))_*.lib) \
   $(foreach macro,$(MACROS),$(wildcard $(KIT_REF)/sg13g2_sram/lib/$(macro)_$(view_tag_$(1))_*.lib)) \
   $(subst CORNER,$(1),$(VIEW_BLOCK_LIBS))
 view_files = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,slow typ fast,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
@@ -240,9 +240,11 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/final.odb flow/views.tcl
 	@VIEWS_DB=$(RESULTS_DIR)/final.odb VIEWS_CORNER=abstract VIEWS_OUTPUT=$@ \
 	  $(call layout_check,flow/views.tcl,$(@D)/logs/abstract.log) || { tail -20 $(@D)/logs/abstract.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef flow/views.tcl $(mode_constraints)
+view_lefs = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(VIEW_BLOCK_LEFS)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/final.def flow/views.tcl flow/platform.mk $(mode_constraints)
 	@mkdir -p $(@D)/logs
-	@VIEWS_DB=$(RESULTS_DIR)/final.odb VIEWS_SPEF=$(RESULTS_DIR)/final.spef VIEWS_CORNER=$* VIEWS_LIBS='$(call view_libs,$*)' \
+	@VIEWS_DEF=$(RESULTS_DIR)/final.def VIEWS_LEFS='$(view_lefs)' VIEWS_CORNER=$* VIEWS_LIBS='$(call view_libs,$*)' \
 	  VIEWS_OUTPUT=$@ VIEWS_SDC=constraints/$(DESIGN_NAME).func.sdc \
 	  $(call layout_check,flow/views.tcl,$(@D)/logs/$*.log) || { tail -20 $(@D)/logs/$*.log; exit 1; }
 
@@ -281,7 +283,7 @@ signoff: handoff
 own_checks_part = check check-fault equivalence check-reset-x check-reset-x-fault \
   check-scan-shift check-scan-shift-fault
 own_checks_top = check check-fault check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault \
-  flat-timing flat-timing-fault clock-report clock-report-fault
+  flat-timing flat-timing-fault view-check view-check-fault clock-report clock-report-fault
 
 own-checks:
 	@status=0; \
@@ -299,16 +301,31 @@ own-checks:
 # flat timing across both levels and the clock report, from the final layouts or the latest placed top
 FLAT_TOP_NETLIST ?= $(firstword $(wildcard build/trk_top/final.v) build/trk_top/6_stitch.v)
 FLAT_TOP_DEF ?= $(firstword $(wildcard build/trk_top/final.def) build/trk_top/6_stitch.def)
+TIMING_ARGS = --extract-program $(TIMING_PROGRAM) --timing-program $(TIMING_PROGRAM) --threads $(NUM_CORES)
 FLAT_ARGS = --part-netlist build/trk_part/final.v --part-def build/trk_part/final.def \
-  --top-netlist $(FLAT_TOP_NETLIST) --top-def $(FLAT_TOP_DEF)
+  --top-netlist $(FLAT_TOP_NETLIST) --top-def $(FLAT_TOP_DEF) $(TIMING_ARGS)
 
-.PHONY: flat-timing flat-timing-fault clock-report clock-report-fault
+.PHONY: flat-timing flat-timing-fault clock-report clock-report-fault view-check view-check-fault
 
 flat-timing:
 	python3 scripts/flat_timing/flat_timing.py $(FLAT_ARGS)
 
 clock-report:
 	python3 scripts/clock_report/clock_report.py $(FLAT_ARGS)
+
+# each level alone, the top through the partition's views, against the flat timing's worst paths and every
+# partition pin
+VIEW_CHECK_ARGS = --part-netlist build/trk_part/final.v --top-netlist $(FLAT_TOP_NETLIST) \
+  --timing-program $(TIMING_PROGRAM) --threads $(NUM_CORES)
+
+view-check:
+	python3 scripts/view_check/view_check.py $(VIEW_CHECK_ARGS)
+
+# the fast view read at the slow corner must stop the view check
+view-check-fault:
+	@! python3 scripts/view_check/view_check.py $(VIEW_CHECK_ARGS) --view-corner slow=fast --out build/flat/views_fault > /dev/null
+	@grep -q '^FAIL slow setup at u_part' build/flat/views_fault/summary.txt
+	@echo "the view check failed with the fast view at the slow corner, as it must"
 
 # a copy of the top netlist without u_part3 must stop the flat timing
 flat-timing-fault:

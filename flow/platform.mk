@@ -11,6 +11,11 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(
 
 export PLACE_SITE = CoreSite
 
+# Sign-off times the cells with the flow platform's Liberty, an earlier revision than the kit's with smaller pin
+# capacitances. The partition's timing views and the flat timing read it too, so that the top's sign-off through
+# the views and the flat timing agree with the partition's own sign-off.
+SIGNOFF_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
 # cells that synthesis and repair leave alone
 # scan twins and clock gates come from the flow and the RTL only, the rest are hold, fill and probe cells
 export DONT_USE_CELLS = sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_* sg13g2_lgcp_* sg13g2_slgcp_* \

@@ -65,7 +65,7 @@ def session(level, corner, settings, options):
         "CLOCK_BLOCKS": " ".join(settings.get("blocks", [])),
         "CLOCK_INSTANCES": " ".join(settings.get("instances", [])),
     }
-    status, seconds = flat_timing.run(["sta", "-no_splash", "-exit", str(HERE / "clock.tcl")],
+    status, seconds = flat_timing.run(flat_timing.command(options.timing_program, HERE / "clock.tcl", options.threads),
                                       folder / f"{corner}.log", env)
     log = (folder / f"{corner}.log").read_text()
     if status or not figures.exists():

@@ -141,6 +141,80 @@ foreach {name pins} [list into $inputs out_of $outputs] {
   }
 }
 
+# worst paths and every partition pin, for the comparison with each level alone
+proc boundary_pin {pin outside} {
+  set inner [get_full_name [get_nets -of_objects $pin]]
+  set found [get_pins -quiet $inner]
+  if {$found ne "" && [get_property $found is_hierarchical]} {
+    return $inner
+  }
+  foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $outside]] {
+    if {[get_property $candidate is_hierarchical] && [string match [lindex [split $inner /] 0]/* [get_full_name $candidate]]} {
+      return [get_full_name $candidate]
+    }
+  }
+  error "no partition pin between [get_full_name $outside] and [get_full_name $pin]"
+}
+
+proc owner {name} {
+  if {[regexp {^(u_part\d+)/} $name -> instance]} {
+    return $instance
+  }
+  return ""
+}
+
+if {$::env(FLAT_PATHS) > 0} {
+  set file [open $reports/paths.tsv w]
+  foreach side {max min} {
+    foreach end [find_timing_paths -path_delay $side -group_path_count $::env(FLAT_PATHS) -endpoint_path_count 1 \
+                   -sort_by_slack] {
+      # the path's pins run back from the end through the launching clock's tree: keep the data path
+      set start [get_full_name [$end startpoint]]
+      set pins [[$end path] pins]
+      set index [lsearch -exact [lmap pin $pins {get_full_name $pin}] $start]
+      if {$index < 0} {
+        error "the path to [get_full_name [$end pin]] does not pass its startpoint $start"
+      }
+      set pins [lreverse [lrange $pins 0 $index]]
+      set crossed {}
+      set previous ""
+      foreach pin $pins {
+        if {$previous ne "" && [owner [get_full_name $pin]] ne [owner [get_full_name $previous]]} {
+          if {[owner [get_full_name $pin]] ne ""} {
+            lappend crossed [boundary_pin $pin $previous]
+          } else {
+            lappend crossed [boundary_pin $previous $pin]
+          }
+        }
+        set previous $pin
+      }
+      puts $file [join [list $side [sta::format_time [$end slack] 4] $start \
+                          [get_full_name [$end pin]] [join $crossed ,]] \t]
+    }
+  }
+  close $file
+
+  # register to register only: a path from or to a top port counts from the budgets' mean clock arrival,
+  # which covers every register here and only the top's own at the top
+  set file [open $reports/pins.tsv w]
+  set launch [all_registers -clock_pins]
+  set capture [all_registers -data_pins]
+  foreach pin [concat $inputs $outputs] {
+    set row [list [get_full_name $pin] [get_property $pin direction]]
+    if {[get_property $pin direction] eq "input"} {
+      set selection [list -from $launch -through $pin]
+    } else {
+      set selection [list -through $pin -to $capture]
+    }
+    foreach side {max min} {
+      set ends [find_timing_paths {*}$selection -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      lappend row [expr {[llength $ends] ? [sta::format_time [[lindex $ends 0] slack] 4] : "-"}]
+    }
+    puts $file [join $row \t]
+  }
+  close $file
+}
+
 # digitizer capture window
 if {[get_clocks -quiet smp_clk] ne ""} {
   set data [get_pins u_afe/adc_data*]

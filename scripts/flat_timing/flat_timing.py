@@ -23,9 +23,10 @@ CORNERS = {
     "fast": {"cells": "fast_1p32V_m40C", "memories": "fast_1p32V_m55C", "digitizer": "fast", "rc": "min"},
 }
 
-# The kit's extraction rules hold one nominal model. Maximum and minimum RC scale it by the median spread
-# of the kit's max and min rule decks around their own nominal deck (resistance, coupling, ground).
-RC_FACTORS = {"max": (1.17, 1.104, 1.155), "min": (0.83, 0.901, 0.852)}
+# Sign-off times the cells with the flow platform's Liberty, and so do this timing and the partition's
+# views. The kit's own copy is a later revision with larger pin capacitances, which alone took 0.17 ns of
+# setup slack from a path at the top.
+SIGNOFF_LIBS = FLOW_HOME / "platforms" / "ihp-sg13g2" / "lib"
 
 
 class Failure(Exception):
@@ -69,20 +70,43 @@ def is_routed(def_file):
     return False
 
 
+# Maximum and minimum RC are sign-off's: the one nominal extraction with its capacitance scaled by corner
+# (EXTRACTION_CAP_SCALES of the level's settings) and its resistance as extracted.
+def cap_scales(options):
+    words = setting(options.top_config, "EXTRACTION_CAP_SCALES").split()
+    scales = {corner: float(scale) for corner, scale in zip(words[0::2], words[1::2])}
+    if set(scales) != set(CORNERS):
+        raise Failure(f"{options.top_config} gives EXTRACTION_CAP_SCALES for {sorted(scales)}, not {sorted(CORNERS)}")
+    return scales
+
+
 def rc_factors(corner, options):
-    return (1.0, 1.0, 1.0) if options.nominal_rc else RC_FACTORS[CORNERS[corner]["rc"]]
+    if options.nominal_rc:
+        return (1.0, 1.0, 1.0)
+    scale = cap_scales(options)[corner]
+    return (1.0, scale, scale)
 
 
 def rc_names(options):
     if options.nominal_rc:
         return "NOMINAL RC at both corners, for comparison only"
-    return ", ".join(f"{CORNERS[corner]['rc']} RC for {corner}" for corner in CORNERS)
+    return ", ".join(f"{CORNERS[corner]['rc']} RC for {corner} (capacitance x{rc_factors(corner, options)[1]})"
+                     for corner in CORNERS)
+
+
+# laypnr-style programs take OpenROAD's command line, the standalone timer its own
+def command(program, script, threads):
+    if Path(program).name == "sta":
+        return [program, "-no_splash", "-exit", str(script)]
+    return [program, "-no_splash", "-threads", str(threads), "-exit", str(script)]
 
 
 def libraries(corner, names):
     views = CORNERS[corner]
-    files = [KIT / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{views['cells']}.lib"]
-    files += [KIT / "sg13g2_sram" / "lib" / f"{name}_{views['memories']}.lib" for name in names]
+    files = [SIGNOFF_LIBS / f"sg13g2_stdcell_{views['cells']}.lib"]
+    for name in names:
+        platform = SIGNOFF_LIBS / f"{name}_{views['memories']}.lib"
+        files.append(platform if platform.exists() else KIT / "sg13g2_sram" / "lib" / f"{name}_{views['memories']}.lib")
     files += [ROOT / "views" / f"afe_digitizer_{views['digitizer']}.lib"]
     for file in files:
         if not file.exists():
@@ -129,15 +153,35 @@ def parasitics(level, def_file, lefs, libs, method, outputs, options, log):
         "PARASITICS_SIGNAL_LAYERS": setting(options.top_config, "SIGNAL_WIRE_LAYERS"),
         "PARASITICS_CLOCK_LAYERS": setting(options.top_config, "CLOCK_WIRE_LAYERS"),
         "PARASITICS_OUTPUTS": " ".join(f"{spef} {{{' '.join(map(str, factors))}}}" for spef, factors in outputs),
+        "PARASITICS_NOMINAL": str(Path(log).with_suffix(".nominal.spef")),
     }
-    for spef, _ in outputs:
+    nominal = Path(env["PARASITICS_NOMINAL"])
+    for spef in [nominal] + [spef for spef, _ in outputs]:
         Path(spef).unlink(missing_ok=True)
-    command = ["openroad", "-no_splash", "-threads", str(options.threads), "-exit", str(HERE / "parasitics.tcl")]
-    status, seconds = run(command, log, env)
+    status, seconds = run(command(options.extract_program, HERE / "parasitics.tcl", options.threads), log, env)
+    if method == "extract" and not status and nominal.is_file():
+        for spef, (resistance, coupling, ground) in outputs:
+            if resistance != 1.0 or coupling != ground:
+                raise Failure(f"{level}: only a capacitance scale can be applied to the extraction, not {resistance, coupling, ground}")
+            scale_capacitance(nominal, spef, coupling)
     missing = [spef for spef, _ in outputs if not Path(spef).is_file()]
     if status or missing:
         raise Failure(f"parasitics of {level} failed (exit {status}), see {log}")
     return seconds
+
+
+# a corner's copy of the extraction: every capacitance scaled through the SPEF's unit, as sign-off does
+def scale_capacitance(source, target, scale):
+    with open(source) as text, open(target, "w") as output:
+        for line in text:
+            match = re.match(r"^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)", line)
+            if match:
+                output.write(f"*C_UNIT {float(match.group(1)) * scale:g} {match.group(2)}\n")
+                break
+            output.write(line)
+        else:
+            raise Failure(f"{source} has no *C_UNIT line")
+        shutil.copyfileobj(text, output)
 
 
 # inputs copied, parasitics of each level, and one flat SPEF per corner
@@ -253,8 +297,9 @@ def session(mode, corner, prepared, options):
         "FLAT_SPEF": prepared["flat"][corner],
         "FLAT_TOP_CLOCKS": prepared["clocks"],
         "FLAT_SDC": str(ROOT / "constraints" / f"{options.top_module}.{mode}.sdc"),
+        "FLAT_PATHS": str(options.paths if mode == "func" else 0),
     }
-    status, seconds = run(["sta", "-no_splash", "-exit", str(HERE / "flat.tcl")], folder / "sta.log", env)
+    status, seconds = run(command(options.timing_program, HERE / "flat.tcl", options.threads), folder / "sta.log", env)
     figures = {}
     figures_file = folder / "figures.txt"
     if figures_file.exists():
@@ -393,6 +438,8 @@ def add_arguments(parser, out):
     parser.add_argument("--rcx-rules", default=str(FLOW_HOME / "platforms" / "ihp-sg13g2" / "IHP_rcx_patterns.rules"))
     parser.add_argument("--layer-rc", default=str(FLOW_HOME / "platforms" / "ihp-sg13g2" / "setRC.tcl"))
     parser.add_argument("--nominal-rc", action="store_true", help="extract at nominal RC for both corners")
+    parser.add_argument("--extract-program", default="openroad")
+    parser.add_argument("--timing-program", default="sta")
     parser.add_argument("--out", default=out)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--threads", type=int, default=2)
@@ -402,6 +449,7 @@ def main():
     parser = argparse.ArgumentParser(description="flat timing of the top and its partitions")
     add_arguments(parser, "build/flat")
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
+    parser.add_argument("--paths", type=int, default=100, help="worst paths a side listed in func mode for the view check")
     options = parser.parse_args()
     os.chdir(ROOT)
     started = time.time()

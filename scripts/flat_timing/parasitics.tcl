@@ -6,18 +6,10 @@ foreach lib $::env(PARASITICS_LIBS) {
 }
 read_def $::env(PARASITICS_DEF)
 
-# routed: extracted once, then scaled to each corner's RC
+# routed: extracted once at nominal RC
 if {$::env(PARASITICS_METHOD) eq "extract"} {
   extract_parasitics -ext_model_file $::env(PARASITICS_RULES)
-  set applied {1.0 1.0 1.0}
-  foreach {spef factors} $::env(PARASITICS_OUTPUTS) {
-    lassign $factors resistance coupling ground
-    lassign $applied done_resistance done_coupling done_ground
-    adjust_rc -res_factor [expr {$resistance / $done_resistance}] -cc_factor [expr {$coupling / $done_coupling}] \
-      -gndc_factor [expr {$ground / $done_ground}]
-    set applied $factors
-    write_spef $spef
-  }
+  write_spef $::env(PARASITICS_NOMINAL)
   exit
 }
 
