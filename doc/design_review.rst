@@ -109,7 +109,8 @@ top-level testbench.
      - Every beat carries the channel and its beat index in fixed bits,
        and the interface specification states that a core reset discards a
        partly sent record.
-     - ``+test=backpressure`` (``rst_n`` between beats)
+     - ``+test=reset_core`` (``rst_n`` in mid-record, the cut record
+       counted and the next record framed from beat 0)
    * - B1
      - With four point-to-point dump links the band under partition 0
        carries about 392 signals, 61% of the Metal3 and Metal5 tracks in
@@ -121,8 +122,9 @@ top-level testbench.
        The band carries about 193 signals at its west end, and its height
        comes from a track count at 50% use. The collector and update sender
        sit at the band's west end, and no macro lies across its exit.
-     - the top's global route, with no overflow in the band, and the track
-       count in the specification
+     - the top's global route (runs/08: overflow 51, all of it in the west
+       zone south of the band and none in the band), and the track count in
+       the specification
    * - B2
      - SRAM address and data inputs need 0.7 to 1.0 ns of hold at the slow
        corner with negative setup, and the read path needs no early clock.
@@ -133,7 +135,8 @@ top-level testbench.
        it. The sample buffer's write port is padded instead, to keep the
        capture tree short.
      - hold at slow and fast after the clock tree, with the delay cells
-       added per memory reported
+       added per memory reported, and the clock report (runs/08: memories
+       0.53 to 0.95 ns ahead at slow, flat hold +0.088 ns at fast)
    * - B3
      - At 0.88 mm2 a partition is 54% by standard-cell density but 66% by
        the tools' figure, which counts macros as cells.
@@ -141,7 +144,8 @@ top-level testbench.
      - The specification keeps standard-cell density over the core less
        the macros. The floorplan script prints both figures, and the
        outline is derived from the first at RTL freeze.
-     - the floorplan script's utilization report
+     - the floorplan script's utilization report (runs/08: 54.1%, 69.1%
+       counting the memories)
    * - S1
      - Loop rates written in the cycles of slot 7's write-back, or after
        the shadow registers have read slot 0's context for the next chunk.
@@ -200,10 +204,12 @@ top-level testbench.
      - moderate
      - A scan-capture timing mode, ``capture`` (``test_mode`` = 1,
        ``scan_en`` = 0, every register on ``clk`` at 50 ns), is built at
-       both levels and times these paths for setup and hold. Closure at
-       both corners is still to be shown after the clock tree.
-     - hold and setup in ``capture`` at slow and fast after the clock
-       tree, at both levels
+       both levels and times these paths for setup and hold. It closes at
+       both corners at both levels and flat.
+     - sign-off's ``slack`` in ``capture`` (runs/08: partition setup
+       +2.780 ns at slow and hold +0.053 ns at fast, top +22.885 ns and
+       +0.096 ns) and the flat timing in ``capture`` (+22.731 ns and
+       +0.088 ns)
    * - R1
      - The envelope comparison decides a step on one 1 ms record. At
        40 dB-Hz the envelope delay's noise is about 15,800 against the
@@ -262,13 +268,13 @@ top-level testbench.
        after a skipped record), which the unwrap then misreads, and the
        comparison mends S with a second step flag.
      - minor
-     - ``e_code`` is clamped to 16-bit signed. At the default KK1 of 93
-       the correction moves the replica by at most 0.114 chip an epoch,
+     - ``e_code`` is clamped to 16-bit signed. At the recommended KK1 of
+       93 the correction moves the replica by at most 0.114 chip an epoch,
        and 0.227 chip over the two epochs of a held rate, less than half a
        lobe cycle (0.25 chip). The largest move between epoch chunks in
        the loop study's runs is 0.167 chip.
      - ``python3 -m unittest discover -s tests/model -p
-       test_step_rule.py`` (the bound at the default gains, which the
+       test_step_rule.py`` (the bound at the recommended gains, which the
        18-bit clamp fails, and the moves of 32 half-period starts at
        50 dB-Hz), ``python3 model/loop_study.py``
    * - R5
@@ -309,7 +315,9 @@ top-level testbench.
      - minor
      - Stated in the specification. The TopMetal1 mesh carries their
        current to the straps beside them.
-     - sign-off's ``ir`` on the final layout
+     - sign-off's ``ir`` on the final layout (runs/08: five VDD and five
+       VSS straps fed from the east, drop 0.065% on VDD and 0.039% on
+       VSS)
    * - F4
      - The broadcast's and update bus's middle stages, meant for the band
        between ``u_part1`` and ``u_part2``, were placed near the west
@@ -327,4 +335,5 @@ top-level testbench.
      - minor
      - The I and Q flops are held in a region at the data pins, just east
        of the keep-out.
-     - the flat timing's capture window at both corners
+     - the flat timing's capture window at both corners (runs/08: setup
+       +4.979 ns and hold +1.042 ns at worst)

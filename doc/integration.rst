@@ -4,63 +4,359 @@ Chivilcoy-TRK integration notes
 
 Chivilcoy-TRK is delivered as one hardened top level, ``trk_top``, which
 contains four instances of one hardened partition, ``trk_part``, and the
-front-end digitizer as a black box. The block fills the strip between the
-application processor subsystem (north) and the acquisition engine
-(south). It needs two related clocks, two resets, the digital supplies at
-its east and west edges and the digitizer's own analog supply at its west
-edge. Ports, budgets and registers are given in the Chivilcoy-TRK
-interface, and the floorplan and clocking in the Chivilcoy-TRK
-specification.
+front-end digitizer ``afe_digitizer`` as a black box. The block fills the
+strip between the application processor subsystem (north) and the
+acquisition engine (south). It needs two related clocks, two resets, the
+digital supplies at its east and west edges and the digitizer's own analog
+supply at its west edge. Ports and registers are specified in the
+Chivilcoy-TRK interface, and the floorplan and clocking in the
+Chivilcoy-TRK specification.
+
+Figures below come from the layouts of commit ``73f0216`` and are marked
+with the run that produced them (runs/08). Figures that rest on the
+digitizer's abstract views are estimates, since its layout and timing come
+with the analog block.
 
 
-Hand-off views
-==============
+Hand-off set
+============
 
-The build produces these views for each level.
+``make`` builds the hand-off set of each level under
+``build/handoff/LEVEL``. Both levels come from one run, so the top's GDS
+holds the partition's layout of the same run, and the partition's Liberty
+files are those that the top was built and signed off with.
+
+Timing views and parasitics use three corners.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 43 43
+   :widths: 12 44 44
 
-   * - View
-     - ``trk_top``
-     - ``trk_part``
-   * - GDS
-     - the top's layout, with the partition placed four times by reference
-     - one layout, used by all four instances
-   * - LEF
-     - abstract with the signal pins on the edges and the supplies on
-       TopMetal2
-     - abstract with the supply pins on TopMetal1, read by the top
-   * - Liberty
-     - slow, typical and fast corners
-     - slow, typical and fast corners, with the partition's clock latency
-   * - netlist
-     - Verilog, with the partitions and the digitizer as instances
-     - Verilog
-   * - SPEF
-     - one per corner
-     - one per corner
-   * - SDC
-     - one per mode (``func``, ``shift``, ``capture``)
-     - one per mode (``func``, ``shift``, ``capture``)
+   * - Corner
+     - Cells and memories
+     - SPEF
+   * - slow
+     - 1.08 V, 125 C
+     - extracted capacitance scaled by 1.12
+   * - typical
+     - 1.20 V, 25 C
+     - extracted, nominal
+   * - fast
+     - 1.32 V, -40 C (memories -55 C)
+     - extracted capacitance scaled by 0.88
 
-The digitizer is a black box in every view. Its LEF, Liberty and bench
-model are the team's, written from its data sheet, and its layout is merged
-under the cell name ``afe_digitizer`` at chip level. Timing across both
-levels is closed flat, with the partition's netlist and parasitics read
-into the top, and includes the digitizer's capture window.
+Every SPEF comes from one extraction of the routed DEF with the kit's
+pattern rules, scaled by corner through its capacitance unit as sign-off
+scales it. Resistance is not scaled. The timing models are written from
+the same SPEF of their corner and with the cell Liberty that sign-off
+reads (the flow platform's revision of the kit's cells), so that the top
+timed through the partition's models agrees with flat timing.
+
+.. list-table:: ``build/handoff/trk_part``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents and how it is made
+   * - ``trk_part.gds``
+     - routed layout with the kit's cell and SRAM layouts merged in, one
+       cell ``trk_part`` for all four instances
+   * - ``trk_part.lef``
+     - abstract of the routed layout, pins as drawn, Metal1 to TopMetal1
+       closed over the whole outline
+   * - ``trk_part_slow.lib``, ``trk_part_typ.lib``, ``trk_part_fast.lib``
+     - timing models of the routed layout at each corner, each written
+       alone with the ``func`` constraints and the partition's own clock
+       tree propagated, so that its latency is in every arc. The clock pin
+       has no driver, because the top's tree drives it.
+   * - ``trk_part.v``
+     - routed netlist without fill cells, scan chains stitched
+   * - ``trk_part_slow.spef``, ``trk_part_typ.spef``,
+       ``trk_part_fast.spef``
+     - parasitics at each corner, as above
+   * - ``trk_part.func.sdc``, ``trk_part.shift.sdc``,
+       ``trk_part.capture.sdc``
+     - constraints of each mode, each of which reads the common
+       ``trk_part.sdc`` beside it
+
+.. list-table:: ``build/handoff/trk_top``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents and how it is made
+   * - ``trk_top.gds``
+     - routed layout with the cell and SRAM layouts and the partition's
+       GDS of the same run merged in, one cell ``trk_part`` placed four
+       times. ``afe_digitizer`` is an empty cell of its LEF's size
+       (420 x 300 um), to be replaced by the analog block's layout.
+   * - ``trk_top.lef``
+     - abstract of the routed layout, signal pins on the edges, VDD, VSS,
+       AVDD and AVSS on TopMetal2
+   * - ``trk_top_slow.lib``, ``trk_top_typ.lib``, ``trk_top_fast.lib``
+     - timing models as for the partition, with the partition and the
+       digitizer seen through their own views
+   * - ``trk_top.v``
+     - routed netlist without fill cells, with ``u_part0`` to ``u_part3``
+       and ``u_afe`` as instances
+   * - ``trk_top_slow.spef``, ``trk_top_typ.spef``, ``trk_top_fast.spef``
+     - parasitics of the top's own wires at each corner. The partitions'
+       parasitics are in the partition's set.
+   * - ``trk_top.func.sdc``, ``trk_top.shift.sdc``, ``trk_top.capture.sdc``
+     - constraints of each mode, each of which reads ``trk_top.sdc``
+   * - ``afe_digitizer.lef``, ``afe_digitizer_slow.lib``,
+       ``afe_digitizer_typ.lib``, ``afe_digitizer_fast.lib``
+     - the digitizer's abstract and timing views that the top was built
+       and signed off with, written from its data sheet
+
+The constraints count every port budget from the mean clock arrival over
+the block's registers, which they take from the procedure
+``at_mean_arrival`` of the sign-off command's SDC library
+(``/opt/signoff/sdc.tcl``). A timer that reads them must load that library,
+or the calls must be replaced by the clock and reference pin that they
+return.
 
 
-Partition
+Floorplan
 =========
 
-The partition is placed as ``u_part0`` to ``u_part3`` from west to east,
-in the same orientation, and its RTL and layout are identical in all four.
-Slot ``s`` of partition ``k`` is channel 8k + s. Each partition
-synchronizes the core reset again at its own clock edge, so the reset wire
-along the strip needs no skew balancing. The partition's own supply pins
-are on TopMetal1, and the top joins them from its TopMetal2 straps.
+Outline and instances
+---------------------
+
+The top die is 5,938.56 x 820.26 um (4,871,163 um2, 7.2:1) with its core
+from (2.40, 3.78) to (5,936.16, 816.48). The partition die is
+1,084.32 x 680.40 um. The figures below are lower-left corners in um
+(runs/08, floorplan log).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 24 16
+
+   * - Instance
+     - Master
+     - Lower left
+     - Orientation
+   * - ``u_part0``
+     - ``trk_part``
+     - 1,538.40, 3.78
+     - R0
+   * - ``u_part1``
+     - ``trk_part``
+     - 2,642.88, 3.78
+     - R0
+   * - ``u_part2``
+     - ``trk_part``
+     - 3,747.36, 3.78
+     - R0
+   * - ``u_part3``
+     - ``trk_part``
+     - 4,851.84, 3.78
+     - R0
+   * - ``u_afe``
+     - ``afe_digitizer``
+     - 2.40, 260.82
+     - R0
+   * - ``u_buffer.u_mem``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 477.60, 3.78
+     - MX (pins north)
+   * - ``u_ctrl.u_store.u_mem``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 477.60, 548.10
+     - R0 (pins south)
+
+The partitions stand in a row on the south edge, ``u_part3`` flush with the
+east edge of the core, with channels of 20.16 um between them. The
+channels carry no signal. The band above the partitions runs from
+y = 684.18 um to the core's top edge (132.3 um, 35 rows) and carries the
+broadcast, the dump link, the update bus, the reset, the clock trunk and
+the scan chains. The west zone, 1,538.40 um wide, holds the digitizer, the
+two memories of the top and the capture, replay and control logic. No
+macro is rotated by 90 degrees at either level.
+
+Inside the partition the two code memories sit at the north and south
+edges and the context memory between them, all flush with the west edge.
+The partition's signal ports sit on its north face in the 280 um east
+column, from x = 812.06 to 1,068.38 um of the partition, so the band
+reaches every one of them from above.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 42 36
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position (um, along the edge)
+   * - west
+     - Metal3
+     - ``rst_n``, ``clk``, ``axi_clk``, ``axi_rst_n``, 8.40 um apart
+     - y = 175.56 to 200.76, south of the digitizer's keep-out
+   * - west
+     - Metal3
+     - ``rf_in_n``, ``rf_in_p``
+     - y = 409.92 and 414.12, opposite the digitizer's RF pins
+   * - west
+     - TopMetal2
+     - AVSS, AVDD
+     - y = 365.82 and 455.82
+   * - north
+     - Metal4
+     - ``s_axi_*``
+     - x = 12.48 to 229.44, above the AXI slave
+   * - north
+     - Metal4
+     - ``meas_*``, ``epoch_in``, ``irq``
+     - x = 1,277.28 to 1,405.92, east of the measurement store
+   * - south
+     - Metal4
+     - ``fwd_valid``, ``fwd_data[31:0]``
+     - x = 1,195.20 to 1,256.64, east of the sample buffer
+   * - east
+     - Metal3
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``,
+       4.20 um apart
+     - y = 714.84 to 786.24, in the band
+   * - both ends
+     - TopMetal2
+     - VDD, VSS
+     - ends of the horizontal supply straps
+
+The partition's 179 signal pins are on Metal4 on its north face, and its
+VDD and VSS pins are vertical TopMetal1 straps, 4.40 um wide at a pitch of
+75.60 um (runs/08, partition LEF).
+
+Keep-outs, blockages and layers
+-------------------------------
+
+The digitizer (420 x 300 um) closes Metal1 to Metal4 itself, and the top
+blocks Metal5, TopMetal1 and TopMetal2 over it, so no digital wire crosses
+it. Its keep-out of 40 um is free of cells (x up to 462.40 um, y from
+220.82 to 600.82 um). The chip's own routing must keep the same rule above
+the digitizer.
+
+The partition's abstract closes Metal1 to TopMetal1 over its whole outline.
+The top therefore crosses a partition only with the TopMetal2 supply
+straps, and its signals use the band and the west zone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Signal routing
+     - Supply grid
+   * - ``trk_part``
+     - Metal2 to Metal5 (no signal above Metal5, runs/08 sign-off)
+     - Metal1 rails, TopMetal1 straps with the supply pins, Metal5 straps
+       over each memory to its Metal4 supply pins
+   * - ``trk_top``
+     - Metal2 to TopMetal1 (no signal above TopMetal1, runs/08 sign-off)
+     - as the partition, and TopMetal2 straps 10 um wide at 60.48 um
+       that join the partitions' TopMetal1 pins
+   * - chip, over the block
+     - none, since the block uses every layer up to TopMetal1 and its
+       abstract closes them
+     - TopMetal2 carries power only, in the block's own straps
+
+
+Partition port budgets
+======================
+
+Every link between the band and a partition is registered at both ends,
+so the two levels share one ``clk`` period of 7.299 ns, 7.08 ns after the
+setup uncertainty. The top's half (a band register, one repeater and the
+wire down to the north face, about 1.5 ns) gets 2.9 ns, 40% of the period,
+which also covers the 0.3 ns by which the top's port registers may stand
+off the mean clock arrival. The partition keeps 4.18 ns. Budgets count
+from the mean clock arrival over the registers, and the least delay is
+0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 22 26
+
+   * - Group
+     - Ports
+     - Budget outside the partition
+     - Note
+   * - band inputs
+     - ``bcast_*`` (40), ``upd_data[63:0]``, ``upd_valid``, ``dump_ready``
+     - 2.9 ns
+     - ``dump_ready`` is driven from a band register
+   * - dump outputs
+     - ``dump_data[63:0]``, ``dump_valid``
+     - 2.9 ns
+     -
+   * - scan
+     - ``scan_in[1:0]``, ``scan_en``, ``test_mode``, ``scan_out[1:0]``
+     - 40% of the period (2.92 ns in ``func``, 20 ns in ``shift`` and
+       ``capture``)
+     - the chains run from top registers through the partition and back
+   * - reset
+     - ``rst_n``
+     - wire bounded to 7.299 ns, release not timed
+     - synchronized again inside the partition
+   * - clock
+     - ``clk``
+     -
+     - no driver in the timing views
+
+Inputs are timed with an ``sg13g2_buf_4`` driver and outputs with 20 fF.
+Flat timing across both levels shows the top meeting every budget. The
+worst flat slack of any path through a partition port is listed below
+(runs/08, flat timing summary). The least input figure at slow is the
+reset wire to ``u_part3``'s synchronizer (+0.617 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 19 19 18 18
+
+   * - Mode
+     - Corner
+     - Into, setup (ns)
+     - Into, hold (ns)
+     - Out of, setup (ns)
+     - Out of, hold (ns)
+   * - ``func``
+     - slow
+     - +0.617
+     - +0.459
+     - +1.380
+     - +0.754
+   * - ``func``
+     - fast
+     - +3.145
+     - +0.140
+     - +2.799
+     - +0.230
+   * - ``shift``
+     - slow
+     - +26.750
+     - +0.462
+     - +22.731
+     - +0.754
+   * - ``shift``
+     - fast
+     - +28.767
+     - +0.143
+     - +24.149
+     - +0.230
+   * - ``capture``
+     - slow
+     - +26.750
+     - +0.462
+     - +22.731
+     - +0.754
+   * - ``capture``
+     - fast
+     - +28.767
+     - +0.143
+     - +24.149
+     - +0.230
 
 
 Clocks
@@ -68,48 +364,90 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 12 20 68
 
    * - Clock
+     - Period
      - Supply
    * - ``clk``
-     - core clock at the west edge, slowed to the scan rate in scan shift
-       and capture
+     - 7.299 ns, 50 ns in ``shift`` and ``capture``
+     - port ``clk`` on the west edge, south of the digitizer. The trunk
+       runs east along the band.
    * - ``axi_clk``
-     - ``clk`` divided by two from the same source, with its rising edges
-       aligned with every other rising edge of ``clk``. It is timed with
-       ``clk`` as a related clock, so it must not come from another PLL or
-       divider chain.
-   * - ``adc_clk``
-     - generated by the digitizer, asynchronous to both
+     - 14.598 ns
+     - port ``axi_clk`` beside ``clk``. It must be ``clk`` divided by two
+       from the same source, with its rising edges aligned with every other
+       rising edge of ``clk`` at the two ports. The block times the two as
+       related clocks with no offset between them, and its ``axi_clk``
+       registers take the insertion delay of the ``clk`` registers, so any
+       offset at the ports counts against the paths between the two
+       domains.
+   * - ``smp_clk``
+     - 24.437 ns
+     - the digitizer's ``adc_clk`` pin, asynchronous to both, with a small
+       tree of its own to the capture flops and the sample buffer's write
+       port
 
-The periods are given in the Chivilcoy-TRK specification (Clocks, resets
-and modes). Both ``clk`` and ``axi_clk`` must run while either reset is
-asserted, because the resets are released synchronously and the handshake
-between the two domains is cleared on running clocks. ``adc_clk`` must run
-whenever the digitizer is powered, also while ``adc_en`` is low, because
-``adc_en`` is launched on ``adc_clk``. The digitizer must hold
-``adc_data`` at 0 while ``adc_en`` is low, because the capture flops take
-its pins in scan capture as well, and ``adc_en`` is held low there. In scan shift and capture
+Both ``clk`` and ``axi_clk`` must run while either reset is asserted,
+because the resets are released synchronously and the handshake between
+the two domains is cleared on running clocks. In ``shift`` and ``capture``
 ``axi_clk`` and ``adc_clk`` are not used, since ``test_mode`` puts their
 registers on ``clk``.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
 
-Resets
-======
+   * - Clock figure (runs/08)
+     - slow
+     - fast
+   * - ``clk``, mean register arrival, top sign-off (ns)
+     - 3.571
+     - 1.618
+   * - ``axi_clk``, mean register arrival, top sign-off (ns)
+     - 3.605
+     - 1.554
+   * - ``smp_clk``, mean register arrival, top sign-off (ns)
+     - 0.905
+     - 0.376
+   * - ``clk``, mean insertion over both levels, flat (ns)
+     - 3.433
+     - 1.256
+   * - setup skew / hold skew over both levels, flat (ns)
+     - 0.693 / -0.957
+     - 0.412 / -0.449
+   * - partition registers against the top's mean, flat (ns)
+     - -0.298 to -0.374
+     - -0.143 to -0.169
+   * - memories ahead of the registers around them, flat (ns)
+     - 0.531 to 0.953
+     - 0.209 to 0.377
 
-``rst_n`` and ``axi_rst_n`` are active low and asserted asynchronously, in
-either order, and each must be held for the minimum given in the interface
-specification (Resets) with both clocks running. ``axi_rst_n`` alone
-restores the register slave without disturbing tracking. After ``rst_n``
-the block is idle with the digitizer off. A start-up sequence is:
+The flat figures are from the clock report on both routed levels.
+
+
+Resets and start-up
+===================
+
+``rst_n`` and ``axi_rst_n`` are active low and may be asserted
+asynchronously, in either order. Each is synchronized inside the block in
+every clock domain that it reaches, and each partition synchronizes
+``rst_n`` again at its own clock, so neither needs a synchronizer or skew
+balancing outside. The reset wire along the strip is held to one ``clk``
+period up to the partitions' synchronizers. Each reset must be held for the
+minimum given in the interface specification (Resets), with both clocks
+running. ``axi_rst_n`` alone restores the register slave without
+disturbing tracking. After ``rst_n`` the block is idle with the digitizer
+off.
+
+A start-up sequence is:
 
 1. Assert both resets with ``clk`` and ``axi_clk`` running, then release
    them.
-2. Wait until the AXI slave accepts a transfer, since its ready signals
-   stay low until both resets have been released and synchronized.
-3. Write the loop gains and scales given in the Chivilcoy-TRK
-   specification (Loop settings), load the codes and start the channels.
+2. Wait until the AXI slave accepts a transfer. Its ready signals stay low
+   until both resets have been released and seen by both sides.
+3. Write the loop gains and scales given in the Chivilcoy-TRK specification
+   (Loop settings), load the codes and start the channels.
 4. Write CTRL with ``afe_en`` and ``capture_en`` set, which starts the
    digitizer and the capture at chunk 0.
 
@@ -120,72 +458,314 @@ gap interrupt show one gap after every core reset.
 Digitizer
 =========
 
-The digitizer (420 x 300 um) sits at the west edge inside its halo, and no
-digital wire crosses it on any layer. Its supply AVDD and AVSS arrives on
-TopMetal2 straps from the west edge, separate from the digital grid, so the
-chip's analog supply must reach the block's west edge opposite the
-digitizer. The current and the IR-drop limit are given in the
-Chivilcoy-TRK specification (Layers and power grid). The RF inputs
-``rf_in_p`` and ``rf_in_n`` enter on the west edge and go straight to the
-digitizer.
+The digitizer is placed at the west edge inside its keep-out, centred on
+the strip's height. Its supply AVDD and AVSS arrives on TopMetal2 straps
+from the west edge, never joined to the digital grid, so the chip's analog
+supply must reach the block's west edge at the two pins above. The RF
+inputs ``rf_in_p`` and ``rf_in_n`` enter on the west edge and run straight
+to the digitizer's west pins.
 
-
-Ports and power
-===============
+The digital interface is on the digitizer's east face.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 58
+   :widths: 18 10 72
 
-   * - Edge
-     - Neighbour
-     - Ports
-   * - west
-     - chip clocking, reset and RF
-     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n`` south of the
-       digitizer, ``rf_in_p``, ``rf_in_n``, AVDD and AVSS
-   * - north
-     - application processor subsystem
-     - AXI4-Lite slave ``s_axi_*``, ``meas_*`` to the navigation DMA,
-       ``epoch_in`` from the chip timebase, ``irq``
-   * - south
-     - acquisition engine
-     - ``fwd_data[31:0]``, ``fwd_valid``, beside the sample buffer
-   * - east
-     - test controller
-     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
+   * - Pin
+     - Dir
+     - Function
+   * - ``adc_clk``
+     - out
+     - sample clock, 40.92 MHz
+   * - ``adc_data[3:0]``
+     - out
+     - I launched on the rising edge, Q on the falling edge, changing 2.0
+       to 6.5 ns after each edge
+   * - ``adc_en``
+     - in
+     - CTRL.afe_en through a synchronizer on ``adc_clk``, held low while
+       ``test_mode`` is 1
 
-The budgets count from the mean arrival of the port's clock at the block's
-registers and are listed with the ports in the interface specification.
-The forwarded stream has no flow control, so the acquisition engine must
-take a word in every cycle that ``fwd_valid`` is high.
+``adc_clk`` must run whenever the digitizer is powered, also while
+``adc_en`` is low, because ``adc_en`` is launched on ``adc_clk``. The
+digitizer must hold ``adc_data`` at 0 while ``adc_en`` is low, because the
+capture flops also take its pins in scan capture, where ``adc_en`` is held
+low.
 
-The digital supplies are fed at the ends of the block's TopMetal2 straps on
-the east and west edges. The block's static IR-drop budget of 3% counts
-from those points, so the chip grid must hold its own drop to them. The
-block routes up to TopMetal1, and TopMetal2 over the block carries power
-only.
+The capture window is timed in the flat timing against the digitizer's
+views, whose window of 2.0 to 6.5 ns is the same at every corner. The
+constraints widen it by 10% each way (1.8 to 7.15 ns). The figures are
+estimates until the analog block's own views replace the team's
+(runs/08, flat timing summary).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Lane
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Setup, fast (ns)
+     - Hold, fast (ns)
+   * - I, captured on the falling edge
+     - +5.322
+     - +1.042
+     - +5.023
+     - +1.485
+   * - Q, captured on the rising edge
+     - +5.254
+     - +1.093
+     - +4.979
+     - +1.521
+
+
+Power
+=====
+
+The digital supplies VDD and VSS are fed at both ends of the top's
+TopMetal2 straps, on the east and west edges (34 VDD and 37 VSS pin shapes).
+The five VDD and five VSS straps at the digitizer's height stop east of it
+and are fed from the east edge alone. The block's static IR-drop budget of
+3% counts from those feed points, so the chip grid must hold its own drop
+to them. The budget is split as 1% in the partition and 2% at the top,
+because a partition's cells see the sum of the two drops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Net
+     - Partition, from its TopMetal1 pins (limit 1%)
+     - Top, from its TopMetal2 pins (limit 2%)
+     - Sum (limit 3%)
+   * - VDD
+     - 0.041%
+     - 0.065%
+     - 0.106%
+   * - VSS
+     - 0.040%
+     - 0.039%
+     - 0.079%
+
+AVDD and AVSS are held to 2%. The digitizer draws 8 mA DC at 1.2 V
+(9.6 mW), and sign-off finds 0.204% on each of AVDD and AVSS. That
+figure rests on the stated current and is an estimate.
+
+Power on the testbench's sustained workload at the typical corner is
+9.758 mW for one partition and 60.48 mW for the block, which counts each
+partition with its own 9.758 mW and the digitizer with its stated 9.6 mW.
+The activity comes from a simulation without cell delays, so glitch power
+is left out. All figures in this section come from the sign-off reports
+(runs/08).
 
 
 Scan
 ====
 
-The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``.
-Each runs first through one of the partitions' eight chains and then
-through a segment of top-level flops, so ``scan_out`` is driven by the
-chain. Shift runs on ``clk`` with ``test_mode`` and ``scan_en`` high, and
-capture with ``test_mode`` high and ``scan_en`` low, both at 20 MHz. In
-functional mode both controls must be held at 0. The digitizer has no
-scan.
+Each level is full scan. The chains were counted from the final netlists
+of runs/08 by following every scan data pin from ``scan_in`` to
+``scan_out``, through the partition's chains, and the scan shift
+simulation of the same netlists gave the same lengths, each pattern
+leaving after exactly as many clocks as the chain has flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Top chain
+     - Partition segment
+     - Flops in it
+     - Top flops
+     - Length
+   * - 0
+     - ``u_part0`` chain 0
+     - 1,375
+     - 726
+     - 2,101
+   * - 1
+     - ``u_part0`` chain 1
+     - 1,376
+     - 727
+     - 2,103
+   * - 2
+     - ``u_part1`` chain 0
+     - 1,375
+     - 727
+     - 2,102
+   * - 3
+     - ``u_part1`` chain 1
+     - 1,376
+     - 727
+     - 2,103
+   * - 4
+     - ``u_part2`` chain 0
+     - 1,375
+     - 726
+     - 2,101
+   * - 5
+     - ``u_part2`` chain 1
+     - 1,376
+     - 727
+     - 2,103
+   * - 6
+     - ``u_part3`` chain 0
+     - 1,375
+     - 727
+     - 2,102
+   * - 7
+     - ``u_part3`` chain 1
+     - 1,376
+     - 727
+     - 2,103
+
+The partition has two chains of 1,375 and 1,376 flops (2,751 in all), and
+the block 16,818 scan flops, every one on a chain. Chain ``2k + j``
+enters at ``scan_in[2k + j]``, runs through chain ``j`` of partition ``k``
+and then through a slice of the top's own flops to ``scan_out[2k + j]``.
+In chain 0 the lockup latch ``scan_lockup_0`` (``sg13g2_dllrq_1``, open
+while ``clk`` is low) stands between ``u_part0``'s segment and the four
+falling-edge I capture flops, which come first in the top's slice. It
+adds no stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - operation, both held at 0
+   * - ``shift``
+     - 1
+     - 1
+     - shift at 20 MHz on ``clk``, every clock gate open
+   * - ``capture``
+     - 1
+     - 0
+     - capture at 20 MHz on ``clk``, clock gates under their functional
+       enables
+
+With ``test_mode`` at 1 the sample and AXI registers run on ``clk``, the
+reset synchronizers are bypassed and ``adc_en`` is held low. The tester
+must hold ``rst_n`` and ``axi_rst_n`` high while it shifts or captures.
+The digitizer has no scan.
 
 
-Sign-off status
-===============
+Flat timing
+===========
 
-The block is not signed off until one sign-off run passes at both levels
-and the project's own scripts pass. The scan-capture timing mode exists at
-both levels, and its closure at both corners is still to be shown after
-the clock tree.
+Flat timing links the top's and the partition's final netlists with four
+partition instances, joins both levels' parasitics into one network per
+corner at the 708 partition pins, and times every mode with propagated
+clocks. Parasitics are extracted from each level's final layout and scaled
+to maximum RC at slow and minimum RC at fast. The slow corner takes the
+cells and memories at 1.08 V and 125 C with the digitizer's slow view, and
+the fast corner the cells at 1.32 V and -40 C and the memories at 1.32 V
+and -55 C with its fast view (runs/08, flat timing summary).
 
-[pending: figures of the latest sign-off run at each level, flat timing
-across both levels, scan chain lengths, and the checks that remain open]
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 14 18 24
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Capture window, worst of I and Q (ns)
+   * - ``func``
+     - slow
+     - +0.017
+     - 0
+     - +0.279
+     - setup +5.254, hold +1.042
+   * - ``func``
+     - fast
+     - +2.326
+     - 0
+     - +0.088
+     - setup +4.979, hold +1.485
+   * - ``shift``
+     - slow
+     - +22.731
+     - 0
+     - +0.279
+     - not timed
+   * - ``shift``
+     - fast
+     - +24.149
+     - 0
+     - +0.088
+     - not timed
+   * - ``capture``
+     - slow
+     - +22.731
+     - 0
+     - +0.279
+     - not timed
+   * - ``capture``
+     - fast
+     - +24.149
+     - 0
+     - +0.088
+     - not timed
+
+Hold TNS is 0 in every mode. The worst setup path at slow ends inside
+``u_part0`` at an NCO phase register, and the worst hold at fast is at the
+sample buffer's input pins. The digitizer's clock is held in ``shift`` and
+``capture``, so the capture window is timed in ``func`` only. Each level's
+own sign-off gives, at slow and fast respectively:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - ``func`` setup
+     - ``func`` hold
+     - ``capture`` setup
+     - ``capture`` hold
+   * - ``trk_part``
+     - +0.248 ns
+     - +0.053 ns
+     - +2.780 ns
+     - +0.053 ns
+   * - ``trk_top``
+     - +0.235 ns
+     - +0.096 ns
+     - +22.885 ns
+     - +0.096 ns
+
+
+Open items
+==========
+
+Both levels give SIGNOFF PASS (runs/08). These items stay open in
+``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Figure
+   * - subcarrier step rule at 40 dB-Hz
+     - an aligned channel takes a step flag in 0.76% of records (48 of
+       6,336), and 11 of 32 channels started half a period early take no
+       step within 16 epochs (4 more step the wrong way). The rule meets
+       42 dB-Hz (0.08%) and every start at 50 dB-Hz.
+   * - partition mutants
+     - four survive sign-off's draw (28 of 30, and 18 of 20 in control,
+       caught). None changes a port in specified use.
+   * - top mutants
+     - four survive (26 of 30 caught, 85% needed). Three change no port in
+       specified use, and one moves the forwarded bursts of scan capture
+       by one cycle, a latency that the specification does not fix.
+
+The digitizer's layout, its timing at the real block and its supply
+current are not checked here. Its GDS cell is empty, so the top's DRC and
+LVS cover everything but the digitizer itself.

@@ -19,7 +19,8 @@ Ports of trk_top
 
 Budgets are the delays outside the block, counted from the mean arrival of
 the port's clock at the block's registers. The least delay is 0 ns. Every
-port is timed with an ``sg13g2_buf_4`` driver and a 10 fF load.
+input but the RF inputs is timed with an ``sg13g2_buf_4`` driver, and every
+output with a 10 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -147,9 +148,12 @@ Ports of trk_part
 
 Every data port of the partition is budgeted at 2.9 ns outside the
 partition, 40% of the ``clk`` period, which covers the band register, one
-repeater and the wire down to the partition's north face. The partition
-keeps 4.4 ns for its port buffer, its wire and the register's setup. The
-scan ports take 40% of the ``clk`` period in every mode, as at the top.
+repeater and the wire down to the partition's north face. Of the 7.08 ns
+left after the setup uncertainty, the partition keeps 4.18 ns for its port
+buffer, its wire and the register's setup. The scan ports take 40% of the
+``clk`` period in every mode, as at the top. The wire from ``rst_n`` is
+bounded to 7.299 ns in every mode. Inputs are timed with an
+``sg13g2_buf_4`` driver and outputs with a 20 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -335,8 +339,8 @@ replay is idle takes effect from the next chunk replayed.
      - write of the slot's enable flop
 
 Unused bits are 0. The second beat of a two-beat kind follows on the next
-cycle. Other kinds are ignored. The context word layout is given in the
-Chivilcoy-TRK specification (Context).
+cycle. Other kinds, and kind 1 with field 3, are ignored. The context word
+layout is given in the Chivilcoy-TRK specification (Context).
 
 
 Dump link
@@ -661,19 +665,24 @@ bits [1:0] are ignored. Fields not listed read as 0.
 
 Access types: RW is read and write, RO is read only, W1C clears each bit
 written as 1, WO is write only and reads as 0, and RO, WC (write clears)
-reads a counter that any write sets to 0. Counters stop at 0xFFFF. Writes to
-RO registers, and every access to an unmapped address, complete with OKAY
-and have no effect (an unmapped read returns 0).
+reads a counter that any write sets to 0. The 16-bit counters stop at
+0xFFFF. CHUNK_COUNT, EPOCH_TAG and the records' time tags wrap modulo
+2^32. Writes to RO registers, and every access to an unmapped address,
+complete with OKAY and have no effect (an unmapped read returns 0).
 
 The reset values of KC1 to GROUP_DELAY are not those for tracking.
 Software writes the recommended values given in the Chivilcoy-TRK
 specification (Loop settings) before it starts a channel.
 
-``irq`` is the registered OR of IRQ_STATUS and IRQ_ENABLE, bit by bit, so
-it follows a change of either one cycle later. STATUS.capture active is
-the sample side's writer state, synchronized to ``clk``. STATUS.update
-queue busy is set while a software request or a loop update waits to be
-sent, and STATUS.code load busy while a CODE_ADDR request waits.
+``irq`` is a register that holds the OR of the bits set in both
+IRQ_STATUS and IRQ_ENABLE, so it follows a change of either one cycle
+later. STATUS.capture active is set at a chunk boundary where the sample
+side sees ``capture_en`` at 1, and cleared at one where it sees 0 or as
+soon as it sees ``afe_en`` at 0. It reaches ``clk`` through a
+synchronizer, and a chunk dropped because the buffer is full leaves it
+set. STATUS.update queue busy is set while a software request or a loop
+update waits to be sent or is being sent, and STATUS.code load busy while
+a CODE_ADDR request waits or is being sent.
 
 The CH_STAT registers are read from the measurement store at the lowest
 priority, and the AXI read waits until the store has answered. The store
@@ -693,14 +702,20 @@ as they are.
 AXI4-Lite slave
 ===============
 
-The slave performs one transaction at a time. When a read and a write are
-accepted in the same cycle, the write is performed first, so the read
-returns the written value. Each transaction is passed to the core domain as
-one request and performed there once.
+The slave performs one transaction at a time. It accepts a write only
+when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and then raises
+``s_axi_awready`` and ``s_axi_wready`` together for one cycle. When a read
+and a write are both valid in the same cycle, the write is accepted and
+performed first, and the read is accepted after the write's response, so
+it returns the written value. Writes keep that priority, so a read waits
+while a new write is valid each time the slave becomes free. Each
+transaction is passed to the core domain as one request and performed
+there once.
 
 Byte strobes are honoured in RW registers, where bytes whose strobe is 0
 keep their value, and in IRQ_STATUS. A write to CH_CMD, CODE_ADDR or a
-write-clear register acts whatever its strobes.
+write-clear register acts whatever its strobes, and CH_CMD and CODE_ADDR
+take the bytes whose strobe is 0 as 0.
 
 The response is OKAY, except that a transaction which the slave has
 accepted and whose core side is then reset completes with SLVERR and is
@@ -821,8 +836,9 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - AXI read and write accepted in the same cycle
-     - the write is performed first
+   * - AXI read and write valid in the same cycle
+     - the write is accepted and performed first, and the read returns the
+       written value
    * - CH_CMD written while a CH_CMD request is pending (likewise
        CODE_ADDR)
      - the second write's response waits until the first request is sent
@@ -839,7 +855,8 @@ Requests that meet
        completes
      - the queued request keeps the values it took
    * - start or stop against a pending loop update of that channel
-     - the loop update is cancelled
+     - the loop update is cancelled. In one window the loop updates go
+       first, so a start sent there writes over them
    * - start or stop of a channel after its epoch's snapshot and before
        its record is made
      - the record is made from the dump, fresh with the loops skipped, and
@@ -850,7 +867,9 @@ Requests that meet
        under Channel control
    * - gain or scale register written while the measurement unit runs
      - takes effect from the next channel processed. SC_RATIO takes
-       effect for the loop updates and starts sent after the write
+       effect for the loop updates and starts sent after the write. A
+       write whose value appears one cycle after a start has begun to be
+       sent reaches that start's W4 but not its W6
    * - strobe accepted while the last epoch's loop updates are pending
      - the strobe waits, and the first header after their release starts
        the epoch chunk
@@ -865,6 +884,8 @@ Requests that meet
      - the write wins, the counter reads 0 and the event is not counted
    * - CH_STAT read against the dump collector, measurement unit and
        update sender on the measurement store
-     - the read is served last and returns the store's value at that time
+     - the store serves the dump collector first, then the update sender,
+       then the measurement unit. The read is served last and returns the
+       store's value at that time
    * - AXI access while the core is in reset
      - not accepted until the ready signal rises
