@@ -248,7 +248,8 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/final.def flow/views.tcl flow/
 	  VIEWS_OUTPUT=$@ VIEWS_SDC=constraints/$(DESIGN_NAME).func.sdc \
 	  $(call layout_check,flow/views.tcl,$(@D)/logs/$*.log) || { tail -20 $(@D)/logs/$*.log; exit 1; }
 
-# the hand-off set of the level: layout, abstract, timing at each corner, netlist, parasitics and constraints
+# the hand-off set of the level: layout, abstract, timing and parasitics at each corner, netlist and constraints,
+# with the views of the blocks that the level was built with and that no other level's set holds
 HANDOFF_DIR = build/handoff/$(DESIGN_NAME)
 
 .PHONY: all handoff handoff-level
@@ -263,8 +264,8 @@ handoff-level: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.png $(view_files)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(RESULTS_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp $(RESULTS_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
-	cp $(RESULTS_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
-	cp $(view_files) $(mode_constraints) $(HANDOFF_DIR)/
+	for corner in slow typ fast; do cp $(VIEWS_DIR)/logs/$$corner.spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.spef; done
+	cp $(view_files) $(mode_constraints) $(HANDOFF_BLOCK_VIEWS) $(HANDOFF_DIR)/
 	@ls $(HANDOFF_DIR)
 
 # every level rebuilt to its layout and views, the sign-off command on each, then the project's own checks

@@ -7,6 +7,23 @@ import sys
 import klayout.db as db
 
 
+def macro_size(lefs, name):
+    for path in lefs:
+        inside = False
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if words[:2] == ["MACRO", name]:
+                    inside = True
+                elif inside and words[:1] == ["ORIGIN"] and (float(words[1]), float(words[2])) != (0.0, 0.0):
+                    sys.exit(f"{path}: {name} has its origin off its corner")
+                elif inside and words[:1] == ["SIZE"]:
+                    return float(words[1]), float(words[3])
+                elif inside and words[:2] == ["END", name]:
+                    break
+    sys.exit(f"no LEF gives the size of {name}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
@@ -44,12 +61,16 @@ def main():
         sys.exit(f"{args.def_file} holds no cell {args.top}")
 
     # every placed master must come with a drawn layout, but for the black boxes, which are written empty
+    # with only their outline on the kit's boundary layer, as the cells and memories carry theirs
+    outline = layout.layer(189, 4)
     missing = set()
     for instance in top.each_inst():
         child = instance.cell
         if child.name in args.blackbox:
             child.clear()
             child.ghost_cell = False
+            width, height = macro_size(args.lef, child.name)
+            child.shapes(outline).insert(db.DBox(0, 0, width, height))
         elif child.is_ghost_cell() or child.bbox().empty():
             missing.add(child.name)
     if missing:

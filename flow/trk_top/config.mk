@@ -77,6 +77,7 @@ part-views: $(part_views_files)
 # the top's own timing views see the digitizer and the partition through theirs
 VIEW_BLOCK_LIBS = views/afe_digitizer_CORNER.lib $(part_views)/trk_part_CORNER.lib
 VIEW_BLOCK_LEFS = views/afe_digitizer.lef $(part_views)/trk_part.lef
+HANDOFF_BLOCK_VIEWS = views/afe_digitizer.lef $(foreach corner,slow typ fast,views/afe_digitizer_$(corner).lib)
 
 # clock tree
 # The partitions' clock pins are sinks whose own latency, about 1.4 ns at the slow corner, comes from their
