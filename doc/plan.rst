@@ -1269,7 +1269,8 @@ timing bounds only as asynchronous paths become ``clk`` to ``clk`` paths
 with a hold check. The ``capture`` timing mode covers them at both levels,
 with setup and hold timed in full. The digitizer's clock is held in this
 mode as in shift, because the tester has no control of the digitizer.
-Closure of the mode at both corners is to be shown after the clock tree.
+Sign-off times the mode at both levels at the slow and fast corners after
+the clock tree, and flat timing across both levels times it too.
 
 
 Verification
