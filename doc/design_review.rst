@@ -234,8 +234,17 @@ top-level testbench.
        of 32 at 40 dB-Hz take no step within 16 epochs, and 4 at
        40 dB-Hz step the wrong way. At 40 dB-Hz most remaining flags undo
        a false unwrap of a noisy ``e_s``, which the filter corrects three
-       records late. Open at 40 dB-Hz.
-     - ``python3 model/loop_study.py`` (the figures),
+       records late. A third rule, worked out in the loop study, counts a
+       wrap of ``e_s`` only when it moves S toward 0. It cut the flags of
+       aligned channels at 40 dB-Hz to 6 in 6,336 records (0.095%) and
+       stepped every early start at 46 dB-Hz by epoch 14, but of the
+       early starts 12 of 32 at 40 dB-Hz and 7 of 32 at 42 dB-Hz took no
+       step within 24 epochs, so it was not taken. The limit lies in the
+       envelope discriminator near the false lock 0.57 chip early, where
+       the filtered disagreement averages -12,196 at 40 dB-Hz against a
+       threshold of 32,768. Open at 40 and 42 dB-Hz.
+     - ``python3 model/loop_study.py`` (the figures of the RTL's rule
+       and of the third rule side by side),
        ``python3 -m unittest discover -s tests/model -p
        test_step_rule.py``, ``+test=half_period`` (steps in the second
        and third records whose loops run, against the model), and

@@ -566,57 +566,59 @@ a lobe cycle (0.25 chip).
 
 The reference model's loop study gives these figures, with 32 channels
 a run started within 0.1 chip and 15 Hz, or half a subcarrier period off
-(16 early and 16 late a run, 16 epochs, epochs counted from the start).
+(16 early and 16 late a run, 24 epochs, epochs counted from the start).
+Beside the rule above it runs a third rule that was studied for review
+finding R1 and not taken, which counts a wrap of ``e_s`` only when it
+moves S toward 0.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Case
-     - Filtered, DELAY_SCALE 1280
-     - One record alone, 768, 18-bit ``e_code``
+     - This rule
+     - Unwrap toward S = 0 only (not taken)
    * - aligned, 40 dB-Hz, step flags
      - 48 in 6,336 records (0.76%)
-     - 119 in 3,136 records (3.8%)
+     - 6 in 6,336 records (0.095%)
    * - aligned, 42 dB-Hz, step flags
      - 5 in 6,336 records (0.08%)
-     - 52 in 3,136 records (1.7%)
-   * - half a period late, 46 and 50 dB-Hz
-     - all 64 step by epoch 4
-     - not run
+     - 2 in 6,336 records (0.03%)
+   * - half a period late, 40 to 50 dB-Hz
+     - 127 of 128 step by epoch 6
+     - all 128 step by epoch 7
    * - half a period early, 50 dB-Hz
      - all 32 step by epoch 8
-     - not run
+     - all 32 step by epoch 8
    * - half a period early, 46 dB-Hz
-     - 29 of 32 step by epoch 12, 3 not within 16 epochs
-     - not run
-   * - half a period late, 40 dB-Hz
-     - 31 of 32 step by epoch 6
-     - not run
+     - 29 of 32 step by epoch 12, all 32 within 0.25 chip from epoch 20
+     - all 32 step by epoch 14
+   * - half a period early, 42 dB-Hz
+     - 25 of 32 step within 24 epochs, 3 the wrong way
+     - 25 of 32 step within 24 epochs
    * - half a period early, 40 dB-Hz
-     - 21 of 32 step within 16 epochs, 4 of them the wrong way
-     - not run
+     - 25 of 32 step within 24 epochs, 7 the wrong way
+     - 20 of 32 step within 24 epochs, 1 the wrong way
    * - largest move of a replica between epoch chunks
      - 0.167 chip
-     -
+     - 0.137 chip
 
-The rule does not keep step flags of aligned channels below 0.1% of
-records at 40 dB-Hz, and it does not step every early start at 40 and
-46 dB-Hz within 16 epochs. Most flags of aligned channels at 40 dB-Hz
-(43 of the 48) return S to 0. There ``e_s`` of an aligned channel jumps
-by more than half a lobe cycle between records (78 of the 6,336
-records), and the unwrap counts a cycle that is not there. Comparing
-each record alone stepped it back in the same record, while the filter
-takes three records, during which the code loop pulls the replica up to
-about 0.34 chip the wrong way. A channel half a period early is not
-reliably resolved at 40 dB-Hz either. Before its step its ``diff``
-averages -11,927 at 40 dB-Hz against a spread of 37,927, -31,217 at
-46 dB-Hz and -47,299 at 50 dB-Hz, because the noise compresses the
-normalized envelope difference and the code loop, following ``e_s``,
-holds the replica near the false lock point 0.57 chip early, where the
-envelope differs little from its reading at alignment. Such a channel
-tracks the false lock until the noise carries ``dis`` over the
-threshold.
+Neither rule keeps step flags of aligned channels below 0.1% of records
+at 40 dB-Hz and steps every early start at 40 and 42 dB-Hz. Most flags of
+aligned channels at 40 dB-Hz under this rule (43 of the 48) return S to
+0. There ``e_s`` of an aligned channel jumps by more than half a lobe
+cycle between records (78 of the 6,336 records), and the unwrap counts a
+cycle that is not there. The filter takes three records to step it back,
+during which the code loop pulls the replica up to about 0.34 chip the
+wrong way. The third rule removes those flags, but early starts remain
+unresolved. Before its step the filtered disagreement of a channel half a
+period early averages -8,515 at 40 dB-Hz against a spread of 37,687,
+-27,027 at 46 dB-Hz and -47,299 at 50 dB-Hz, because the noise
+compresses the normalized envelope difference and the code loop,
+following ``e_s``, holds the replica near the false lock point 0.57 chip
+early, where the envelope differs little from its reading at alignment.
+Such a channel tracks the false lock until the noise carries ``dis`` over
+the threshold.
 
 The unit takes at most 200 cycles per channel, which the update delay N
 below depends on.

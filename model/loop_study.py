@@ -26,6 +26,33 @@ SINGLE_RECORD_GAINS = dict(scenario.DEFAULT_GAINS)
 SINGLE_RECORD_GAINS.update({model.REG_DELAY_SCALE: 768, model.REG_GROUP_DELAY: -11921 & 0xFFFF})
 PULLED_IN_CHIPS = 0.1
 HALF_LOBE_CHIPS = 0.25
+RULES = {
+    "either way": "unwrap either way, filtered (the RTL's rule)",
+    "toward zero": "unwrap toward S = 0 only, filtered (studied, not taken)",
+    "single": "unwrap either way, one record alone at 768",
+}
+PULL_SEEDS = ((40.0, (61, 62)), (42.0, (67, 68)), (46.0, (63, 64)), (50.0, (65, 66)))
+
+
+def toward_zero_arbitrate(steps, es_prev, subcarrier_error, envelope_delay, disagreement=0):
+    # the third rule studied for the step noise: a wrap of e_s is counted only when it moves S toward 0,
+    # because the code loop pulls the resolved delay toward 0 by less than half a lobe cycle an epoch
+    jump = subcarrier_error - es_prev
+    if jump > model.HALF_LOBE_CYCLE and steps > 0:
+        steps = model.signed(steps - 1, 16)
+    elif jump < -model.HALF_LOBE_CYCLE and steps < 0:
+        steps = model.signed(steps + 1, 16)
+    estimate = model.wrap32(subcarrier_error + steps * model.LOBE_CYCLE)
+    difference = model.wrap32(envelope_delay - estimate)
+    disagreement = disagreement + ((difference - disagreement) >> model.DISAGREEMENT_SHIFT)
+    step = 0
+    if not -model.HALF_LOBE_CYCLE <= disagreement <= model.HALF_LOBE_CYCLE:
+        step = (disagreement + model.HALF_LOBE_CYCLE) >> 16
+        disagreement = 0
+    steps = model.signed(steps + step, 16)
+    resolved = model.wrap32(subcarrier_error + steps * model.LOBE_CYCLE)
+    code_error = max(-model.CODE_ERROR_LIMIT, min(model.CODE_ERROR_LIMIT - 1, resolved))
+    return steps, step, resolved, code_error, disagreement
 
 
 def open_loop_gains(delay_scale=256, group_delay=0):
@@ -226,16 +253,25 @@ def closed_loop(gains, seed, epochs, offsets=None, offset_cn0=None):
 
 def tracking_run(job):
     # one closed-loop run of 32 channels at one C/N0, with the given channels started off by the
-    # given offsets in chips; returns the records whose loops ran and the replicas' errors
+    # given offsets in chips, under one of RULES; returns the records whose loops ran and the
+    # replicas' errors
     seed, cn0, epochs, offsets = job[:4]
-    if len(job) > 4 and job[4]:
-        saved = model.DISAGREEMENT_SHIFT, model.CODE_ERROR_LIMIT
-        model.DISAGREEMENT_SHIFT, model.CODE_ERROR_LIMIT = 0, 1 << 17
+    rule = job[4] if len(job) > 4 else "either way"
+    if rule != "either way":
+        saved = model.arbitrate, model.DISAGREEMENT_SHIFT, model.CODE_ERROR_LIMIT
+        if rule == "toward zero":
+            model.arbitrate = toward_zero_arbitrate
+        if rule == "single":
+            model.DISAGREEMENT_SHIFT, model.CODE_ERROR_LIMIT = 0, 1 << 17
         try:
-            return tracking_run(job[:4] + (False, SINGLE_RECORD_GAINS))
+            return (job,) + tracking_records(seed, cn0, epochs, offsets,
+                                             SINGLE_RECORD_GAINS if rule == "single" else None)
         finally:
-            model.DISAGREEMENT_SHIFT, model.CODE_ERROR_LIMIT = saved
-    gains = job[5] if len(job) > 5 else None
+            model.arbitrate, model.DISAGREEMENT_SHIFT, model.CODE_ERROR_LIMIT = saved
+    return (job,) + tracking_records(seed, cn0, epochs, offsets, None)
+
+
+def tracking_records(seed, cn0, epochs, offsets, gains):
     setups = scenario.make_satellites(model.CHANNELS, seed, cn0=(cn0, cn0))
     for channel, offset in offsets.items():
         setups[channel].satellite.code_phase = setups[channel].start_phase + offset
@@ -254,7 +290,7 @@ def tracking_run(job):
     records = [(m.channel, m.tag // EPOCH_CHUNKS, m.step, m.steps, m.discriminator, m.subcarrier_error,
                 m.envelope_delay) for m in result.measurements if not m.flags & model.FLAG_SKIPPED]
     errors = np.array([entry for entry in result.history if entry is not None])
-    return job, records, errors
+    return records, errors
 
 
 def jumps(runs):
@@ -269,9 +305,9 @@ def jumps(runs):
     return count
 
 
-def pulled_in_epoch(errors):
-    # the first epoch from which the replica stays within PULLED_IN_CHIPS to the end of the run
-    inside = np.abs(errors) < PULLED_IN_CHIPS
+def settled_epoch(errors, bound):
+    # the first epoch from which the replica stays within bound to the end of the run
+    inside = np.abs(errors) < bound
     if not inside[-1]:
         return None
     epoch = len(errors)
@@ -280,83 +316,107 @@ def pulled_in_epoch(errors):
     return epoch + 1
 
 
+def pulled_in_epoch(errors):
+    return settled_epoch(errors, PULLED_IN_CHIPS)
+
+
+def median(values):
+    return int(np.median(values)) if values else "-"
+
+
 def step_rule_figures(say, processes, false_epochs, pull_epochs):
-    jobs = [(51, 40.0, false_epochs, {}), (52, 40.0, false_epochs, {}),
-            (53, 42.0, false_epochs, {}), (54, 42.0, false_epochs, {})]
-    jobs += [(seed, cn0, false_epochs // 2, {}, True) for seed, cn0, _, _ in jobs]
+    jobs = []
+    for rule in ("toward zero", "either way"):
+        jobs += [(51, 40.0, false_epochs, {}, rule), (52, 40.0, false_epochs, {}, rule),
+                 (53, 42.0, false_epochs, {}, rule), (54, 42.0, false_epochs, {}, rule)]
     half = {channel: (0.5 if channel % 2 else -0.5) for channel in range(model.CHANNELS)}
-    for cn0, seeds in ((40.0, (61, 62)), (46.0, (63, 64)), (50.0, (65, 66))):
-        jobs += [(seed, cn0, pull_epochs, half) for seed in seeds]
+    for rule in ("toward zero", "either way"):
+        for cn0, seeds in PULL_SEEDS:
+            jobs += [(seed, cn0, pull_epochs, half, rule) for seed in seeds]
     with multiprocessing.get_context("fork").Pool(processes) as pool:
         outcomes = pool.map(tracking_run, jobs, chunksize=1)
 
     say("false steps of aligned channels, started within 0.1 chip and 15 Hz, %d epochs a run, "
         "first-order filter of gain 1/%d, DELAY_SCALE %d"
         % (false_epochs, 1 << model.DISAGREEMENT_SHIFT, scenario.DEFAULT_GAINS[model.REG_DELAY_SCALE]))
-    largest_move = 0.0
+    largest_move = {}
     for cn0 in (40.0, 42.0):
-        for single in (False, True):
+        for rule in ("toward zero", "either way"):
             runs = [(job, records, errors) for job, records, errors in outcomes
-                    if job[1] == cn0 and not job[3] and (len(job) > 4) == single]
+                    if job[1] == cn0 and not job[3] and job[4] == rule]
             records = [r for _, rs, _ in runs for r in rs]
             flags = [r for r in records if r[2]]
             spread = np.std([r[6] - (r[5] + r[3] * model.LOBE_CYCLE) for r in records])
-            if not single:
-                largest_move = max([largest_move] + [np.abs(np.diff(e, axis=0)).max() for _, _, e in runs])
+            moves = [np.abs(np.diff(e, axis=0)).max() for _, _, e in runs]
+            largest_move[rule] = max([largest_move.get(rule, 0.0)] + moves)
             unwrapped = sum(1 for _, _, step, steps, *_ in flags if steps == 0)
             say("  %.0f dB-Hz, %s, seeds %s: %d step flags on %d channels in %d records whose loops "
                 "ran (%.3f%%), %d of them to S = 0; d_env - t std %.0f; e_s jumped by more than "
                 "half a lobe cycle in %d records"
-                % (cn0, "one record alone at 768" if single else "filtered at %d" %
-                   scenario.DEFAULT_GAINS[model.REG_DELAY_SCALE],
-                   ", ".join(str(job[0]) for job, _, _ in runs), len(flags),
+                % (cn0, RULES[rule], ", ".join(str(job[0]) for job, _, _ in runs), len(flags),
                    len({(job[0], r[0]) for job, rs, _ in runs for r in rs if r[2]}), len(records),
                    100.0 * len(flags) / len(records), unwrapped, spread, jumps(runs)))
 
     say()
     say("channels started half a subcarrier period off, 16 early and 16 late a run, %d epochs; "
         "epochs counted from the start, whose first record is short" % pull_epochs)
-    for cn0 in (40.0, 46.0, 50.0):
-        runs = [(job, records, errors) for job, records, errors in outcomes if job[1] == cn0 and job[3]]
-        largest_move = max([largest_move] + [np.abs(np.diff(e, axis=0)).max() for _, _, e in runs])
-        for side, sign in (("early", -1), ("late", +1)):
-            first_steps = []
-            pulled = []
-            extra = 0
-            wrong = 0
-            before = []
-            for job, records, errors in runs:
-                for channel, offset in job[3].items():
-                    if (offset > 0) != (sign > 0):
-                        continue
-                    steps = [(epoch, step) for c, epoch, step, _, _, _, _ in records if c == channel and step]
-                    last = steps[0][0] if steps else pull_epochs + 1
-                    before += [envelope - (subcarrier_error + s * model.LOBE_CYCLE)
-                               for c, epoch, _, s, _, subcarrier_error, envelope in records
-                               if c == channel and epoch < last]
-                    if steps:
-                        first_steps.append(steps[0][0])
-                        wrong += steps[0][1] != sign
-                        extra += len(steps) - 1
-                    pulled.append(pulled_in_epoch(errors[:, channel]))
-            done = [p for p in pulled if p is not None]
-            say("  %.0f dB-Hz %-5s seeds %s: first step flag by epoch %s (median %s) in %d of %d, "
-                "%d of the wrong sign, %d further flags; replica within %.1f chip from epoch %s "
-                "(median %s) in %d of %d; d_env - t before the step mean %+.0f, std %.0f"
-                % (cn0, side, ", ".join(str(job[0]) for job, _, _ in runs),
-                   max(first_steps) if first_steps else "-",
-                   int(np.median(first_steps)) if first_steps else "-", len(first_steps), len(pulled),
-                   wrong, extra, PULLED_IN_CHIPS, max(done) if done else "-",
-                   int(np.median(done)) if done else "-", len(done), len(pulled),
-                   np.mean(before), np.std(before)))
+    for cn0, _ in PULL_SEEDS:
+        for rule in ("toward zero", "either way"):
+            runs = [(job, records, errors) for job, records, errors in outcomes
+                    if job[1] == cn0 and job[3] and job[4] == rule]
+            moves = [np.abs(np.diff(e, axis=0)).max() for _, _, e in runs]
+            largest_move[rule] = max([largest_move.get(rule, 0.0)] + moves)
+            for side, sign in (("early", -1), ("late", +1)):
+                first_steps = []
+                pulled = []
+                settled = []
+                final = []
+                extra = 0
+                wrong = 0
+                before = []
+                for job, records, errors in runs:
+                    for channel, offset in job[3].items():
+                        if (offset > 0) != (sign > 0):
+                            continue
+                        steps = [(epoch, step) for c, epoch, step, _, _, _, _ in records
+                                 if c == channel and step]
+                        last = steps[0][0] if steps else pull_epochs + 1
+                        before += [envelope - (subcarrier_error + s * model.LOBE_CYCLE)
+                                   for c, epoch, _, s, _, subcarrier_error, envelope in records
+                                   if c == channel and epoch < last]
+                        if steps:
+                            first_steps.append(steps[0][0])
+                            wrong += steps[0][1] != sign
+                            extra += len(steps) - 1
+                        pulled.append(pulled_in_epoch(errors[:, channel]))
+                        settled.append(settled_epoch(errors[:, channel], HALF_LOBE_CHIPS))
+                        final.append(abs(errors[-1, channel]))
+                done = [p for p in pulled if p is not None]
+                inside = [p for p in settled if p is not None]
+                final = np.array(final)
+                say("  %.0f dB-Hz %-5s %s, seeds %s: first step flag by epoch %s (median %s) in %d of "
+                    "%d, %d of the wrong sign, %d further flags; replica within %.2f chip from epoch "
+                    "%s (median %s) in %d, within %.1f chip from epoch %s (median %s) in %d; at the "
+                    "end %d within %.2f chip, %d one lobe cycle off, %d further; d_env - t before "
+                    "the step mean %+.0f, std %.0f"
+                    % (cn0, side, RULES[rule], ", ".join(str(job[0]) for job, _, _ in runs),
+                       max(first_steps) if first_steps else "-", median(first_steps),
+                       len(first_steps), len(pulled), wrong, extra, HALF_LOBE_CHIPS,
+                       max(inside) if inside else "-", median(inside), len(inside), PULLED_IN_CHIPS,
+                       max(done) if done else "-", median(done), len(done),
+                       np.sum(final < HALF_LOBE_CHIPS), HALF_LOBE_CHIPS,
+                       np.sum((final >= HALF_LOBE_CHIPS) & (final < 3 * HALF_LOBE_CHIPS)),
+                       np.sum(final >= 3 * HALF_LOBE_CHIPS), np.mean(before), np.std(before)))
 
     kk1 = scenario.DEFAULT_GAINS[model.REG_KK1]
     bound = (model.CODE_ERROR_LIMIT * kk1 / 256.0) * EPOCH_SAMPLES / 2.0 ** 32
     say()
     say("code loop: the clamp of e_code at %d moves the replica by at most %.3f chip an epoch at "
         "KK1 %d, %.3f chip over two epochs at a held rate, against half a lobe cycle of %.2f chip; "
-        "largest move between epoch chunks in these runs %.3f chip"
-        % (model.CODE_ERROR_LIMIT, bound, kk1, 2 * bound, HALF_LOBE_CHIPS, largest_move))
+        "largest move between epoch chunks in these runs %.3f chip (%s), %.3f chip (%s)"
+        % (model.CODE_ERROR_LIMIT, bound, kk1, 2 * bound, HALF_LOBE_CHIPS,
+           largest_move["toward zero"], RULES["toward zero"], largest_move["either way"],
+           RULES["either way"]))
 
 
 def main():
@@ -364,7 +424,7 @@ def main():
     parser.add_argument("--epochs", type=int, default=12)
     parser.add_argument("--false-epochs", type=int, default=100,
                         help="epochs of each aligned run for the false step rate")
-    parser.add_argument("--pull-epochs", type=int, default=16,
+    parser.add_argument("--pull-epochs", type=int, default=24,
                         help="epochs of each run with half-period starts")
     parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--output", default=OUTPUT)

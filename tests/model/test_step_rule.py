@@ -12,6 +12,8 @@ import trk_model as model
 SPREAD_FILTERED = 23600
 SPREAD_SINGLE_RECORD = 12600
 RATE_BOUND = 0.001
+# a run at 46 dB-Hz in which the unwrap of either direction leaves an early start one lobe cycle off
+SEED_46 = 63
 SINGLE_RECORD_GAINS = loop_study.SINGLE_RECORD_GAINS
 
 
@@ -73,8 +75,44 @@ class FalseStepTest(unittest.TestCase):
         self.assertEqual(flags_of(records), [])
 
     def test_single_record_rule_steps_aligned_channels(self):
-        _, records, _ = loop_study.tracking_run((53, 42.0, 12, {}, True))
+        _, records, _ = loop_study.tracking_run((53, 42.0, 12, {}, "single"))
         self.assertNotEqual(flags_of(records), [])
+
+    def test_toward_zero_unwrap_keeps_aligned_channels_at_40_dbhz(self):
+        _, records, _ = loop_study.tracking_run((51, 40.0, 14, {}, "toward zero"))
+        self.assertGreater(len(records), 380)
+        self.assertEqual(flags_of(records), [])
+
+    def test_either_way_unwrap_steps_aligned_channels_at_40_dbhz(self):
+        _, records, _ = loop_study.tracking_run((51, 40.0, 14, {}, "either way"))
+        self.assertNotEqual(flags_of(records), [])
+
+
+class UnwrapTest(unittest.TestCase):
+    # the studied rule that counts only wraps toward S = 0, against the RTL's
+    # steps, es_prev, e_s, d_env and the disagreement, with d_env agreeing with e_s
+    def test_noise_wrap_away_from_zero_is_not_counted(self):
+        for es_prev, subcarrier_error in ((20000, -15000), (-20000, 15000), (32767, -32768)):
+            steps, step, resolved, _, _ = loop_study.toward_zero_arbitrate(0, es_prev, subcarrier_error,
+                                                                           subcarrier_error)
+            self.assertEqual((steps, step, resolved), (0, 0, subcarrier_error))
+        steps, *_ = loop_study.toward_zero_arbitrate(1, 20000, -15000, -15000 + model.LOBE_CYCLE)
+        self.assertEqual(steps, 1)
+        steps, *_ = loop_study.toward_zero_arbitrate(-2, -20000, 15000, 15000 - 2 * model.LOBE_CYCLE)
+        self.assertEqual(steps, -2)
+
+    def test_wrap_toward_zero_is_counted(self):
+        # a replica pulled in from one lobe cycle late crosses the wrap of e_s
+        steps, step, resolved, code_error, _ = loop_study.toward_zero_arbitrate(1, -28000, 26000, 26000)
+        self.assertEqual((steps, step, resolved, code_error), (0, 0, 26000, 26000))
+        steps, *_ = loop_study.toward_zero_arbitrate(-1, 28000, -26000, -26000)
+        self.assertEqual(steps, 0)
+        steps, *_ = loop_study.toward_zero_arbitrate(3, -28000, 26000, 26000 + 2 * model.LOBE_CYCLE)
+        self.assertEqual(steps, 2)
+
+    def test_either_way_unwrap_counts_the_noise_wrap(self):
+        steps, step, resolved, _, _ = model.arbitrate(0, 20000, -15000, -15000)
+        self.assertEqual((steps, step, resolved), (1, 0, -15000 + model.LOBE_CYCLE))
 
 
 class HalfPeriodTest(unittest.TestCase):
@@ -82,22 +120,31 @@ class HalfPeriodTest(unittest.TestCase):
     OFFSETS = {channel: (0.5 if channel % 2 else -0.5) for channel in range(model.CHANNELS)}
     RUN = (65, 50.0, 14, OFFSETS)
 
-    def check(self, records, errors):
+    def check(self, records, errors, last_epoch=10, bound=0.1):
         for channel, offset in self.OFFSETS.items():
             steps = [(epoch, step) for c, epoch, step, *_ in records if c == channel and step]
             self.assertEqual(len(steps), 1, (channel, steps))
             epoch, step = steps[0]
-            self.assertLessEqual(epoch, 10, channel)
+            self.assertLessEqual(epoch, last_epoch, channel)
             self.assertEqual(step, 1 if offset > 0 else -1, channel)
             last = [s for c, _, _, s, *_ in records if c == channel][-1]
             self.assertEqual(last, 0, channel)
-            self.assertLess(abs(errors[-1, channel]), 0.1, channel)
+            self.assertLess(abs(errors[-1, channel]), bound, channel)
         # the unwrap follows the replica only while it moves less than half a lobe cycle an epoch
         self.assertLess(np.abs(np.diff(errors, axis=0)).max(), 0.25)
 
     def test_one_step_each_and_pulled_in(self):
         _, records, errors = loop_study.tracking_run(self.RUN)
         self.check(records, errors)
+
+    def test_toward_zero_unwrap_resolves_early_starts_at_46_dbhz(self):
+        _, records, errors = loop_study.tracking_run((SEED_46, 46.0, 16, self.OFFSETS, "toward zero"))
+        self.check(records, errors, 14, 0.25)
+
+    def test_either_way_unwrap_misses_early_starts_at_46_dbhz(self):
+        _, records, errors = loop_study.tracking_run((SEED_46, 46.0, 16, self.OFFSETS, "either way"))
+        with self.assertRaises(AssertionError):
+            self.check(records, errors, 14, 0.25)
 
     def test_three_records_in_a_row_fail_the_same_check(self):
         with mock.patch.object(model, "arbitrate", three_in_a_row), \
