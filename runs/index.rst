@@ -144,6 +144,16 @@ Runs
      -
      -
      -
+   * - 09
+     - ``a30c330``
+     - both, flat
+     - routed top on new views, flat timing
+     - +0.149
+     - 0
+     - +0.055
+     -
+     -
+     -
 
 Slack is at the slow corner in func mode, hold at the fast corner.
 Placement figures use ideal clocks and placement parasitics; sign-off
