@@ -61,7 +61,9 @@
       "tb/trk_port_checks.sv",
       "tb/trk_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -73,7 +73,9 @@
       "tb/trk_port_checks.sv",
       "tb/trk_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -89,7 +91,8 @@
       "+test=reassign",
       "+test=collision",
       "+test=updates_phase +phase=0",
-      "+test=updates_phase +phase=1"
+      "+test=updates_phase +phase=1",
+      "+test=epoch_spacing"
     ],
     "timescale": "1ns/1ps"
   },

@@ -11,8 +11,8 @@ S1 to S5. A third review, of the plan as changed during the work (three
 code words a slot, unwrapped step arbitration, start phases, the update
 window, the scan structure and the measured-set snapshot), gave R1 to R5.
 A fourth review, of the floorplan as first fixed at RTL freeze, gave F1 to
-F5. No requirement was eased. Runs named ``+test=`` are runs of the
-top-level testbench.
+F5. A reading of the RTL at hand-off gave H1. No requirement was eased.
+Runs named ``+test=`` are runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -346,3 +346,18 @@ top-level testbench.
        of the keep-out.
      - the flat timing's capture window at both corners (runs/08: setup
        +4.979 ns and hold +1.042 ns at worst)
+   * - H1
+     - After a forced epoch at chunk 162, a strobe that comes while chunk
+       162 is replayed is accepted, and chunk 163 becomes an epoch chunk as
+       well, because ``updates_pending`` rises only two cycles after the
+       header of chunk 163. The measurement start for 163 finds the unit
+       busy and is dropped. The records of 162 carry the tag 163 and the
+       length 1, and the dumps of chunk 163 overwrite those of 162 before
+       the later channels are read. A strobe just after a capture restart,
+       or the first strobe after ``rst_n`` in a forced epoch's chunk, does
+       the same.
+     - serious
+     - ``epoch_ctrl`` also holds the epoch off while ``armed_q`` is set,
+       from the header of an epoch chunk to the next header.
+     - ``+test=epoch_spacing``: capture restarted and a strobe while epoch
+       chunk 1 is replayed, the next epoch chunk at 10

@@ -255,6 +255,9 @@ or early, and marks the epoch chunk in its header and every beat. It forces
 an epoch when no strobe has come in time. A pending strobe and a forced
 epoch alike wait until ``updates_pending`` from the update sender falls, so
 no epoch chunk is replayed before the last epoch's loop updates are sent.
+Because ``updates_pending`` rises only after the measurement start at the
+header of chunk E + 1, the next epoch is also held off from the header of
+epoch chunk E until that header.
 It counts chunk headers in CHUNK_COUNT and accumulates the gap flags of the
 integration. At the header of chunk E + 1 it starts the measurement unit on
 epoch chunk E with the tag, the integration length and the untimed, short
@@ -1321,6 +1324,10 @@ reach inside the design.
      - the same case at two sample-clock phases, identical records, and a
        channel restarted between an epoch and its update release (the
        pending update is cancelled)
+   * - ``+test=epoch_spacing``
+     - capture restarted and a strobe accepted while epoch chunk 1 is
+       replayed, records of chunk 1 against the model, the next epoch chunk
+       at 10 with all its records, EPOCH_TAG and no early strobe
 
 The model and the testbench exchange each case in its own folder under
 ``tests/cases/``.

@@ -87,7 +87,9 @@ module epoch_ctrl
 
   // epoch decision for the next header
   assign forced = since_epoch_q >= 8'(EPOCH_FORCE_CHUNKS);
-  assign epoch_due = (pending_q || forced) && !updates_pending;
+  // armed_q holds the next epoch off as well, because updates_pending rises only after the measurement
+  // start at the following header
+  assign epoch_due = (pending_q || forced) && !updates_pending && !armed_q;
   assign epoch_now = header_start && epoch_due;
   assign chunk_with_gap = header_start && chunk_gap;
 

@@ -1570,6 +1570,8 @@ module trk_tb;
     expect_register(GAP_COUNT, gaps, 32'hFFFF, "GAP_COUNT against the gaps seen");
   endtask
 
+  `include "epoch_spacing.svh"
+
   // test selection
 
   initial begin
@@ -1648,6 +1650,7 @@ module trk_tb;
       "scan_capture": begin
         case_name = "updates_phase";
       end
+      "epoch_spacing": case_name = "updates_phase";
       default: begin
         $display("ERROR: unknown test %s", test);
         errors++;
@@ -1685,6 +1688,7 @@ module trk_tb;
       "backpressure": run_backpressure();
       "collision": run_collision();
       "scan_capture": run_scan_capture();
+      "epoch_spacing": run_epoch_spacing();
       default: run_case();
     endcase
     summary();
