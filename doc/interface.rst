@@ -826,6 +826,26 @@ reset ignores ``bcast_*`` and ``upd_*``. An AXI access issued in the first
 cycle after a reset ends is held by the master until the ready signal
 rises, and is then performed normally.
 
+``rst_n`` takes effect without an edge of ``clk``. The reset synchronizers
+of the top and of each partition clear their outputs as soon as ``rst_n``
+falls, in functional mode as in test mode, so the outputs below go idle at
+once and stay idle until the reset ends. A register that samples them at
+the first rising edge of ``clk`` after ``rst_n`` falls already sees them
+idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Level
+     - Outputs idle while ``rst_n`` is asserted
+   * - ``trk_top``
+     - ``meas_valid``, ``fwd_valid`` and ``irq`` are low
+   * - ``trk_part``
+     - ``dump_valid`` is low and ``dump_data`` keeps its last value
+
+The partition's ``scan_out`` is driven by the scan chains alone.
+
 
 Requests that meet
 ==================

@@ -1,5 +1,4 @@
-=============================
-Chivilcoy-TRK specification
+======================Chivilcoy-TRK specification
 =============================
 
 Chivilcoy-TRK is the BOC tracking channel array of a multi-frequency GNSS
@@ -1288,7 +1287,9 @@ RTL's authors. It drives a synthetic BOC(1,1) signal through the
 digitizer's model and checks the measurement stream, the forwarded samples,
 the CH_STAT registers and the status counters against the model. The
 broadcast check is an assertion in ``trk_top``, since the bench does not
-reach inside the design.
+reach inside the design. A second, small bench, ``trk_part_tb``, drives one
+partition at its own ports for what only they show, the dump link in reset
+among it.
 
 .. list-table::
    :header-rows: 1
@@ -1302,10 +1303,14 @@ reach inside the design.
        activity for power
    * - ``+test=reset_core``, ``+test=reset_axi``
      - each reset alone in mid-traffic and an access in the first cycle
-       after it ends
+       after it ends. ``rst_n`` falls while a measurement beat is offered,
+       and ``meas_valid`` must be low at the next edge of ``clk``
    * - ``+test=capture``
      - capture enable toggled in mid-traffic, no stale or partial chunk,
-       gap counted
+       gap counted, ``rst_n`` falling in mid-burst. Then scan capture, in
+       which every forwarded word is 0, CHUNK_COUNT is exact and each
+       burst starts on its exact cycle, the first 283 cycles after the
+       response to the CTRL write and the others PERF_CHUNK_CYCLES apart
    * - ``+test=strobes``
      - early strobes, a missing strobe and a forced epoch, a valid strobe
        after it
@@ -1328,6 +1333,14 @@ reach inside the design.
      - capture restarted and a strobe accepted while epoch chunk 1 is
        replayed, records of chunk 1 against the model, the next epoch chunk
        at 10 with all its records, EPOCH_TAG and no early strobe
+=======
+   * - ``trk_part_tb`` ``+test=reset``
+     - one slot's dump record against the context words it started with,
+       ``rst_n`` falling while a dump word waits for ``dump_ready`` (from
+       the next edge of ``clk`` on, ``dump_valid`` is low and
+       ``dump_data`` holds), no dump after the reset has cleared the slot
+       enable, and a restarted slot's accumulators and flags carried
+       through a chunk of zeros into its next dump
 
 The model and the testbench exchange each case in its own folder under
 ``tests/cases/``.

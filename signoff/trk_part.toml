@@ -86,3 +86,10 @@ model = ["tb/trk_bench_pkg.sv", "tb/afe_digitizer_model.sv"]
 what = "unread_input"
 names = ["bcast_gap"]
 reason = "the broadcast carries the chunk's gap flag for every reader; the top keeps the gap state of each epoch, so the partition has no use for it"
+
+# the partition alone at its ports, for what the top-level bench cannot see there, such as the outputs in the
+# first cycles of a reset
+[[extra_bench]]
+top = "trk_part_tb"
+files = ["tb/trk_part_tb.sv"]
+plusargs = ["+test=reset"]

@@ -40,6 +40,7 @@ module trk_tb;
   localparam int CHUNK_LIMIT = 857;
   localparam int ERROR_LIMIT = 20;
   localparam int PARALLEL = trk_pkg::SAMPLES_PER_CYCLE;
+  localparam int SCAN_FIRST_BURST = 3 + trk_pkg::CHUNK_SAMPLES + 4 + 20;
 
   // interrupt bits
   localparam int IRQ_EARLY = 0;
@@ -388,6 +389,7 @@ module trk_tb;
   bit read_busy = 1'b0;
   bit response_stalls = 1'b0;
   longint unsigned write_accepted_at = 0;
+  longint unsigned write_answered_at = 0;
   longint unsigned read_accepted_at = 0;
   int unsigned transactions = 0;
 
@@ -442,6 +444,7 @@ module trk_tb;
         if (s_axi_bvalid && s_axi_bready) begin
           response = s_axi_bresp;
           done = 1'b1;
+          write_answered_at = cycle + 1;
           transactions++;
         end
         @(negedge axi_clk);
@@ -741,6 +744,8 @@ module trk_tb;
   // forwarded samples
 
   int fwd_mode = STREAM_STRICT;
+  longint unsigned scan_enabled_at = 0;
+  longint unsigned scan_burst_starts[$];
   bit must_forward = 1'b0;
   int next_chunk = 0;
   int gaps = 0;
@@ -777,6 +782,7 @@ module trk_tb;
           break;
         end
       end
+      scan_burst_starts.push_back(burst_start);
       bursts++;
       return;
     end
@@ -1199,6 +1205,7 @@ module trk_tb;
     logic [1:0] response;
     logic [31:0] value;
     bit done;
+    bit offered;
 
     start_case(1'b1);
     wait_records(1, "before the reset");
@@ -1217,11 +1224,17 @@ module trk_tb;
         end
         @(posedge axi_clk);
         #1ps;
+        offered = meas_valid;
         rst_n = 1'b0;
       end
     join
     if (!done || response !== SLVERR) begin
       fail($sformatf("write accepted as the core reset began ended with %b, expected SLVERR", response));
+    end
+
+    // the port checks want meas_valid low from the next edge of clk, which shows something only if it was high
+    if (!offered) begin
+      fail("meas_valid was low when the core reset began");
     end
     if (records_cut != 1) begin
       fail("the core reset did not cut a record");
@@ -1342,6 +1355,7 @@ module trk_tb;
     logic [31:0] value;
     logic [1:0] response;
     bit done;
+    bit offered;
     int start_gaps;
 
     fwd_mode = STREAM_DROPS;
@@ -1392,11 +1406,15 @@ module trk_tb;
         end
         @(posedge axi_clk);
         #1ps;
+        offered = fwd_valid;
         rst_n = 1'b0;
       end
     join
     if (!done || response !== SLVERR) begin
       fail($sformatf("read accepted as the core reset began ended with %b, expected SLVERR", response));
+    end
+    if (!offered) begin
+      fail("fwd_valid was low when the core reset began");
     end
     repeat (16) @(negedge clk);
     rst_n = 1'b1;
@@ -1409,6 +1427,7 @@ module trk_tb;
   // the digitizer's idle pins on clk edges and forwards chunks of zeros while the chunk counter runs
   task automatic run_scan_capture();
     logic [31:0] value;
+    longint unsigned expected;
 
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
@@ -1428,14 +1447,29 @@ module trk_tb;
     must_forward = 1'b0;
     meas_mode = STREAM_FREE;
     status_reads = 1'b0;
+    scan_burst_starts.delete();
     start_case(1'b0);
+    scan_enabled_at = write_answered_at;
     wait_bursts(6);
     if (converting) begin
       fail("the digitizer converts in test mode, where its enable must stay low");
     end
     read_register(CHUNK_COUNT, value);
-    if (value < bursts || value > bursts + 2) begin
+    if (value != bursts) begin
       fail($sformatf("CHUNK_COUNT is %0d after %0d forwarded chunks in scan capture", value, bursts));
+    end
+
+    // With every register on clk a capture is exact to the cycle. The first burst leaves 283 cycles after the
+    // response to the CTRL write (3 to start sampling, 256 samples, 4 to publish the chunk through the pointer's
+    // synchronizer, 20 from the replay's header to the first forwarded word). A chunk is always waiting, and
+    // each later burst follows the one before by exactly chunk_cycles.
+    read_register(PERF_CHUNK_CYCLES, value);
+    foreach (scan_burst_starts[k]) begin
+      expected = (k == 0) ? scan_enabled_at + SCAN_FIRST_BURST : scan_burst_starts[k - 1] + value;
+      if (scan_burst_starts[k] != expected) begin
+        fail($sformatf("burst %0d of scan capture starts at cycle %0d, expected %0d", k, scan_burst_starts[k],
+                       expected));
+      end
     end
   endtask
 
