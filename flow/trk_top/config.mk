@@ -36,8 +36,11 @@ export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
 
 # placement
 # At 0.60 the west zone could not hold the measurement unit, which spread east along the band: 417 signals
-# crossed it between the first two partitions after placement, against 181 at 0.75.
-export PLACE_DENSITY = 0.75
+# crossed it between the first two partitions after placement, against 181 at 0.75. At 0.75 the hold
+# buffers of global routing found the rows by the update sender full, and once the epoch logic changed the
+# final route's detours through them left the sender's paths at -0.55 ns after every repair. At 0.70 they
+# end at +0.08 ns, and flat timing holds its margins at both corners.
+export PLACE_DENSITY = 0.70
 export PLACE_SEED = 1
 
 # routing and wire estimates
