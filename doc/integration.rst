@@ -12,8 +12,10 @@ supply at its west edge. Ports and registers are specified in the
 Chivilcoy-TRK interface, and the floorplan and clocking in the
 Chivilcoy-TRK specification.
 
-Figures below come from the layouts of commit ``73f0216`` and are marked
-with the run that produced them (runs/08). Figures that rest on the
+Figures below come from the release run of commit ``f4d903d`` (runs/10)
+and are marked with the run that produced them. The outline, pins and
+layers were fixed at RTL freeze and are marked runs/08, whose layouts
+they share. Figures that rest on the
 digitizer's abstract views are estimates, since its layout and timing come
 with the analog block.
 
@@ -308,8 +310,7 @@ from the mean clock arrival over the registers, and the least delay is
 Inputs are timed with an ``sg13g2_buf_4`` driver and outputs with 20 fF.
 Flat timing across both levels shows the top meeting every budget. The
 worst flat slack of any path through a partition port is listed below
-(runs/08, flat timing summary). The least input figure at slow is the
-reset wire to ``u_part3``'s synchronizer (+0.617 ns).
+(runs/10, flat timing summary).
 
 .. list-table::
    :header-rows: 1
@@ -323,40 +324,40 @@ reset wire to ``u_part3``'s synchronizer (+0.617 ns).
      - Out of, hold (ns)
    * - ``func``
      - slow
-     - +0.617
-     - +0.459
-     - +1.380
-     - +0.754
+     - +1.367
+     - +0.574
+     - +0.877
+     - +0.621
    * - ``func``
      - fast
-     - +3.145
-     - +0.140
-     - +2.799
-     - +0.230
+     - +3.107
+     - +0.188
+     - +2.484
+     - +0.251
    * - ``shift``
      - slow
-     - +26.750
-     - +0.462
-     - +22.731
-     - +0.754
+     - +27.119
+     - +0.576
+     - +22.228
+     - +0.621
    * - ``shift``
      - fast
-     - +28.767
-     - +0.143
-     - +24.149
-     - +0.230
+     - +28.726
+     - +0.189
+     - +23.834
+     - +0.251
    * - ``capture``
      - slow
-     - +26.750
-     - +0.462
-     - +22.731
-     - +0.754
+     - +27.119
+     - +0.576
+     - +22.228
+     - +0.621
    * - ``capture``
      - fast
-     - +28.767
-     - +0.143
-     - +24.149
-     - +0.230
+     - +28.726
+     - +0.189
+     - +23.834
+     - +0.251
 
 
 Clocks
@@ -398,30 +399,30 @@ registers on ``clk``.
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Clock figure (runs/08)
+   * - Clock figure (runs/10)
      - slow
      - fast
    * - ``clk``, mean register arrival, top sign-off (ns)
-     - 3.571
-     - 1.618
+     - 3.632
+     - 1.636
    * - ``axi_clk``, mean register arrival, top sign-off (ns)
-     - 3.605
-     - 1.554
+     - 3.693
+     - 1.594
    * - ``smp_clk``, mean register arrival, top sign-off (ns)
      - 0.905
-     - 0.376
+     - 0.379
    * - ``clk``, mean insertion over both levels, flat (ns)
-     - 3.433
-     - 1.256
+     - 3.316
+     - 1.476
    * - setup skew / hold skew over both levels, flat (ns)
-     - 0.693 / -0.957
-     - 0.412 / -0.449
+     - 0.666 / 0.353
+     - 0.401 / 0.113
    * - partition registers against the top's mean, flat (ns)
-     - -0.298 to -0.374
-     - -0.143 to -0.169
+     - -0.420 to -0.471
+     - -0.204 to -0.234
    * - memories ahead of the registers around them, flat (ns)
-     - 0.531 to 0.953
-     - 0.209 to 0.377
+     - 0.455 to 0.987
+     - 0.156 to 0.416
 
 The flat figures are from the clock report on both routed levels.
 
@@ -496,7 +497,7 @@ The capture window is timed in the flat timing against the digitizer's
 views, whose window of 2.0 to 6.5 ns is the same at every corner. The
 constraints widen it by 10% each way (1.8 to 7.15 ns). The figures are
 estimates until the analog block's own views replace the team's
-(runs/08, flat timing summary).
+(runs/10, flat timing summary).
 
 .. list-table::
    :header-rows: 1
@@ -508,15 +509,15 @@ estimates until the analog block's own views replace the team's
      - Setup, fast (ns)
      - Hold, fast (ns)
    * - I, captured on the falling edge
-     - +5.322
-     - +1.042
-     - +5.023
-     - +1.485
+     - +5.337
+     - +1.043
+     - +5.039
+     - +1.478
    * - Q, captured on the rising edge
-     - +5.254
-     - +1.093
-     - +4.979
-     - +1.521
+     - +5.290
+     - +1.110
+     - +5.015
+     - +1.509
 
 
 Power
@@ -540,33 +541,33 @@ because a partition's cells see the sum of the two drops.
      - Sum (limit 3%)
    * - VDD
      - 0.041%
-     - 0.065%
-     - 0.106%
+     - 0.071%
+     - 0.112%
    * - VSS
      - 0.040%
-     - 0.039%
-     - 0.079%
+     - 0.044%
+     - 0.084%
 
 AVDD and AVSS are held to 2%. The digitizer draws 8 mA DC at 1.2 V
 (9.6 mW), and sign-off finds 0.204% on each of AVDD and AVSS. That
 figure rests on the stated current and is an estimate.
 
 Power on the testbench's sustained workload at the typical corner is
-9.758 mW for one partition and 60.48 mW for the block, which counts each
+9.758 mW for one partition and 60.90 mW for the block, which counts each
 partition with its own 9.758 mW and the digitizer with its stated 9.6 mW.
 The activity comes from a simulation without cell delays, so glitch power
 is left out. All figures in this section come from the sign-off reports
-(runs/08).
+(runs/10).
 
 
 Scan
 ====
 
-Each level is full scan. The chains were counted from the final netlists
-of runs/08 by following every scan data pin from ``scan_in`` to
-``scan_out``, through the partition's chains, and the scan shift
-simulation of the same netlists gave the same lengths, each pattern
-leaving after exactly as many clocks as the chain has flops.
+Each level is full scan. The scan shift check (``make check-scan-shift``,
+runs/10) traces every chain of the final netlists from ``scan_in`` to
+``scan_out``, through the partition's chains, and its simulation of the
+same netlists gave the same lengths, each pattern leaving after exactly
+as many clocks as the chain has flops.
 
 .. list-table::
    :header-rows: 1
@@ -622,10 +623,11 @@ The partition has two chains of 1,375 and 1,376 flops (2,751 in all), and
 the block 16,818 scan flops, every one on a chain. Chain ``2k + j``
 enters at ``scan_in[2k + j]``, runs through chain ``j`` of partition ``k``
 and then through a slice of the top's own flops to ``scan_out[2k + j]``.
-In chain 0 the lockup latch ``scan_lockup_0`` (``sg13g2_dllrq_1``, open
+In chain 1 the lockup latch ``scan_lockup_1`` (``sg13g2_dllrq_1``, open
 while ``clk`` is low) stands between ``u_part0``'s segment and the four
 falling-edge I capture flops, which come first in the top's slice. It
-adds no stage.
+adds no stage. The chains are stitched by location, so which chain holds
+the latch can change from one layout to the next.
 
 .. list-table::
    :header-rows: 1
@@ -661,11 +663,13 @@ Flat timing
 Flat timing links the top's and the partition's final netlists with four
 partition instances, joins both levels' parasitics into one network per
 corner at the 708 partition pins, and times every mode with propagated
-clocks. Parasitics are extracted from each level's final layout and scaled
-to maximum RC at slow and minimum RC at fast. The slow corner takes the
-cells and memories at 1.08 V and 125 C with the digitizer's slow view, and
-the fast corner the cells at 1.32 V and -40 C and the memories at 1.32 V
-and -55 C with its fast view (runs/08, flat timing summary).
+clocks. It reads the libraries and parasitic corners that sign-off reads:
+the flow platform's cell Liberty, and one extraction of each level's
+routed DEF with the capacitance scaled by 1.12 at slow and 0.88 at fast.
+The slow corner takes the cells and memories at 1.08 V and 125 C with the
+digitizer's slow view, and the fast corner the cells at 1.32 V and -40 C
+and the memories at 1.32 V and -55 C with its fast view (runs/10, flat
+timing summary).
 
 .. list-table::
    :header-rows: 1
@@ -679,44 +683,52 @@ and -55 C with its fast view (runs/08, flat timing summary).
      - Capture window, worst of I and Q (ns)
    * - ``func``
      - slow
-     - +0.017
+     - +0.089
      - 0
-     - +0.279
-     - setup +5.254, hold +1.042
+     - +0.302
+     - setup +5.290, hold +1.043
    * - ``func``
      - fast
-     - +2.326
+     - +2.328
      - 0
-     - +0.088
-     - setup +4.979, hold +1.485
+     - +0.055
+     - setup +5.015, hold +1.478
    * - ``shift``
      - slow
-     - +22.731
+     - +22.228
      - 0
-     - +0.279
+     - +0.302
      - not timed
    * - ``shift``
      - fast
-     - +24.149
+     - +23.834
      - 0
-     - +0.088
+     - +0.055
      - not timed
    * - ``capture``
      - slow
-     - +22.731
+     - +22.228
      - 0
-     - +0.279
+     - +0.302
      - not timed
    * - ``capture``
      - fast
-     - +24.149
+     - +23.834
      - 0
-     - +0.088
+     - +0.055
      - not timed
 
-Hold TNS is 0 in every mode. The worst setup path at slow ends inside
-``u_part0`` at an NCO phase register, and the worst hold at fast is at the
-sample buffer's input pins. The digitizer's clock is held in ``shift`` and
+Hold TNS is 0 in every mode. The worst setup path at slow ends at the
+output port ``meas_data[62]``, against the budget counted from the mean
+clock arrival over every register of both levels, and the worst hold at
+fast is inside each partition, on a scan data pin of the context swap.
+The partition's views agree with flat timing: timed through them, the top
+reads every partition pin's worst register-to-register path within
+0.021 ns of the flat figure at slow and 0.009 ns at fast, and the twenty
+worst flat paths of each corner read the same at their own level
+(``make view-check``, runs/10). Paths to and from the top's ports read up
+to 0.31 ns more slack in the top's own sign-off, whose budgets count from
+the mean arrival over the top's own registers only. The digitizer's clock is held in ``shift`` and
 ``capture``, so the capture window is timed in ``func`` only. Each level's
 own sign-off gives, at slow and fast respectively:
 
@@ -735,17 +747,17 @@ own sign-off gives, at slow and fast respectively:
      - +2.780 ns
      - +0.053 ns
    * - ``trk_top``
-     - +0.235 ns
-     - +0.096 ns
-     - +22.885 ns
-     - +0.096 ns
+     - +0.195 ns
+     - +0.093 ns
+     - +22.206 ns
+     - +0.093 ns
 
 
 Open items
 ==========
 
-Both levels give SIGNOFF PASS (runs/08). These items stay open in
-``signoff/pending``:
+Both levels give SIGNOFF PASS with the locked limits compared (runs/10).
+These items stay open in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -753,18 +765,21 @@ Both levels give SIGNOFF PASS (runs/08). These items stay open in
 
    * - Item
      - Figure
-   * - subcarrier step rule at 40 dB-Hz
-     - an aligned channel takes a step flag in 0.76% of records (48 of
-       6,336), and 11 of 32 channels started half a period early take no
-       step within 16 epochs (4 more step the wrong way). The rule meets
-       42 dB-Hz (0.08%) and every start at 50 dB-Hz.
+   * - subcarrier step rule at 40 and 42 dB-Hz (review finding R1)
+     - three rules were tried. The one in the RTL flags an aligned
+       channel in 0.76% of records at 40 dB-Hz (48 of 6,336) and 0.08% at
+       42 dB-Hz, and steps 25 of 32 channels started half a period early
+       within 24 epochs at 40 and at 42 dB-Hz (7 and 3 of them the wrong
+       way). At 46 dB-Hz 29 of 32 early starts step by epoch 12 and all
+       32 settle within 0.25 chip by epoch 20, and at 50 dB-Hz every start
+       steps by epoch 8.
    * - partition mutants
-     - four survive sign-off's draw (28 of 30, and 18 of 20 in control,
-       caught). None changes a port in specified use.
+     - three survive sign-off's draw (29 of 30 caught with the
+       partition-level bench, 28 of 30 at a release, 18 of 20 in
+       control). None changes a port in specified use.
    * - top mutants
-     - four survive (26 of 30 caught, 85% needed). Three change no port in
-       specified use, and one moves the forwarded bursts of scan capture
-       by one cycle, a latency that the specification does not fix.
+     - three survive (27 of 30 caught, 85% needed). None changes a port in
+       specified use.
 
 The digitizer's layout, its timing at the real block and its supply
 current are not checked here. Its GDS cell is empty, so the top's DRC and

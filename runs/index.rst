@@ -154,6 +154,36 @@ Runs
      -
      -
      -
+   * - 10
+     - ``f4d903d``
+     - ``trk_part``
+     - release, SIGNOFF PASS
+     - +0.248
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 313,022
+   * - 10
+     - ``f4d903d``
+     - ``trk_top``
+     - release, SIGNOFF PASS
+     - +0.195
+     - 0
+     - +0.093
+     - 161
+     - 0
+     - 605,166
+   * - 10
+     - ``f4d903d``
+     - both, flat
+     - release, flat timing
+     - +0.089
+     - 0
+     - +0.055
+     -
+     -
+     -
 
 Slack is at the slow corner in func mode, hold at the fast corner.
 Placement figures use ideal clocks and placement parasitics; sign-off

@@ -16,16 +16,16 @@ trk_part,timed_endpoints,17956
 trk_part,wire_length_um,1.51148e+06
 trk_top,bench_burst_cycles,587
 trk_top,bench_chunk_cycles,669
-trk_top,cell_area_um2,616285
+trk_top,cell_area_um2,605166
 trk_top,core_area_um2,4.82237e+06
 trk_top,die_area_um2,4.87116e+06
 trk_top,excepted_endpoints,10918
 trk_top,exceptions,20
-trk_top,hold_slack_ns,0.095744
+trk_top,hold_slack_ns,0.092623
 trk_top,max_delays_ns,57.299
 trk_top,period_ns,7.299
-trk_top,power_mw,60.485
-trk_top,setup_slack_ns,0.235318
-trk_top,synth_cells,20351
+trk_top,power_mw,60.8994
+trk_top,setup_slack_ns,0.194802
+trk_top,synth_cells,20314
 trk_top,timed_endpoints,45031
-trk_top,wire_length_um,2.83157e+06
+trk_top,wire_length_um,2.89244e+06
