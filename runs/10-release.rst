@@ -125,8 +125,8 @@ no difference, and every partition pin within 0.021 ns at slow and
 
 Every project check passed and every planted fault failed, as it must:
 the floorplan checks of both levels (and the turned memory), the
-equivalence of the partition's placed netlist with the RTL (eqcheck
-verdict EQUIVALENT), the four-state reset simulations (and the reset
+equivalence of the partition's placed netlist with the RTL (verdict
+EQUIVALENT), the four-state reset simulations (and the reset
 taken out of ``dump_valid``), the scan shift simulations of both final
 netlists (and a cut, a swapped and a tied scan data pin, and the lockup
 latch taken out), flat timing in all three modes (and the top without

@@ -94,7 +94,7 @@ def rc_names(options):
                      for corner in CORNERS)
 
 
-# laypnr-style programs take OpenROAD's command line, the standalone timer its own
+# the layout program and OpenROAD take the same command line, the standalone timer its own
 def command(program, script, threads):
     if Path(program).name == "sta":
         return [program, "-no_splash", "-exit", str(script)]
