@@ -346,3 +346,44 @@ clock-report-fault:
 	  --part-spef-fast build/flat/faults/part_missing_net.spef --out build/flat/faults/clock_missing_net > /dev/null
 	@grep -q 'FAIL part at slow: .*nets without parasitics' build/flat/faults/clock_missing_net/clock_report.txt
 	@echo "the clock report failed on the SPEF without one net, as it must"
+
+# release 1.1: the ECO of the top on release 1.0's database
+# The released RTL and bench stay as they are. The ECO's changes are patches, applied in name order to a copy.
+ECO_NAME = trk_top_eco1
+ECO_DIR = build/eco1
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+
+.PHONY: eco-src
+
+eco-src: $(ECO_DIR)/src/applied
+
+$(ECO_DIR)/src/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*)
+	@rm -rf $(ECO_DIR)/src
+	@mkdir -p $(ECO_DIR)/src
+	@cp -r rtl tb $(ECO_DIR)/src/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -N -d $(ECO_DIR)/src < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@sha256sum $(ECO_PATCHES) > $@
+	@echo "$(words $(ECO_PATCHES)) patches applied to a copy in $(ECO_DIR)/src"
+
+# the patched top, synthesized as the released one was
+ECO_DESIGN = designs/$(ECO_NAME).json
+ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN) 2>/dev/null)
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+eco_synth_inputs = $(ECO_DIR)/src/applied $(ECO_DESIGN) $(SDC_FILE) tools/synth.tcl $(LIB_FILES) $(ADDITIONAL_LIBS) $(TECH_LEF) $(SC_LEF) \
+  $(ADDITIONAL_LEFS)
+
+.PHONY: eco-synth eco-synth-level
+
+eco-synth: eco-src
+	$(MAKE) LEVEL=trk_top eco-synth-level
+
+eco-synth-level: $(ECO_SYNTH_DIR)/synth.v
+
+$(ECO_SYNTH_DIR)/synth.v: RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_SYNTH_DIR)/synth.v: $(eco_synth_inputs)
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@echo "synthesis of the patched $(DESIGN_NAME)"
+	@$(call synthesize,$(ECO_SYNTH_DIR)) || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@head -5 $(ECO_SYNTH_DIR)/cells.rpt
