@@ -13,6 +13,7 @@ export RESET_WIRE_PORTS =
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/handoff.mk
 include flow/platform.mk
 include flow/$(LEVEL)/config.mk
 
@@ -252,21 +253,96 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/final.def flow/views.tcl flow/
 # with the views of the blocks that the level was built with and that no other level's set holds
 HANDOFF_DIR = build/handoff/$(DESIGN_NAME)
 
-.PHONY: all handoff handoff-level
+# parasitics of the hand-off set, extracted from the routed DEF as sign-off extracts it
+# The views keep the router's own extraction, which the top's stages read. Carried in the hand-off set, it
+# put the partition's worst slack up to 61 ps off sign-off's, so the set takes this extraction instead.
+HANDOFF_SPEF_DIR = $(RESULTS_DIR)/handoff_spef
+handoff_spef_files = $(foreach corner,slow typ fast,$(HANDOFF_SPEF_DIR)/$(DESIGN_NAME)_$(corner).spef)
+handoff_spef_inputs = $(RESULTS_DIR)/final.def scripts/handoff_sdc/extract.tcl $(RCX_RULES)
+
+$(HANDOFF_SPEF_DIR)/extract.sum: $(handoff_spef_inputs) FORCE
+	@$(call refresh_sum,$(handoff_spef_inputs),$(EXTRACTION_VERSION) $(EXTRACTION_CAP_SCALES) $(view_lefs))
+
+$(handoff_spef_files) &: $(HANDOFF_SPEF_DIR)/extract.sum
+	@echo "extraction of $(DESIGN_NAME) for the hand-off set"
+	@EXTRACT_LEFS='$(view_lefs)' EXTRACT_DEF=$(RESULTS_DIR)/final.def EXTRACT_DIR=$(HANDOFF_SPEF_DIR) EXTRACT_NAME=$(DESIGN_NAME) \
+	  $(EXTRACTION_PROGRAM) -threads $(NUM_CORES) -no_splash -exit -log $(HANDOFF_SPEF_DIR)/extract.log scripts/handoff_sdc/extract.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(HANDOFF_SPEF_DIR)/extract.log; exit 1; }
+
+.PHONY: all handoff handoff-level handoff-spef
 all: handoff
 
 handoff:
 	$(MAKE) LEVEL=trk_part handoff-level
 	$(MAKE) LEVEL=trk_top handoff-level
 
-handoff-level: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.png $(view_files)
+handoff-spef: $(handoff_spef_files)
+
+handoff-level: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.png $(view_files) $(handoff_spef_files)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(RESULTS_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp $(RESULTS_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
-	for corner in slow typ fast; do cp $(VIEWS_DIR)/logs/$$corner.spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.spef; done
-	cp $(view_files) $(mode_constraints) $(HANDOFF_BLOCK_VIEWS) $(HANDOFF_DIR)/
+	cp $(handoff_spef_files) $(view_files) $(HANDOFF_BLOCK_VIEWS) $(HANDOFF_DIR)/
+	$(handoff_sdc_write)
 	@ls $(HANDOFF_DIR)
+
+# stand-alone constraints of the hand-off set, a file for each mode and corner
+# The project's constraints take the reference pin of their port delays from sign-off's SDC library, which an
+# integrator's timer lacks. The hand-off files carry its answers on the routed level instead, and since the
+# register nearest the mean clock arrival differs by corner, each corner gets its own file.
+# Sign-off's report is found by the name of the results folder, so that an ECO of a level (RESULTS_DIR and
+# HANDOFF_DIR set for it) writes and checks its own set.
+HANDOFF_SDC_WORK ?= $(RESULTS_DIR)/handoff_sdc
+HANDOFF_SDC_SIGNOFF ?= build/signoff/$(notdir $(RESULTS_DIR))/report.json
+handoff_sdc_args = --module $(DESIGN_NAME) --modes $(TIMING_MODES) --corners slow typ fast --out $(HANDOFF_DIR) \
+  --timing-program $(TIMING_PROGRAM) --threads $(NUM_CORES)
+handoff_sdc_libs = $(foreach lib,$(1),--block-lib '$(subst CORNER,{corner},$(lib))')
+
+handoff_sdc_write = python3 scripts/handoff_sdc/handoff_sdc.py write $(handoff_sdc_args) --netlist $(RESULTS_DIR)/final.v \
+  --spef '$(HANDOFF_SPEF_DIR)/$(DESIGN_NAME)_{corner}.spef' $(call handoff_sdc_libs,$(VIEW_BLOCK_LIBS)) --work $(HANDOFF_SDC_WORK)/write
+
+# checked with the hand-off set alone: a block's Liberty from this level's set if it carries it, else from the block's own set
+handoff_block_views = $(notdir $(HANDOFF_BLOCK_VIEWS:%_slow.lib=%_CORNER.lib))
+handoff_block_libs = $(foreach lib,$(notdir $(VIEW_BLOCK_LIBS)),\
+  $(if $(filter $(lib),$(handoff_block_views)),$(HANDOFF_DIR)/$(lib),build/handoff/$(lib:%_CORNER.lib=%)/$(lib)))
+handoff_sdc_check = python3 scripts/handoff_sdc/handoff_sdc.py check $(handoff_sdc_args) --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v \
+  --spef '$(HANDOFF_DIR)/$(DESIGN_NAME)_{corner}.spef' $(call handoff_sdc_libs,$(handoff_block_libs)) \
+  --signoff $(HANDOFF_SDC_SIGNOFF) --layout-def $(RESULTS_DIR)/final.def
+
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-check-fault
+
+handoff-sdc: $(handoff_spef_files)
+	$(handoff_sdc_write)
+
+handoff-sdc-check:
+	$(handoff_sdc_check) --work $(HANDOFF_SDC_WORK)/check
+
+# Each fault is a copy of one file that the check passes (func at the fast corner): its reference pin renamed
+# to match nothing, or moved to the clock port, ahead of the tree. The copy as it stands must pass.
+HANDOFF_SDC_FAULT_CORNER = fast
+handoff_sdc_fault_file = $(DESIGN_NAME).func.$(HANDOFF_SDC_FAULT_CORNER).sdc
+handoff_sdc_fault_run = $(handoff_sdc_check) --modes func --corners $(HANDOFF_SDC_FAULT_CORNER) \
+  --out $(HANDOFF_SDC_WORK)/faults/$(1) --work $(HANDOFF_SDC_WORK)/faults/$(1).work > /dev/null
+
+handoff-sdc-check-fault:
+	@rm -rf $(HANDOFF_SDC_WORK)/faults
+	@mkdir -p $(HANDOFF_SDC_WORK)/faults/intact $(HANDOFF_SDC_WORK)/faults/unmatched $(HANDOFF_SDC_WORK)/faults/port
+	@cp $(HANDOFF_DIR)/$(handoff_sdc_fault_file) $(HANDOFF_SDC_WORK)/faults/intact/
+	@sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {u_missing\/CLK}]/' \
+	  $(HANDOFF_DIR)/$(handoff_sdc_fault_file) > $(HANDOFF_SDC_WORK)/faults/unmatched/$(handoff_sdc_fault_file)
+	@sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_ports clk]/' \
+	  $(HANDOFF_DIR)/$(handoff_sdc_fault_file) > $(HANDOFF_SDC_WORK)/faults/port/$(handoff_sdc_fault_file)
+	@for fault in unmatched port; do \
+	  ! cmp -s $(HANDOFF_DIR)/$(handoff_sdc_fault_file) $(HANDOFF_SDC_WORK)/faults/$$fault/$(handoff_sdc_fault_file) || \
+	    { echo "the $$fault fault changed nothing in $(handoff_sdc_fault_file)"; exit 1; }; \
+	done
+	@$(call handoff_sdc_fault_run,intact) || { echo "the check failed on the intact $(handoff_sdc_fault_file)"; exit 1; }
+	@! $(call handoff_sdc_fault_run,unmatched)
+	@grep -q "^FAIL func $(HANDOFF_SDC_FAULT_CORNER): .*pin 'u_missing/CLK' not found" $(HANDOFF_SDC_WORK)/faults/unmatched.work/summary.txt
+	@! $(call handoff_sdc_fault_run,port)
+	@grep -q "^FAIL func $(HANDOFF_SDC_FAULT_CORNER): setup .* against sign-off's" $(HANDOFF_SDC_WORK)/faults/port.work/summary.txt
+	@echo "the check failed on an unmatched reference pin and on the clock port as reference pin, as it must"
 
 # every level rebuilt to its layout and views, the sign-off command on each, then the project's own checks
 # Every step runs, and the target fails at the end if any of them failed.
