@@ -440,6 +440,10 @@ $(ECO_DIR)/src/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*)
 	@for patch in $(ECO_PATCHES); do \
 	  patch -p1 -s -N -d $(ECO_DIR)/src < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
+	@for file in rtl/*.sv; do \
+	  cmp -s $$file $(ECO_DIR)/src/$$file || grep -q '"$(ECO_DIR)/src/'$$file'"' designs/$(ECO_NAME).json || \
+	    { echo "$$file is patched, but designs/$(ECO_NAME).json names the released copy"; exit 1; }; \
+	done
 	@sha256sum $(ECO_PATCHES) > $@
 	@echo "$(words $(ECO_PATCHES)) patches applied to a copy in $(ECO_DIR)/src"
 

@@ -35,10 +35,10 @@
     "rtl/store_arbiter.sv",
     "rtl/dump_collect.sv",
     "rtl/meas_stream.sv",
-    "build/eco1/src/rtl/upd_tx.sv",
+    "rtl/upd_tx.sv",
     "build/eco1/src/rtl/reg_file.sv",
     "build/eco1/src/rtl/axi_slave.sv",
-    "rtl/trk_ctrl.sv",
+    "build/eco1/src/rtl/trk_ctrl.sv",
     "rtl/trk_top.sv"
   ],
   "inc": [],
