@@ -438,7 +438,7 @@ $(ECO_DIR)/src/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*)
 	@mkdir -p $(ECO_DIR)/src
 	@cp -r rtl tb $(ECO_DIR)/src/
 	@for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -N -d $(ECO_DIR)/src < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	  patch -p1 -s -N --no-backup-if-mismatch -d $(ECO_DIR)/src < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	@for file in rtl/*.sv; do \
 	  cmp -s $$file $(ECO_DIR)/src/$$file || grep -q '"$(ECO_DIR)/src/'$$file'"' designs/$(ECO_NAME).json || \

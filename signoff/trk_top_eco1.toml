@@ -145,3 +145,16 @@ reason = "the lockup latch ahead of the falling-edge capture flops in scan chain
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "every register is a 32-bit word, so the byte offset within a word selects nothing"
+
+# each fix of the ECO taken back alone must fail the bench run that covers it
+[[fault]]
+patch = "tests/faults/eco1_e1_reverted.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/eco1_e3_reverted.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/eco1_e2_reverted.patch"
+fails = "bench:run/test=collision"
