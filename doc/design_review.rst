@@ -11,8 +11,12 @@ S1 to S5. A third review, of the plan as changed during the work (three
 code words a slot, unwrapped step arbitration, start phases, the update
 window, the scan structure and the measured-set snapshot), gave R1 to R5.
 A fourth review, of the floorplan as first fixed at RTL freeze, gave F1 to
-F5. A reading of the RTL at hand-off gave H1. No requirement was eased.
-Runs named ``+test=`` are runs of the top-level testbench.
+F5. A reading of the RTL at hand-off gave H1. A functional reading of
+release 1.0's RTL against the interface specification, with short
+simulations at the top's ports, gave E1 to E4. E1 to E3 are fixed in
+release 1.1 by an ECO of the top, and E4 in its hand-off set. No
+requirement was eased. Runs named ``+test=`` are runs of the top-level
+testbench, in release 1.1 with the ECO's patches applied.
 
 .. list-table::
    :header-rows: 1
@@ -361,3 +365,60 @@ Runs named ``+test=`` are runs of the top-level testbench.
        from the header of an epoch chunk to the next header.
      - ``+test=epoch_spacing``: capture restarted and a strobe while epoch
        chunk 1 is replayed, the next epoch chunk at 10
+   * - E1
+     - Write KC1 = 0x1234, then hold ``rst_n`` low for 32 cycles. In the
+       first ``clk`` cycle after the reset ends the gain registers' clock
+       gate is still open (``gain_write | ~core_up``), and the update
+       takes the held word, data and strobes, so KC1 reads 0x1234 instead
+       of its reset value 0x100. The same holds for every gain register,
+       the four channel staging registers and CODE_DATA_LO and
+       CODE_DATA_HI when one was the core's last write.
+     - serious
+     - Each update of ``reg_file`` is qualified with its write.
+     - ``+test=reset_core``: a core reset right after a write to each
+       affected register, with no write after it, and a read of each in
+       the first cycle after the reset ends
+   * - E2
+     - A start or stop of channel 1 in the one cycle where the measurement
+       unit is in SCAN at channel 1 is lost, because the SCAN state loads
+       ``restarted`` from the epoch's restarted set. The record is not
+       fresh, the unit writes the old loop state over the new channel's
+       store words and queues a loop update after the start cancelled it.
+       A touch in the WRITE window after the first store write leaves word
+       7 rewritten although the record is flagged fresh.
+     - serious
+     - The SCAN state takes a touch of its channel into ``restarted``.
+       A record is made at its first store write, and the writes are all
+       or nothing against a touch: one up to that cycle leaves every word
+       unwritten and the record fresh, one after it leaves the record
+       whole and cancels its loop update. Words 6 and 5 go first, so a
+       start's own loop state lands after them.
+     - ``+test=collision``: a start and a stop in the SCAN cycle of their
+       channel and in each cycle of its write window, with the record's
+       flags, the channel's store words and its loop updates checked
+   * - E3
+     - ``rst_n`` falls. The AXI side sees the core's reset through a
+       two-flop synchronizer whose assertion is synchronous, so
+       ``s_axi_awready`` and ``s_axi_wready`` stay high for two
+       ``axi_clk`` edges, and a write is accepted about three ``clk``
+       cycles into the reset and answered with SLVERR. The port checks
+       looked at the ready signals only from the fourth cycle of a reset.
+     - serious
+     - The AXI side's copy of the core reset is a reset synchronizer,
+       cleared as soon as the core's reset asserts and released two
+       ``axi_clk`` edges after the core is up. The port checks hold the
+       ready signals low from the first cycle of either reset.
+     - ``+test=reset_core`` and ``+test=reset_axi``: a write and a read
+       presented at each ``clk`` phase of the first cycles of a core reset
+       and of an AXI reset
+   * - E4
+     - Every hand-off constraint file sourced the sign-off command's SDC
+       library for the port budgets' reference clock and pin, so a timer
+       without that installation could not read it.
+     - moderate
+     - The hand-off set carries constraints with the reference clock and
+       pins written out for the routed design. The project's own
+       constraints keep the library.
+     - ``make handoff-sdc-check``: the hand-off constraints read with the
+       hand-off netlist, Liberty and SPEF of each level in each mode at
+       both corners, against sign-off's worst slack

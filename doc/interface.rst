@@ -485,7 +485,14 @@ record of the epoch has been queued or dropped. A channel started after
 that header has no record for ``E``. A channel in the set that is started
 or stopped after that header, before its record is made, still gets its
 record, flagged fresh with the loops skipped, and that record changes none
-of the channel's CH_STAT values and queues no loop update. The loop updates
+of the channel's CH_STAT values and queues no loop update. A record is
+made in the cycle in which the measurement unit writes its first store
+word for it, two cycles before its first beat enters the stream when its
+loops are skipped and four cycles before when they run. A start or stop
+sent after that cycle leaves the record as it was made, flags and store
+words included, and cancels the loop update that the record queues. A
+start then writes the channel's loop state after the record's store words
+and keeps its fresh flag. The loop updates
 of epoch ``E`` are sent in the update window after chunk ``E + 8`` and take
 effect from chunk ``E + 9``.
 
@@ -878,10 +885,16 @@ Requests that meet
      - the loop update is cancelled. In one window the loop updates go
        first, so a start sent there writes over them
    * - start or stop of a channel after its epoch's snapshot and before
-       its record is made
+       its record is made (up to the cycle of the record's first store
+       write, the SCAN cycle of its channel included)
      - the record is made from the dump, fresh with the loops skipped, and
        writes none of the channel's store words. The start owns the loop
        state
+   * - start or stop of a channel after its record is made and before
+       the record's last store write
+     - the record keeps its flags and writes all its store words, its
+       loop update is cancelled, and a start's loop state is written
+       after them
    * - software requests and loop updates in one window
      - loop updates first, then software requests in arrival order, as
        under Channel control
