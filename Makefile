@@ -21,16 +21,21 @@ include flow/$(LEVEL)/config.mk
 .PHONY: ci synth-part synth-top place-part check-floorplan check-floorplan-fault equivalence-part \
   synth place check check-fault equivalence FORCE
 
-# every landing: sources, benches, mutants and, since RTL freeze, coverage, the partition's flow through
+# every landing: sources, benches, mutants and, since RTL freeze, coverage, of both levels and of the top's ECO on
+# its patched RTL, the partition's flow through
 # placement with its checks and proof, and the early sign-off of both levels on what was placed
 # the test command of continuous integration
 ci:
 	signoff run signoff/trk_part.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.trk_part -j 8
 	signoff run signoff/trk_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.trk_top -j 8
+	$(MAKE) eco-src
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.$(ECO_NAME) -j 8
 	$(MAKE) place-part check-floorplan check-floorplan-fault equivalence-part
 	$(MAKE) LEVEL=trk_top place check check-fault part-views
 	signoff run signoff/trk_part.toml --early build/trk_part/6_stitch.def --out build/signoff/ci.trk_part.early -j 4
 	signoff run signoff/trk_top.toml --early build/trk_top/6_stitch.def --out build/signoff/ci.trk_top.early -j 4
+	$(MAKE) eco-synth
+	signoff run signoff/$(ECO_NAME).toml --early $(ECO_SYNTH_DIR)/synth.v --out build/signoff/ci.$(ECO_NAME).early -j 4
 	$(MAKE) LEVEL=trk_part check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault
 	$(MAKE) LEVEL=trk_top check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault
 	tests/views/check_views.sh
