@@ -477,8 +477,10 @@ foreach inst $cells {
   }
 }
 
-# what a net reaches next on a chain, through buffers: scan flops, lockup latches, block inputs and ports
-proc next_in_chain {net} {
+# what a net reaches next on a chain, through buffers and inverters: scan flops, lockup latches, block inputs
+# and ports, each marked when an odd number of inverters stands before it
+# Repair after placement may put an inverter pair into a scan path, so a final layout is traced through them.
+proc next_in_chain {net {inverted 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -488,22 +490,26 @@ proc next_in_chain {net} {
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
     if {$master in $::twins && $pin eq $::env(SCAN_DATA_PIN)} {
-      lappend found [list flop $inst]
+      lappend found [list flop $inst $inverted]
     } elseif {$master eq $::lockup_cell && $pin eq "D"} {
-      lappend found [list latch $inst]
+      lappend found [list latch $inst $inverted]
     } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
-      lappend found [list block $iterm]
-    } elseif {![[$inst getMaster] isBlock] && [get_property [get_lib_cells */$master] is_buffer]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[next_in_chain [$output getNet]]
+      lappend found [list block $iterm $inverted]
+    } elseif {![[$inst getMaster] isBlock]} {
+      set cell [get_lib_cells */$master]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        set after [expr {$inverted ^ [get_property $cell is_inverter]}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend found {*}[next_in_chain [$output getNet] $after]
+          }
         }
       }
     }
   }
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
-      lappend found [list port $bterm]
+      lappend found [list port $bterm $inverted]
     }
   }
   return $found
@@ -568,7 +574,10 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set falling_allowed 1
   set through {}
   while {[llength $next] == 1} {
-    lassign [lindex $next 0] kind item
+    lassign [lindex $next 0] kind item inverted
+    if {$inverted} {
+      lappend problems "chain $chain reaches [expr {$kind eq "block" ? [[$item getInst] getName] : [$item getName]}] through an odd number of inverters"
+    }
     if {$kind eq "port"} {
       set ended [$item getName]
       break
