@@ -393,9 +393,11 @@ testbench, in release 1.1 with the ECO's patches applied.
        unwritten and the record fresh, one after it leaves the record
        whole and cancels its loop update. Words 6 and 5 go first, so a
        start's own loop state lands after them.
-     - ``+test=collision``: a start and a stop in the SCAN cycle of their
-       channel and in each cycle of its write window, with the record's
-       flags, the channel's store words and its loop updates checked
+     - ``+test=collision`` (records with their loops skipped) and
+       ``+test=reassign`` (records whose loops run): a start and a stop in
+       the SCAN cycle of their channel and in each cycle of its write
+       window, with the record's flags, the channel's store words and its
+       loop updates checked
    * - E3
      - ``rst_n`` falls. The AXI side sees the core's reset through a
        two-flop synchronizer whose assertion is synchronous, so

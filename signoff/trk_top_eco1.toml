@@ -158,3 +158,16 @@ fails = "bench:run/test=reset_core"
 [[fault]]
 patch = "tests/faults/eco1_e2_reverted.patch"
 fails = "bench:run/test=collision"
+
+# parts of the E2 fix that only records whose loops run can show
+[[fault]]
+patch = "tests/faults/eco1_e2_queue.patch"
+fails = "bench:run/test=reassign"
+
+[[fault]]
+patch = "tests/faults/eco1_e2_order.patch"
+fails = "bench:run/test=reassign"
+
+[[fault]]
+patch = "tests/faults/eco1_e2_kept.patch"
+fails = "bench:run/test=reassign"

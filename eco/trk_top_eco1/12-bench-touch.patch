@@ -1,6 +1,6 @@
 --- a/tb/trk_tb.sv
 +++ b/tb/trk_tb.sv
-@@ -1513,6 +1513,8 @@
+@@ -1518,6 +1518,8 @@
      expect_register(GAP_COUNT, 1, 32'hFFFF, "GAP_COUNT");
    endtask
  
@@ -9,7 +9,7 @@
    // register collisions, queued requests and the chunk schedule with chunks waiting in the buffer
    task automatic run_collision();
      logic [31:0] value;
-@@ -1602,6 +1604,7 @@
+@@ -1607,6 +1609,7 @@
        fail($sformatf("chunk schedule of %0d cycles exceeds %0d", value, CHUNK_LIMIT));
      end
      expect_register(GAP_COUNT, gaps, 32'hFFFF, "GAP_COUNT against the gaps seen");
@@ -17,9 +17,21 @@
    endtask
  
    `include "epoch_spacing.svh"
+@@ -1729,6 +1732,11 @@
+       "collision": run_collision();
+       "scan_capture": run_scan_capture();
+       "epoch_spacing": run_epoch_spacing();
++      "reassign": begin
++        add_loop_samples();
++        run_case();
++        run_touch_loops();
++      end
+       default: run_case();
+     endcase
+     summary();
 --- a/tb/touch_scan.svh
 +++ b/tb/touch_scan.svh
-@@ -0,0 +1,502 @@
+@@ -0,0 +1,796 @@
 +  // channel starts and stops swept across the measurement unit's pass over their channel
 +
 +  // A touch is the cycle in which a CH_CMD request is sent. Offsets count from the unit's cycle at the
@@ -54,6 +66,8 @@
 +  longint touch_seen_at[32];
 +  logic [63:0] touch_first[32];
 +  logic [63:0] touch_last[32];
++  logic [11:0] touch_sat[32];
++  int touch_first_burst = 0;
 +  logic [4:0] touch_record_channel;
 +
 +  longint axi_rise_parity = 0;
@@ -83,10 +97,15 @@
 +          end else if (meas_data[31:0] != touch_tag) begin
 +            fail($sformatf("record of epoch chunk %0d among those of epoch chunk %0d", meas_data[31:0], touch_tag));
 +          end
++          if (touch_records == 0) begin
++            touch_first_burst = bursts;
++          end
 +          touch_records++;
 +          touch_seen[touch_record_channel] = 1'b1;
 +          touch_seen_at[touch_record_channel] = longint'(cycle);
 +          touch_first[touch_record_channel] = meas_data;
++        end else if (meas_data[63:60] == 4'd1) begin
++          touch_sat[touch_record_channel] = meas_data[51:40];
 +        end else if (meas_data[63:60] == 4'd8) begin
 +          touch_last[touch_record_channel] = meas_data;
 +        end
@@ -94,22 +113,46 @@
 +    end
 +  endtask
 +
++  // with loops running the sweep is narrower, around the unit's cycle at the channel and the record's four writes
++  bit loops_sweep = 1'b0;
++  int made_offset = 0;
++  localparam int LOOP_SCAN_FIRST = -2;
++  localparam int LOOP_SCAN_LAST = 2;
++  localparam int LOOP_MADE_FIRST = -2;
++  localparam int LOOP_MADE_LAST = 5;
++
++  function automatic int scan_first();
++    return loops_sweep ? LOOP_SCAN_FIRST : SCAN_FIRST;
++  endfunction
++
++  function automatic int scan_last();
++    return loops_sweep ? LOOP_SCAN_LAST : SCAN_LAST;
++  endfunction
++
++  function automatic int made_first();
++    return loops_sweep ? made_offset + LOOP_MADE_FIRST : record_offset + MADE_FIRST;
++  endfunction
++
++  function automatic int made_last();
++    return loops_sweep ? made_offset + LOOP_MADE_LAST : record_offset + MADE_LAST;
++  endfunction
++
 +  function automatic bit is_scan_offset(input int offset);
-+    return offset >= SCAN_FIRST && offset <= SCAN_LAST;
++    return offset >= scan_first() && offset <= scan_last();
 +  endfunction
 +
 +  function automatic bit is_made_offset(input int offset);
-+    return offset >= record_offset + MADE_FIRST && offset <= record_offset + MADE_LAST;
++    return offset >= made_first() && offset <= made_last();
 +  endfunction
 +
 +  function automatic int cases_left();
 +    int count;
 +    count = 0;
 +    for (int kind = 0; kind < 2; kind++) begin
-+      for (int offset = SCAN_FIRST; offset <= SCAN_LAST; offset++) begin
++      for (int offset = scan_first(); offset <= scan_last(); offset++) begin
 +        count += !case_done[kind].exists(offset);
 +      end
-+      for (int offset = record_offset + MADE_FIRST; offset <= record_offset + MADE_LAST; offset++) begin
++      for (int offset = made_first(); offset <= made_last(); offset++) begin
 +        count += !case_done[kind].exists(offset);
 +      end
 +    end
@@ -321,16 +364,16 @@
 +
 +      // the unit's cycle at the channel and the record's first beat, at this channel or, early ones, the next
 +      target = channel;
-+      found = pick_case(reached, earliest, SCAN_FIRST, SCAN_LAST, offset, kind);
++      found = pick_case(reached, earliest, scan_first(), scan_last(), offset, kind);
 +      if (!found && channel < 31) begin
-+        found = pick_case(reached + pass_cycles, earliest, SCAN_FIRST, SCAN_LAST, offset, kind);
++        found = pick_case(reached + pass_cycles, earliest, scan_first(), scan_last(), offset, kind);
 +        if (found) begin
 +          target = channel + 1;
 +          reached += pass_cycles;
 +        end
 +      end
 +      if (!found) begin
-+        found = pick_case(reached, earliest, record_offset + MADE_FIRST, record_offset + MADE_LAST, offset, kind);
++        found = pick_case(reached, earliest, made_first(), made_last(), offset, kind);
 +      end
 +      if (!found) begin
 +        continue;
@@ -521,4 +564,267 @@
 +    write_capture(1'b1);
 +    wait_bursts(bursts + 2);
 +    expect_register(GAP_COUNT, gaps, 32'hFFFF, "GAP_COUNT against the gaps seen after the sweeps");
++  endtask
++
++  // starts and stops swept across records whose loops run
++
++  // loop settings read back before the sweep, and a scale that makes most records step
++  logic [15:0] loop_kc1;
++  logic [15:0] loop_kc2;
++  logic [15:0] loop_kk1;
++  logic [15:0] loop_kk2;
++  localparam logic [15:0] LOOP_DELAY_SCALE = 16'hFFFF;
++  localparam logic [15:0] LOOP_GROUP_DELAY = 16'h0123;
++  localparam int LOOP_SWEEP_LIMIT = 2;
++  localparam int LOOP_SAMPLES = 110000;
++  localparam int QUEUE_SETTLE = 200;
++
++  // A channel started from the staging values of start_all_channels, whose one record since then was fresh,
++  // enters its first record with loops running with S, es_prev and dis at 0 and the staged frequency states.
++  function automatic void predict_record(input logic [63:0] first, input logic [63:0] last,
++                                         output logic [31:0] stat[4], output bit step);
++    longint code_error;
++    longint carrier_error;
++    longint subcarrier_error;
++    longint envelope_delay;
++    longint disagreement;
++    longint count;
++    logic [15:0] steps;
++    logic [31:0] resolved;
++    longint clamped;
++    logic [31:0] carrier_state;
++    logic [31:0] code_state;
++
++    code_error = longint'($signed(last[15:0]));
++    carrier_error = longint'($signed(last[31:16]));
++    subcarrier_error = longint'($signed(last[47:32]));
++    envelope_delay = ((code_error * longint'(LOOP_DELAY_SCALE)) >>> 8) - longint'($signed(LOOP_GROUP_DELAY));
++    disagreement = (envelope_delay - subcarrier_error) >>> 2;
++    count = 0;
++    if (disagreement < -32768 || disagreement > 32768) begin
++      count = (disagreement + 32768) >>> 16;
++    end
++    steps = 16'(count);
++    step = (steps != 16'd0);
++    resolved = {steps, 16'd0} + 32'(subcarrier_error);
++    clamped = longint'($signed(resolved));
++    if (clamped > 32767) begin
++      clamped = 32767;
++    end else if (clamped < -32768) begin
++      clamped = -32768;
++    end
++    carrier_state = 32'h0012_3400 + 32'((carrier_error * longint'(loop_kc2)) >>> 8);
++    code_state = 32'h0640_1200 + 32'((clamped * longint'(loop_kk2)) >>> 12);
++    stat[0] = resolved;
++    stat[1] = {16'd0, steps};
++    stat[2] = carrier_state + 32'((carrier_error * longint'(loop_kc1)) >>> 4);
++    stat[3] = code_state + 32'((clamped * longint'(loop_kk1)) >>> 8);
++  endfunction
++
++  // Every record of the epoch is checked against the loop arithmetic. A touch up to the record's first store
++  // write gives a fresh record that writes nothing, and a later one leaves the record and its store words.
++  task automatic check_loops();
++    logic [63:0] first;
++    logic [31:0] predicted[4];
++    logic [31:0] expected[4];
++    logic [7:0] flags;
++    bit step;
++    bit fresh;
++    int kind;
++    int offset;
++    int spacing;
++    string what;
++
++    for (int channel = 0; channel < 32; channel++) begin
++      first = touch_first[channel];
++      kind = planned_kind[channel];
++      offset = 0;
++      if (kind >= 0) begin
++        offset = int'(handshake_cycle[channel] + TOUCH_DELAY -
++                      (longint'(touch_seen_at[channel - 1]) - STREAM_DELAY + RECORD_BEATS));
++        if (offset != planned_offset[channel]) begin
++          fail($sformatf("channel %0d touched at offset %0d, planned %0d", channel, offset, planned_offset[channel]));
++        end
++      end
++      what = (kind < 0) ? $sformatf("untouched channel %0d", channel) :
++             $sformatf("channel %0d %s at offset %0d (first write at %0d)", channel, kind ? "started" : "stopped",
++                       offset, made_offset);
++      predict_record(first, touch_last[channel], predicted, step);
++      fresh = (kind >= 0) && offset <= made_offset;
++
++      // flags as the record was made
++      flags = {1'b0, fresh, |touch_sat[channel], step & !fresh, fresh, 3'b000};
++      if (first[47:40] !== flags) begin
++        fail($sformatf("%s: record flags 0x%02h, expected 0x%02h", what, first[47:40], flags));
++      end
++
++      // an untouched record leaves the unit first-write-plus-four cycles after it reached the channel
++      if (kind < 0 && channel > 0) begin
++        spacing = int'(touch_seen_at[channel] - touch_seen_at[channel - 1]) - RECORD_BEATS;
++        if (spacing != made_offset + 4) begin
++          fail($sformatf("%s: first beat %0d cycles after the unit reached it, expected %0d", what, spacing,
++                         made_offset + 4));
++        end
++      end
++
++      // CH_STAT after the records
++      if (fresh) begin
++        expected = stat_before[channel];
++      end else begin
++        expected = predicted;
++      end
++      if (kind == 1) begin
++        expected[1] = 32'h0001_0000;
++      end
++      for (int word = 0; word < 4; word++) begin
++        if (stat_after[channel][word] !== expected[word]) begin
++          fail($sformatf("%s: CH_STAT word %0d reads 0x%08h, expected 0x%08h (before 0x%08h, record 0x%08h)", what,
++                         word, stat_after[channel][word], expected[word], stat_before[channel][word],
++                         predicted[word]));
++        end
++      end
++      if (kind < 0) begin
++        continue;
++      end
++
++      // a start over a record that did not step leaves word 6 looking the same whoever wrote it last
++      if (kind == 1 && !fresh && !step) begin
++        $display("%t: %s: record without a step, case left open", $realtime, what);
++        continue;
++      end
++      case_done[kind][offset] = 1'b1;
++      $display("%t: %s: flags 0x%02h, CH_STAT 0x%08h 0x%08h 0x%08h 0x%08h", $realtime, what, first[47:40],
++               stat_after[channel][0], stat_after[channel][1], stat_after[channel][2], stat_after[channel][3]);
++    end
++  endtask
++
++  // Untouched channels hold loop updates until the window after E + 8, which does not come while capture is
++  // off. Their stops cancel them, so the update queue must then be idle, or a touched channel queued one.
++  task automatic check_loop_queue();
++    logic [31:0] value;
++    read_register(STATUS, value);
++    if (!value[1]) begin
++      fail("STATUS shows no loop update queued after records whose loops ran");
++    end
++    for (int channel = 0; channel < 32; channel++) begin
++      if (planned_kind[channel] < 0) begin
++        write_register(CH_CMD, {23'd0, 1'b0, 3'd0, 5'(channel)});
++      end
++    end
++    repeat (QUEUE_SETTLE) @(negedge clk);
++    read_register(STATUS, value);
++    if (!value[1]) begin
++      return;
++    end
++    for (int channel = 0; channel < 32; channel++) begin
++      if (planned_kind[channel] < 0) begin
++        continue;
++      end
++      write_register(CH_CMD, {23'd0, 1'b0, 3'd0, 5'(channel)});
++      repeat (QUEUE_SETTLE) @(negedge clk);
++      read_register(STATUS, value);
++      if (!value[1]) begin
++        fail($sformatf("a loop update stays queued for a touched channel, and the queue empties at the stop of channel %0d, %s at offset %0d (first write at %0d)",
++                     channel, planned_kind[channel] ? "started" : "stopped", planned_offset[channel], made_offset));
++        return;
++      end
++    end
++    fail("the update queue stays busy after every channel was stopped");
++  endtask
++
++  // an epoch chunk at the strobe, with capture on since well before it
++  task automatic loop_epoch(input bit sweep, output longint window_from);
++    int chunk;
++    int epoch_burst;
++    touch_records = 0;
++    foreach (touch_seen[c]) begin
++      touch_seen[c] = 1'b0;
++    end
++    wait (launched % 256 == 64);
++    chunk = launched / 256;
++    predict_strobe(launched);
++    strobes_requested++;
++    epoch_burst = bursts;
++    if (sweep) begin
++      wait (launched / 256 == chunk + 1 && launched % 256 >= 40);
++      write_capture(1'b0);
++    end
++    wait (bursts >= epoch_burst + 2);
++    window_from = longint'(last_burst_start) + WINDOW_AFTER_BURST;
++  endtask
++
++  // noise after the case, so that every discriminator and loop moves
++  task automatic add_loop_samples();
++    for (int sample = 0; sample < LOOP_SAMPLES; sample++) begin
++      samples.push_back(8'($urandom));
++    end
++  endtask
++
++  task automatic run_touch_loops();
++    longint window_from;
++    int sweeps;
++    int fresh_burst;
++    logic [31:0] value;
++
++    meas_mode = STREAM_FREE;
++    fwd_mode = STREAM_DROPS;
++    loops_sweep = 1'b1;
++    @(posedge axi_clk);
++    axi_rise_parity = longint'(cycle % 2);
++    fork
++      touch_monitor();
++    join_none
++
++    write_register(DELAY_SCALE, {16'd0, LOOP_DELAY_SCALE});
++    write_register(GROUP_DELAY, {16'd0, LOOP_GROUP_DELAY});
++    read_register(KC1, value);
++    loop_kc1 = value[15:0];
++    read_register(KC2, value);
++    loop_kc2 = value[15:0];
++    read_register(KK1, value);
++    loop_kk1 = value[15:0];
++    read_register(KK2, value);
++    loop_kk2 = value[15:0];
++
++    sweeps = 0;
++    while (sweeps == 0 || (cases_left() > 0 && sweeps < LOOP_SWEEP_LIMIT)) begin
++      deadline_ns = $realtime + 1.6e6;
++
++      // every channel started, and an epoch after a gap whose fresh records clear the flags
++      touch_drain();
++      start_all_channels();
++      write_capture(1'b1);
++      fresh_burst = launched / 256;
++      wait (launched / 256 >= fresh_burst + 3 && launched % 256 == 40);
++      loop_epoch(1'b0, window_from);
++      wait_epoch_records();
++      if (sweeps == 0) begin
++        check_pass_cycles();
++        made_offset = record_offset - 2;
++        pass_cycles += 2;
++      end
++      for (int channel = 0; channel < 32; channel++) begin
++        read_stat(channel, stat_before[channel]);
++      end
++
++      // a full integration without a gap, and the sweep over its records
++      // the epoch chunk can come later than its strobe, so the integration is counted from its first record
++      wait (bursts >= touch_first_burst + trk_pkg::EPOCH_MIN_CHUNKS + 1);
++      loop_epoch(1'b1, window_from);
++      touch_sweep(window_from);
++      wait_epoch_records();
++      for (int channel = 0; channel < 32; channel++) begin
++        read_stat(channel, stat_after[channel]);
++      end
++      check_loops();
++      check_loop_queue();
++      sweeps++;
++      $display("%t: sweep %0d with loops running in epoch chunk %0d, %0d cases left", $realtime, sweeps, touch_tag,
++               cases_left());
++    end
++    if (cases_left() > 0) begin
++      fail($sformatf("%0d cases not reached after %0d sweeps with loops running", cases_left(), sweeps));
++    end
++    write_capture(1'b1);
++    wait_bursts(bursts + 2);
 +  endtask
