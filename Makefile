@@ -360,12 +360,16 @@ signoff: handoff
 	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco || status=1; \
+	signoff run signoff/$(ECO_NAME).toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
 own_checks_part = check check-fault equivalence check-reset-x check-reset-x-fault \
-  check-scan-shift check-scan-shift-fault
+  check-scan-shift check-scan-shift-fault handoff-sdc-check handoff-sdc-check-fault
 own_checks_top = check check-fault check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault \
-  flat-timing flat-timing-fault view-check view-check-fault clock-report clock-report-fault
+  flat-timing flat-timing-fault view-check view-check-fault clock-report clock-report-fault \
+  handoff-sdc-check handoff-sdc-check-fault
 
 own-checks:
 	@status=0; \
@@ -472,3 +476,239 @@ $(ECO_SYNTH_DIR)/synth.v: $(eco_synth_inputs)
 	@echo "synthesis of the patched $(DESIGN_NAME)"
 	@$(call synthesize,$(ECO_SYNTH_DIR)) || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@head -5 $(ECO_SYNTH_DIR)/cells.rpt
+
+# the project's own checks on the ECO top, with the released scripts and the top's settings
+# The checks read the ECO's final layout and netlist in ECO_RESULTS, the patched RTL and the released partition,
+# and write only under ECO_CHECK_DIR.
+ECO_CHECK_DIR = build/checks/$(ECO_NAME)
+eco_flat_dir = $(ECO_CHECK_DIR)/flat
+
+# the top's floorplan check on a database other than its own placed one, which must not be rebuilt for it
+eco_top_check = $(MAKE) --no-print-directory LEVEL=trk_top check -o build/trk_top/6_stitch.odb
+
+.PHONY: own-checks-eco check-floorplan-eco check-floorplan-eco-fault equivalence-eco equivalence-eco-level \
+  equivalence-eco-fault equivalence-eco-fault-level \
+  check-reset-x-eco check-reset-x-eco-fault check-scan-shift-eco check-scan-shift-eco-fault \
+  flat-timing-eco flat-timing-eco-fault view-check-eco view-check-eco-fault clock-report-eco clock-report-eco-fault
+
+check-floorplan-eco:
+	@$(eco_top_check) CHECK_DEF=$(ECO_RESULTS)/final.def LOG_DIR=$(ECO_CHECK_DIR)/floorplan
+
+# the check must refuse a copy of the ECO layout whose first macro is turned by 90 degrees
+check-floorplan-eco-fault:
+	@mkdir -p $(ECO_CHECK_DIR)/floorplan_fault
+	@awk '!done && / RM_IHPSG13_/ { sub(/\) F?[NS] ;/, ") W ;"); done = 1 } { print }' $(ECO_RESULTS)/final.def \
+	  > $(ECO_CHECK_DIR)/floorplan_fault/turned_macro.def
+	@! $(eco_top_check) CHECK_DEF=$(ECO_CHECK_DIR)/floorplan_fault/turned_macro.def LOG_DIR=$(ECO_CHECK_DIR)/floorplan_fault \
+	  > /dev/null 2>&1
+	@grep -E '^FAIL orientation' $(ECO_CHECK_DIR)/floorplan_fault/check_floorplan.log
+
+# the ECO's final netlist against the patched RTL, with the patched synthesis's stages as hints
+equivalence-eco: eco-synth
+	@$(MAKE) --no-print-directory LEVEL=trk_top equivalence-eco-level
+
+equivalence-eco-level: RTL_FILES = $(ECO_RTL_FILES)
+equivalence-eco-level: SYNTH_DIR = $(ECO_SYNTH_DIR)
+equivalence-eco-level:
+	@echo "equivalence of $(ECO_RESULTS)/final.v with the patched RTL"
+	@mkdir -p $(ECO_CHECK_DIR)/equivalence
+	@folder=$$(realpath $(ECO_CHECK_DIR)/equivalence); $(call prove_equal,$$folder,$(ECO_RESULTS)/final.v)
+
+# the final netlist that the ECO starts from, which lacks its fixes, must be found to differ from the patched RTL
+equivalence-eco-fault: eco-synth
+	@$(MAKE) --no-print-directory LEVEL=trk_top equivalence-eco-fault-level
+
+equivalence-eco-fault-level: RTL_FILES = $(ECO_RTL_FILES)
+equivalence-eco-fault-level: SYNTH_DIR = $(ECO_SYNTH_DIR)
+equivalence-eco-fault-level:
+	@echo "equivalence of $(ECO_START)/final.v with the patched RTL, which must fail"
+	@mkdir -p $(ECO_CHECK_DIR)/equivalence_fault
+	@folder=$$(realpath $(ECO_CHECK_DIR)/equivalence_fault); \
+	  ( $(call prove_equal,$$folder,$(ECO_START)/final.v) ); \
+	  test $$? -eq 1 || { echo "the proof did not find the released netlist different"; exit 1; }
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(ECO_CHECK_DIR)/equivalence_fault/eqcheck.log
+	@echo "the proof found the released netlist different from the patched RTL, as it must"
+
+# the reset and scan simulations of the top, on the patched RTL and on the ECO's final netlist
+eco_check_rtl = $(filter-out rtl/afe_digitizer.sv,$(call check_uniq,$(call check_json,trk_part) $(call check_json,$(ECO_NAME))))
+eco_reset_check = $(MAKE) --no-print-directory LEVEL=trk_top CHECK_DIR=$(ECO_CHECK_DIR) 'check_rtl=$(eco_check_rtl)' \
+  reset_fault_file_trk_top=$(ECO_DIR)/src/rtl/reg_file.sv
+eco_scan_check = $(MAKE) --no-print-directory LEVEL=trk_top CHECK_DIR=$(ECO_CHECK_DIR) \
+  SCAN_NETLIST=$(ECO_RESULTS)/final.v SCAN_PART_NETLIST=build/trk_part/final.v
+
+check-reset-x-eco: eco-src
+	@$(eco_reset_check) check-reset-x
+
+check-reset-x-eco-fault: eco-src
+	@$(eco_reset_check) check-reset-x-fault
+
+check-scan-shift-eco:
+	@$(eco_scan_check) check-scan-shift
+
+check-scan-shift-eco-fault:
+	@$(eco_scan_check) check-scan-shift-fault
+
+# flat timing across the partition and the ECO top, the view check and the clock report, as for the release
+flat-timing-eco flat-timing-eco-fault view-check-eco view-check-eco-fault clock-report-eco clock-report-eco-fault: \
+  FLAT_TOP_NETLIST = $(ECO_RESULTS)/final.v
+flat-timing-eco flat-timing-eco-fault view-check-eco view-check-eco-fault clock-report-eco clock-report-eco-fault: \
+  FLAT_TOP_DEF = $(ECO_RESULTS)/final.def
+
+flat-timing-eco:
+	python3 scripts/flat_timing/flat_timing.py $(FLAT_ARGS) --out $(eco_flat_dir)
+
+# a copy of the ECO netlist without u_part3 must stop the flat timing
+flat-timing-eco-fault:
+	@mkdir -p $(eco_flat_dir)/faults
+	@awk '/^ trk_part u_part3 / {skip = 1} !skip {print} skip && /\);$$/ {skip = 0}' $(FLAT_TOP_NETLIST) > $(eco_flat_dir)/faults/no_part3.v
+	@! python3 scripts/flat_timing/flat_timing.py $(FLAT_ARGS) --top-netlist $(eco_flat_dir)/faults/no_part3.v --modes func \
+	  --out $(eco_flat_dir)/faults/no_part3 > /dev/null
+	@grep -q 'no instance u_part3' $(eco_flat_dir)/faults/no_part3/summary.txt
+	@echo "the flat timing failed on the ECO netlist without u_part3, as it must"
+
+view-check-eco:
+	python3 scripts/view_check/view_check.py $(VIEW_CHECK_ARGS) --flat $(eco_flat_dir)
+
+# the fast view read at the slow corner must stop the view check
+view-check-eco-fault:
+	@! python3 scripts/view_check/view_check.py $(VIEW_CHECK_ARGS) --flat $(eco_flat_dir) --view-corner slow=fast \
+	  --out $(eco_flat_dir)/views_fault > /dev/null
+	@grep -q '^FAIL slow setup at u_part' $(eco_flat_dir)/views_fault/summary.txt
+	@echo "the view check failed with the fast view at the slow corner, as it must"
+
+clock-report-eco:
+	python3 scripts/clock_report/clock_report.py $(FLAT_ARGS) --out $(eco_flat_dir)/clock
+
+# a partition SPEF with one loaded net taken out must stop the clock report
+clock-report-eco-fault:
+	@mkdir -p $(eco_flat_dir)/faults
+	@awk '/^\*D_NET/ {n++; skip = (n == 1000)} !skip {print} skip && /^\*END/ {skip = 0}' build/trk_part/final.spef \
+	  > $(eco_flat_dir)/faults/part_missing_net.spef
+	@! python3 scripts/clock_report/clock_report.py $(FLAT_ARGS) --part-spef-slow $(eco_flat_dir)/faults/part_missing_net.spef \
+	  --part-spef-fast $(eco_flat_dir)/faults/part_missing_net.spef --out $(eco_flat_dir)/faults/clock_missing_net > /dev/null
+	@grep -q 'FAIL part at slow: .*nets without parasitics' $(eco_flat_dir)/faults/clock_missing_net/clock_report.txt
+	@echo "the clock report failed on the SPEF without one net, as it must"
+
+# the ECO top's hand-off constraints against its own sign-off run
+eco_handoff_check = $(MAKE) --no-print-directory LEVEL=trk_top RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=build/handoff/$(ECO_NAME)
+
+.PHONY: handoff-sdc-check-eco handoff-sdc-check-eco-fault
+
+handoff-sdc-check-eco:
+	@$(eco_handoff_check) handoff-sdc-check
+
+handoff-sdc-check-eco-fault:
+	@$(eco_handoff_check) handoff-sdc-check-fault
+
+# every check of the ECO top in turn
+# Every check runs, and the target fails at the end if any of them failed.
+own_checks_eco = check-floorplan-eco check-floorplan-eco-fault equivalence-eco equivalence-eco-fault check-reset-x-eco \
+  check-reset-x-eco-fault check-scan-shift-eco check-scan-shift-eco-fault flat-timing-eco flat-timing-eco-fault \
+  view-check-eco view-check-eco-fault clock-report-eco clock-report-eco-fault handoff-sdc-check-eco \
+  handoff-sdc-check-eco-fault
+
+own-checks-eco:
+	@status=0; \
+	for target in $(own_checks_eco); do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAIL $(ECO_NAME) $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+# the patch on release 1.0's routed top, in stages that each start from the database of the stage before
+# Each stage reruns only when its inputs' content changes, as the layout stages do.
+.PHONY: eco eco-level
+
+eco: eco-synth
+	$(MAKE) LEVEL=trk_top eco-level
+	$(MAKE) LEVEL=trk_top eco-report
+	$(MAKE) LEVEL=trk_top RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=build/handoff/$(ECO_NAME) handoff-level \
+	  -o $(ECO_RESULTS)/11_finish.odb
+	$(MAKE) LEVEL=trk_top $(ECO_RESULTS)/eco_cells.png
+
+ECO_START = build/trk_top
+ECO_RESULTS = build/$(ECO_NAME)
+ECO_REPORTS = $(ECO_RESULTS)/reports
+ECO_LOGS = $(ECO_RESULTS)/logs
+include flow/eco/config.mk
+include tools/eco.mk
+
+eco_targets = $(ECO_RESULTS)/%
+$(eco_targets): ADDITIONAL_LEFS = $(memory_lefs) views/afe_digitizer.lef $(part_views)/trk_part.lef
+$(eco_targets): ADDITIONAL_LIBS = $(memory_libs) views/afe_digitizer_slow.lib $(part_views)/trk_part_slow.lib
+
+eco_common_inputs = $(common_inputs) $(backend_inputs) $(RCX_RULES) flow/eco/config.mk tools/eco.mk
+eco_settings = $(common_settings) TIMING_MODES EARLY_CLOCK_PINS DESIGN_REPAIR_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+  MEMORY_HOLD_UNCERTAINTY HOLD_DELAY_CELLS EXTRACTION_CAP_SCALES RESET_WIRE_PORTS FILL_CELLS ANTENNA_DIODE_CELL \
+  ANTENNA_RATIO_MARGIN TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT PATCH_PREFIX CTS_CLUSTER_SIZE SCAN_CELL_MAP SCAN_DATA_PIN \
+  SCAN_ENABLE_PIN GLOBAL_ROUTE_ADJUSTMENTS MACRO_PLACE_HALO PATCH_CELL_PADDING
+
+# $(call eco_stage,STAGE,INPUT,SCRIPTS)
+define eco_stage
+$(ECO_RESULTS)/$(1).sum: $(2) $(3) $(eco_common_inputs) FORCE
+	@$$(call refresh_sum,$(2) $(3) $(eco_common_inputs),$(LAYOUT_VERSION) $(LAYOUT_FLAGS) $(layout_checks_$(1)) $(foreach setting,$(eco_settings),$(setting)=$($(setting))))
+
+$(ECO_RESULTS)/$(1).odb: $(ECO_RESULTS)/$(1).sum
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	@echo "ECO stage $(1) of $(DESIGN_NAME)"
+	@began=$$$$(date +%s); \
+	  STAGE=$(1) INPUT_DB=$(firstword $(2)) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) PATCH_FILE=$(ECO_RESULTS)/patch.tcl \
+	  PATCH_LISTS=$(ECO_RESULTS)/1_patch.lists $$(call layout,$(firstword $(3)),$(ECO_LOGS)/$(1).log,$(1)) || \
+	  { tail -20 $(ECO_LOGS)/$(1).log; exit 1; }; \
+	  echo "$(1) $$$$(( $$$$(date +%s) - began )) s" > $(ECO_LOGS)/$(1).time
+endef
+
+# netlist of the start database
+$(ECO_RESULTS)/start.v: $(ECO_START)/final.odb flow/eco/start.tcl
+	@mkdir -p $(ECO_LOGS)
+	@INPUT_DB=$(ECO_START)/final.odb START_NETLIST=$@ $(call layout_check,flow/eco/start.tcl,$(ECO_LOGS)/start.log) || \
+	  { tail -20 $(ECO_LOGS)/start.log; exit 1; }
+
+# registers whose next state changed, and the cells and connections that carry their new cones
+patch_lefs = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+$(ECO_RESULTS)/patch.tcl: $(SYNTH_NETLIST_FILES) $(ECO_SYNTH_DIR)/synth.v $(ECO_RESULTS)/start.v scripts/eco/patch_cones.py
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	python3 scripts/eco/patch_cones.py --released $(SYNTH_NETLIST_FILES) --patched $(ECO_SYNTH_DIR)/synth.v \
+	  --start $(ECO_RESULTS)/start.v $(foreach lef,$(patch_lefs),--lef $(lef)) --liberty $(LIB_FILES) --prefix $(PATCH_PREFIX) \
+	  --report $(ECO_REPORTS)/changes.rpt --patch $@.new > $(ECO_LOGS)/patch_cones.log 2>&1 || { cat $(ECO_LOGS)/patch_cones.log; exit 1; }
+	@mv $@.new $@
+	@cat $(ECO_LOGS)/patch_cones.log
+
+$(eval $(call eco_stage,1_patch,$(ECO_START)/final.odb $(ECO_RESULTS)/patch.tcl,flow/eco/patch.tcl flow/eco/steps.tcl))
+$(eval $(call eco_stage,2_repair,$(ECO_RESULTS)/1_patch.odb,flow/eco/repair.tcl flow/eco/lists.tcl flow/eco/steps.tcl))
+
+# fill and the final database, layout, netlist and parasitics, as the flow writes them
+$(eval $(call eco_stage,3_finish,$(ECO_RESULTS)/2_repair.odb,flow/finish.tcl))
+
+$(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v $(ECO_RESULTS)/final.spef: $(ECO_RESULTS)/3_finish.odb
+
+eco-level: $(ECO_RESULTS)/3_finish.odb
+
+# worst and total negative slack of every scene, of the start and of the ECO's final database
+$(ECO_RESULTS)/reports/start.timing.rpt: $(ECO_START)/final.odb $(ECO_START)/final.spef flow/eco/timing.tcl
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	@STAGE=start_timing INPUT_DB=$(ECO_START)/final.odb RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) TIMING_NAME=start \
+	  TIMING_SPEF=$(ECO_START)/final.spef $(call layout_check,flow/eco/timing.tcl,$(ECO_LOGS)/start_timing.log) || \
+	  { tail -20 $(ECO_LOGS)/start_timing.log; exit 1; }
+
+$(ECO_RESULTS)/reports/final.timing.rpt: $(ECO_RESULTS)/3_finish.odb flow/eco/timing.tcl
+	@STAGE=final_timing INPUT_DB=$(ECO_RESULTS)/final.odb RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) TIMING_NAME=final \
+	  TIMING_SPEF=$(ECO_RESULTS)/final.spef $(call layout_check,flow/eco/timing.tcl,$(ECO_LOGS)/final_timing.log) || \
+	  { tail -20 $(ECO_LOGS)/final_timing.log; exit 1; }
+
+# what the ECO changed against its start, with the timing of both
+.PHONY: eco-report
+eco_stages = 1_patch 2_repair 3_finish
+
+eco-report: $(ECO_REPORTS)/eco.rpt
+
+$(ECO_REPORTS)/eco.rpt: $(ECO_RESULTS)/3_finish.odb $(ECO_REPORTS)/start.timing.rpt $(ECO_REPORTS)/final.timing.rpt scripts/eco/eco_report.py
+	python3 scripts/eco/eco_report.py --start-def $(ECO_START)/final.def --final-def $(ECO_RESULTS)/final.def --fill $(FILL_CELLS) \
+	  --changes $(ECO_REPORTS)/changes.rpt --timing-before $(ECO_REPORTS)/start.timing.rpt --timing-after $(ECO_REPORTS)/final.timing.rpt \
+	  --lists $(ECO_RESULTS)/1_patch.lists $(ECO_RESULTS)/2_repair.lists --times $(wildcard $(foreach stage,$(eco_stages),$(ECO_LOGS)/$(stage).time)) \
+	  --names $(ECO_REPORTS)/added_cells.txt --out $@
+
+# the top's placement with the ECO's cells marked
+$(ECO_RESULTS)/eco_cells.png: $(ECO_REPORTS)/eco.rpt scripts/eco/eco_picture.py
+	$(PYTHON_EXE) scripts/eco/eco_picture.py --def $(ECO_RESULTS)/final.def $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) \
+	  --cells $(ECO_REPORTS)/added_cells.txt --skip $(FILL_CELLS) --width 1600 --out $@
