@@ -712,3 +712,10 @@ $(ECO_REPORTS)/eco.rpt: $(ECO_RESULTS)/3_finish.odb $(ECO_REPORTS)/start.timing.
 $(ECO_RESULTS)/eco_cells.png: $(ECO_REPORTS)/eco.rpt scripts/eco/eco_picture.py
 	$(PYTHON_EXE) scripts/eco/eco_picture.py --def $(ECO_RESULTS)/final.def $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) \
 	  --cells $(ECO_REPORTS)/added_cells.txt --skip $(FILL_CELLS) --width 1600 --out $@
+
+# the [frozen] table of the ECO's configuration, written again after the ECO changes what it removes or moves
+.PHONY: eco-frozen-table
+
+eco-frozen-table:
+	python3 scripts/eco/frozen_except.py --start $(ECO_START)/final.def --final $(ECO_RESULTS)/final.def --skip sg13g2_fill_ \
+	  --out signoff/$(ECO_NAME).frozen.toml

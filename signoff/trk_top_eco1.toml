@@ -1,4 +1,5 @@
-include = "signoff/trk_top.limits.toml"
+# the [frozen] table, with its exceptions, is written by scripts/eco/frozen_except.py (make eco-frozen-table)
+include = ["signoff/trk_top.limits.toml", "signoff/trk_top_eco1.frozen.toml"]
 design = "designs/trk_top_eco1.json"
 related_clocks = [["clk", "axi_clk"]]
 
@@ -171,3 +172,24 @@ fails = "bench:run/test=reassign"
 [[fault]]
 patch = "tests/faults/eco1_e2_kept.patch"
 fails = "bench:run/test=reassign"
+
+# bounds of the change, from the patched synthesis's comparison with release 1.0 (1,621 cells and 1,620 nets to add,
+# 1,139 nets of the database reused, 589 endpoints rewired)
+# the patch's cells, plus 75% for repair and hold buffers, since release 1.0's own repair added about 55% to its
+# synthesized cells and the patch sits in the control cluster's densest rows, plus about 50 antenna diodes
+[[goal]]
+figure = "cells_added"
+max = 2900
+
+# every start cell is locked while new cells are placed; only a start cell resized on a path below the setup margin,
+# in the last rounds of repair, may move to a legal site beside its old one
+[[goal]]
+figure = "cells_moved"
+max = 40
+
+# the new and reused nets, the rewired endpoints' nets, the inputs of swept cells (about 600) and about two nets a
+# repair buffer (about 1,900 for 970 buffers), 5,900 in all, and a third more for the neighbours that detailed
+# routing rips up and routes again around the changed cells in the control cluster
+[[goal]]
+figure = "nets_rerouted"
+max = 8000
