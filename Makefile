@@ -436,6 +436,9 @@ clock-report-fault:
 # The released RTL and bench stay as they are. The ECO's changes are patches, applied in name order to a copy.
 ECO_NAME = trk_top_eco1
 ECO_DIR = build/eco1
+# release 1.0's top, and the ECO's layout made from it
+ECO_START = build/trk_top
+ECO_RESULTS = build/$(ECO_NAME)
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 
 .PHONY: eco-src
@@ -491,17 +494,37 @@ eco_top_check = $(MAKE) --no-print-directory LEVEL=trk_top check -o build/trk_to
   check-reset-x-eco check-reset-x-eco-fault check-scan-shift-eco check-scan-shift-eco-fault \
   flat-timing-eco flat-timing-eco-fault view-check-eco view-check-eco-fault clock-report-eco clock-report-eco-fault
 
-check-floorplan-eco:
-	@$(eco_top_check) CHECK_DEF=$(ECO_RESULTS)/final.def LOG_DIR=$(ECO_CHECK_DIR)/floorplan
+# the start cells' names and origins, against which the band stages of the ECO's layout are held
+$(ECO_CHECK_DIR)/floorplan/start_places.txt: $(ECO_START)/final.def
+	@mkdir -p $(@D)
+	@awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} on && /PLACED|FIXED/ { \
+	  name = $$2; gsub(/\\/, "", name); match($$0, /\( -?[0-9]+ -?[0-9]+ \)/); split(substr($$0, RSTART + 2, RLENGTH - 4), place, " "); \
+	  print name, place[1], place[2] }' $< > $@
 
-# the check must refuse a copy of the ECO layout whose first macro is turned by 90 degrees
-check-floorplan-eco-fault:
-	@mkdir -p $(ECO_CHECK_DIR)/floorplan_fault
+check-floorplan-eco: $(ECO_CHECK_DIR)/floorplan/start_places.txt
+	@START_PLACES=$(ECO_CHECK_DIR)/floorplan/start_places.txt $(eco_top_check) CHECK_DEF=$(ECO_RESULTS)/final.def \
+	  LOG_DIR=$(ECO_CHECK_DIR)/floorplan
+
+# the check must refuse a copy of the ECO layout whose first macro is turned by 90 degrees, and one whose first
+# band stage of u_part0 that the start layout keeps outside its band is moved by 20 um
+check-floorplan-eco-fault: $(ECO_CHECK_DIR)/floorplan/start_places.txt
+	@mkdir -p $(ECO_CHECK_DIR)/floorplan_fault $(ECO_CHECK_DIR)/floorplan_moved
 	@awk '!done && / RM_IHPSG13_/ { sub(/\) F?[NS] ;/, ") W ;"); done = 1 } { print }' $(ECO_RESULTS)/final.def \
 	  > $(ECO_CHECK_DIR)/floorplan_fault/turned_macro.def
 	@! $(eco_top_check) CHECK_DEF=$(ECO_CHECK_DIR)/floorplan_fault/turned_macro.def LOG_DIR=$(ECO_CHECK_DIR)/floorplan_fault \
 	  > /dev/null 2>&1
 	@grep -E '^FAIL orientation' $(ECO_CHECK_DIR)/floorplan_fault/check_floorplan.log
+	@name=$$(grep -F 'where the start layout has them' $(ECO_CHECK_DIR)/floorplan/check_floorplan.log > /dev/null && \
+	  awk '$$1 ~ /^u_bcast[.]g_part[[]0[]][.]data_q/ && $$2 < 2350460 { print $$1; exit }' $(ECO_CHECK_DIR)/floorplan/start_places.txt); \
+	  test -n "$$name" || { echo "no band stage outside its band to move"; exit 1; }; \
+	  pattern=$$(echo "$$name" | sed 's/[][]/\\\\&/g'); \
+	  awk -v name="$$pattern" '!done && index($$0, "- " name " ") { match($$0, /\( -?[0-9]+ /); \
+	    x = substr($$0, RSTART + 2, RLENGTH - 3); sub("\\( " x " ", "( " (x - 20000) " "); done = 1 } { print }' \
+	    $(ECO_RESULTS)/final.def > $(ECO_CHECK_DIR)/floorplan_moved/moved_stage.def
+	@! cmp -s $(ECO_RESULTS)/final.def $(ECO_CHECK_DIR)/floorplan_moved/moved_stage.def || { echo "the move matched nothing"; exit 1; }
+	@! START_PLACES=$(ECO_CHECK_DIR)/floorplan/start_places.txt $(eco_top_check) \
+	  CHECK_DEF=$(ECO_CHECK_DIR)/floorplan_moved/moved_stage.def LOG_DIR=$(ECO_CHECK_DIR)/floorplan_moved > /dev/null 2>&1
+	@grep -E '^FAIL band_stages' $(ECO_CHECK_DIR)/floorplan_moved/check_floorplan.log | cut -c1-160
 
 # the ECO's final netlist against the patched RTL, with the patched synthesis's stages as hints
 equivalence-eco: eco-synth
@@ -625,8 +648,6 @@ eco: eco-synth
 	  -o $(ECO_RESULTS)/11_finish.odb
 	$(MAKE) LEVEL=trk_top $(ECO_RESULTS)/eco_cells.png
 
-ECO_START = build/trk_top
-ECO_RESULTS = build/$(ECO_NAME)
 ECO_REPORTS = $(ECO_RESULTS)/reports
 ECO_LOGS = $(ECO_RESULTS)/logs
 include flow/eco/config.mk
@@ -640,7 +661,8 @@ eco_common_inputs = $(common_inputs) $(backend_inputs) $(RCX_RULES) flow/eco/con
 eco_settings = $(common_settings) TIMING_MODES EARLY_CLOCK_PINS DESIGN_REPAIR_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   MEMORY_HOLD_UNCERTAINTY HOLD_DELAY_CELLS EXTRACTION_CAP_SCALES RESET_WIRE_PORTS FILL_CELLS ANTENNA_DIODE_CELL \
   ANTENNA_RATIO_MARGIN TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT PATCH_PREFIX CTS_CLUSTER_SIZE SCAN_CELL_MAP SCAN_DATA_PIN \
-  SCAN_ENABLE_PIN GLOBAL_ROUTE_ADJUSTMENTS MACRO_PLACE_HALO PATCH_CELL_PADDING
+  SCAN_ENABLE_PIN GLOBAL_ROUTE_ADJUSTMENTS MACRO_PLACE_HALO PATCH_CELL_PADDING SCAN_LOCKUP_CELL FLAT_OUTPUT_BUDGETS \
+  FLAT_ARRIVAL_OFFSET
 
 # $(call eco_stage,STAGE,INPUT,SCRIPTS)
 define eco_stage

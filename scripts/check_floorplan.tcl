@@ -414,9 +414,20 @@ foreach inst $memories {
 verdict memory_grid $problems "Metal5 straps of VDD and VSS cross every memory"
 
 # band stages over their partitions' east columns, from the westmost port to the east edge
+# An ECO's layout is held to the layout that it started from: a stage that already stood outside its band there,
+# at the same place, is counted apart rather than failed (START_PLACES lists each start cell's name and origin).
 if {[info exists ::env(BAND_STAGES)]} {
   set problems {}
   set positions {}
+  set start_places [dict create]
+  if {[info exists ::env(START_PLACES)]} {
+    set file [open $::env(START_PLACES)]
+    while {[gets $file line] >= 0} {
+      dict set start_places [lindex $line 0] [lrange $line 1 2]
+    }
+    close $file
+  }
+  set kept 0
   foreach partition $partitions {
     set number [lsearch $partitions $partition]
     set left [$core xMax]
@@ -438,7 +449,11 @@ if {[info exists ::env(BAND_STAGES)]} {
         }
         set box [$inst getBBox]
         if {[$box xMin] < $left || [$box xMax] > $right || [$box yMin] < $floor} {
-          lappend problems "$name outside the band over [$partition getName]"
+          if {[dict exists $start_places $name] && [dict get $start_places $name] eq [$inst getLocation]} {
+            incr kept
+          } else {
+            lappend problems "$name outside the band over [$partition getName]"
+          }
         }
         incr count
         set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
@@ -452,6 +467,9 @@ if {[info exists ::env(BAND_STAGES)]} {
     }
     lappend positions [format "%s %d cells at (%s, %s) over x %s to %s" [$partition getName] $count \
       [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]] [microns $left] [microns $right]]
+  }
+  if {$kept} {
+    lappend positions "$kept outside their band where the start layout has them"
   }
   verdict band_stages $problems [join $positions ", "]
 }

@@ -181,11 +181,12 @@ fails = "bench:run/test=reassign"
 figure = "cells_added"
 max = 2900
 
-# every start cell is locked while new cells are placed; only a start cell resized on a path below the setup margin,
-# in the last rounds of repair, may move to a legal site beside its old one
+# every start cell is locked while new cells are placed; only a start cell resized in the last rounds of repair, on a
+# path below the setup margin, may move to a legal site beside its old one: about 40 on register paths, and about 60
+# on the paths of the stream's 65 outputs, whose budgets the repair counts as flat timing does
 [[goal]]
 figure = "cells_moved"
-max = 40
+max = 120
 
 # the new and reused nets, the rewired endpoints' nets, the inputs of swept cells (about 600) and about two nets a
 # repair buffer (about 1,900 for 970 buffers), 5,900 in all, and a third more for the neighbours that detailed

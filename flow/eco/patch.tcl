@@ -423,17 +423,100 @@ puts "[llength $gone] more cells swept that drove only the nets that those pins 
 
 # each new register takes the leaf net of the nearest register on its clock that has room under the fanout
 # limit, and that register's scan enable, and follows it in its scan chain
+# Only registers of the chains that are shortest at this level are taken, so that the chains stay within one
+# flop of each other.
 proc distance {first second} {
   lassign [$first getLocation] x0 y0
   lassign [$second getLocation] x1 y1
   expr {abs($x1 - $x0) + abs($y1 - $y0)}
 }
+
+# the scan flops of this level that each chain passes, from scan_in through buffers, inverters, lockup latches
+# and the blocks' chains
+proc chain_next {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[[$inst getMaster] isBlock]} {
+      if {[string match scan_in* $pin]} {
+        return [list block [$inst findITerm [string map {scan_in scan_out} $pin]]]
+      }
+    } elseif {$pin eq $::env(SCAN_DATA_PIN)} {
+      return [list flop $inst]
+    } elseif {$pin eq "D" && [[$inst getMaster] getName] eq $::env(SCAN_LOCKUP_CELL)} {
+      return [list latch $inst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set found [chain_next [$output getNet]]
+        if {[llength $found]} {
+          return $found
+        }
+      }
+    }
+  }
+  return {}
+}
+
+proc chain_flops {net} {
+  set flops {}
+  while {1} {
+    set found [chain_next $net]
+    if {![llength $found]} {
+      return $flops
+    }
+    lassign $found kind item
+    if {$kind eq "block"} {
+      set net [$item getNet]
+    } else {
+      if {$kind eq "flop"} {
+        lappend flops [$item getName]
+      }
+      set net [[$item findITerm Q] getNet]
+    }
+    if {$net eq "NULL"} {
+      return $flops
+    }
+  }
+}
+
+set chain_of [dict create]
+set chain_lengths {}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set flops [chain_flops [$bterm getNet]]
+  foreach name $flops {
+    dict set chain_of $name [$bterm getName]
+  }
+  dict set chain_lengths [$bterm getName] [llength $flops]
+}
+set shortest [tcl::mathfunc::min {*}[dict values $chain_lengths]]
+puts "scan chains at this level: [join [lmap {port length} $chain_lengths {list $port $length}] {, }]"
+
 foreach entry $new_registers {
   lassign $entry inst siblings
   set nearest {}
   foreach name $siblings {
     set sibling [$block findInst $name]
     if {$sibling eq "NULL" || [$sibling findITerm Q] eq "NULL"} {
+      continue
+    }
+    if {![dict exists $chain_of $name] || [dict get $chain_lengths [dict get $chain_of $name]] != $shortest} {
       continue
     }
     lappend nearest [list $sibling [distance $inst $sibling]]
@@ -461,7 +544,10 @@ foreach entry $new_registers {
   foreach pin [list CLK $::env(SCAN_ENABLE_PIN) $::env(SCAN_DATA_PIN) Q] {
     touch [[$inst findITerm $pin] getNet]
   }
-  puts "[$inst getName]: clocked from [[[$inst findITerm CLK] getNet] getName], in the scan chain after [$chosen getName], before [[$next getInst] getName]"
+  set port [dict get $chain_of [$chosen getName]]
+  dict incr chain_lengths $port
+  set shortest [tcl::mathfunc::min {*}[dict values $chain_lengths]]
+  puts "[$inst getName]: clocked from [[[$inst findITerm CLK] getNet] getName], in the scan chain of $port after [$chosen getName], before [[$next getInst] getName]"
 }
 
 source [file dirname [info script]]/steps.tcl

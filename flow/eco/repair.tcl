@@ -9,6 +9,21 @@ report_scenes
 file rename -force $::env(REPORTS_DIR)/$::env(STAGE).slack.rpt $::env(REPORTS_DIR)/$::env(STAGE).routed_slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/$::env(STAGE).routed_limits.rpt
 
+# output budgets as flat timing counts them
+# Flat timing across both levels counts an output's budget from the mean clock arrival over the registers of both
+# levels, which lies up to 0.31 ns after the top's own mean because the partitions' registers sit deeper on the
+# tree. The repair session adds that offset to each output's delay, so that the ports keep the setup margin there.
+foreach mode $::env(TIMING_MODES) {
+  set_mode $mode
+  set reference [at_mean_arrival clk]
+  foreach {ports budget} $::env(FLAT_OUTPUT_BUDGETS) {
+    set_output_delay {*}$reference -add_delay -max [expr {$budget + $::env(FLAT_ARRIVAL_OFFSET)}] [get_ports $ports]
+  }
+}
+set_mode [lindex $::env(TIMING_MODES) 0]
+report_scenes
+file rename -force $::env(REPORTS_DIR)/$::env(STAGE).slack.rpt $::env(REPORTS_DIR)/$::env(STAGE).flat_budget_slack.rpt
+
 # repairs on extracted wires, as the flow makes them after its route, with the start's own cells held, and only
 # the nets that they touch are routed again
 # The repair's own buffers have no extracted wires until they are routed, so the round is routed and extracted
@@ -41,7 +56,11 @@ for {set round 1} {$round <= 3} {incr round} {
       if {$cell eq "" || [dict exists $free [get_full_name $cell]]} {
         continue
       }
-      set master [get_lib_cells -of_objects $cell]
+      # a port of the top stands for the top itself, which has no library cell
+      set master [get_lib_cells -quiet -of_objects $cell]
+      if {$master eq ""} {
+        continue
+      }
       if {![get_property $master is_sequential] && ![get_property $master is_clock_gate] && ![get_property $master is_memory]} {
         dict set late [get_full_name $cell] 1
         dict set freed [get_full_name $cell] 1
