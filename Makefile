@@ -25,11 +25,21 @@ include flow/$(LEVEL)/config.mk
 # its patched RTL, the partition's flow through
 # placement with its checks and proof, and the early sign-off of both levels on what was placed
 # the test command of continuous integration
+# The three configurations' checks run side by side, five jobs each, to keep the whole within 20 minutes.
+ci_configs = trk_part trk_top $(ECO_NAME)
+
 ci:
-	signoff run signoff/trk_part.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.trk_part -j 8
-	signoff run signoff/trk_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.trk_top -j 8
 	$(MAKE) eco-src
-	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.$(ECO_NAME) -j 8
+	@mkdir -p build/signoff
+	@pids=""; \
+	for config in $(ci_configs); do \
+	  signoff run signoff/$$config.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.$$config -j 5 \
+	    > build/signoff/ci.$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(ci_configs); do cat build/signoff/ci.$$config.log; done; \
+	exit $$status
 	$(MAKE) place-part check-floorplan check-floorplan-fault equivalence-part
 	$(MAKE) LEVEL=trk_top place check check-fault part-views
 	signoff run signoff/trk_part.toml --early build/trk_part/6_stitch.def --out build/signoff/ci.trk_part.early -j 4
