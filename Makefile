@@ -700,7 +700,7 @@ patch_lefs = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 $(ECO_RESULTS)/patch.tcl: $(SYNTH_NETLIST_FILES) $(ECO_SYNTH_DIR)/synth.v $(ECO_RESULTS)/start.v scripts/eco/patch_cones.py
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
-	python3 scripts/eco/patch_cones.py --released $(SYNTH_NETLIST_FILES) --patched $(ECO_SYNTH_DIR)/synth.v \
+	PYTHONHASHSEED=0 python3 scripts/eco/patch_cones.py --released $(SYNTH_NETLIST_FILES) --patched $(ECO_SYNTH_DIR)/synth.v \
 	  --start $(ECO_RESULTS)/start.v $(foreach lef,$(patch_lefs),--lef $(lef)) --liberty $(LIB_FILES) --prefix $(PATCH_PREFIX) \
 	  --report $(ECO_REPORTS)/changes.rpt --patch $@.new > $(ECO_LOGS)/patch_cones.log 2>&1 || { cat $(ECO_LOGS)/patch_cones.log; exit 1; }
 	@mv $@.new $@

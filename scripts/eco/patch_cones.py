@@ -288,6 +288,7 @@ class Logic:
         self.nodes = []
         self.layout = {}
         self.supports = []
+        self.unknown = 0
 
     def number(self, key, layout=None):
         found = self.table.get(key)
@@ -436,7 +437,8 @@ class Logic:
         if not pairs:
             return []
         roots = [number for first, second, inverted in pairs for number in (first, second)]
-        lines = ["(set-option :timeout 20000)"]
+        # a resource limit rather than a time limit, so that a loaded machine gets the same answers
+        lines = ["(set-option :rlimit 20000000)"]
         for number in self.cone(roots):
             node = self.nodes[number]
             if node[0] == "const":
@@ -459,6 +461,7 @@ class Logic:
         answers = [line.strip() for line in result.stdout.splitlines() if line.strip() in ("sat", "unsat", "unknown")]
         if len(answers) != len(pairs):
             raise SystemExit(f"the solver answered {len(answers)} of {len(pairs)} checks: {result.stdout[-300:]} {result.stderr[-300:]}")
+        self.unknown += sum(answer == "unknown" for answer in answers)
         return [answer == "unsat" for answer in answers]
 
     def simulate(self, leaf_value, mask):
@@ -793,6 +796,7 @@ def main():
               f"clock pins on another clock {len(reclocked)}", file=report)
         print(f"cells to add {len(new_cells)}, nets to add {len(new_nets)}, database nets reused {len(set(reused.values()))} "
               f"(" + ", ".join(f"{count} by {way}" for way, count in sorted(how.items())) + ")", file=report)
+        print(f"solver checks left undecided {logic.unknown}", file=report)
         print("", file=report)
         print("endpoint\tpin\tverdict\tcells of its new cone", file=report)
         for key in changed:
