@@ -510,32 +510,43 @@ puts "scan chains at this level: [join [lmap {port length} $chain_lengths {list 
 
 foreach entry $new_registers {
   lassign $entry inst siblings
-  set nearest {}
+  set by_distance {}
   foreach name $siblings {
     set sibling [$block findInst $name]
-    if {$sibling eq "NULL" || [$sibling findITerm Q] eq "NULL"} {
-      continue
+    if {$sibling ne "NULL" && [$sibling findITerm Q] ne "NULL"} {
+      lappend by_distance [list $sibling [distance $inst $sibling]]
     }
+  }
+  set by_distance [lsort -integer -index 1 $by_distance]
+
+  # the clock from the nearest register whose leaf net has room, so that the leaf's wire stays short
+  set clocked ""
+  foreach candidate $by_distance {
+    set sibling [lindex $candidate 0]
+    if {[llength [[[$sibling findITerm CLK] getNet] getITerms]] - 1 < $::env(CTS_CLUSTER_SIZE)} {
+      set clocked $sibling
+      break
+    }
+  }
+
+  # the scan position after the nearest register of a shortest chain
+  set chosen ""
+  foreach candidate $by_distance {
+    set sibling [lindex $candidate 0]
+    set name [$sibling getName]
     if {![dict exists $chain_of $name] || [dict get $chain_lengths [dict get $chain_of $name]] != $shortest} {
       continue
     }
-    lappend nearest [list $sibling [distance $inst $sibling]]
-  }
-  set chosen ""
-  foreach candidate [lsort -integer -index 1 $nearest] {
-    set sibling [lindex $candidate 0]
-    set leaf [[$sibling findITerm CLK] getNet]
     set next [lmap load [[[$sibling findITerm Q] getNet] getITerms] {expr {[[$load getMTerm] getName] eq $::env(SCAN_DATA_PIN) ? $load : [continue]}}]
-    if {[llength [$leaf getITerms]] - 1 < $::env(CTS_CLUSTER_SIZE) && [llength $next] == 1 &&
-        [[[lindex $next 0] getInst] getMaster] eq [$sibling getMaster]} {
+    if {[llength $next] == 1 && [[[lindex $next 0] getInst] getMaster] eq [$sibling getMaster]} {
       set chosen $sibling
       break
     }
   }
-  if {$chosen eq ""} {
-    error "no register on the clock of [$inst getName] has room on its leaf net and a scan flop after it"
+  if {$clocked eq "" || $chosen eq ""} {
+    error "no register on the clock of [$inst getName] has room on its leaf net, or none of a shortest chain has a scan flop after it"
   }
-  [$inst findITerm CLK] connect [[$chosen findITerm CLK] getNet]
+  [$inst findITerm CLK] connect [[$clocked findITerm CLK] getNet]
   [$inst findITerm $::env(SCAN_ENABLE_PIN)] connect [[$chosen findITerm $::env(SCAN_ENABLE_PIN)] getNet]
   set next [lindex $next 0]
   [$inst findITerm $::env(SCAN_DATA_PIN)] connect [[$chosen findITerm Q] getNet]
@@ -547,7 +558,7 @@ foreach entry $new_registers {
   set port [dict get $chain_of [$chosen getName]]
   dict incr chain_lengths $port
   set shortest [tcl::mathfunc::min {*}[dict values $chain_lengths]]
-  puts "[$inst getName]: clocked from [[[$inst findITerm CLK] getNet] getName], in the scan chain of $port after [$chosen getName], before [[$next getInst] getName]"
+  puts "[$inst getName]: clocked from [[[$inst findITerm CLK] getNet] getName] beside [$clocked getName], in the scan chain of $port after [$chosen getName], before [[$next getInst] getName]"
 }
 
 source [file dirname [info script]]/steps.tcl
