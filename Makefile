@@ -716,6 +716,10 @@ $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v $(ECO_R
 
 eco-level: $(ECO_RESULTS)/3_finish.odb
 
+# the hand-off rules take the layout and its picture from the final DEF here, since the flow's own last stage
+# is not run in the ECO's folder
+$(ECO_RESULTS)/final.gds $(ECO_RESULTS)/final.png: $(ECO_RESULTS)/final.def
+
 # worst and total negative slack of every scene, of the start and of the ECO's final database
 $(ECO_RESULTS)/reports/start.timing.rpt: $(ECO_START)/final.odb $(ECO_START)/final.spef flow/eco/timing.tcl
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
