@@ -12,8 +12,11 @@ supply at its west edge. Ports and registers are specified in the
 Chivilcoy-TRK interface, and the floorplan and clocking in the
 Chivilcoy-TRK specification.
 
-Figures below come from the release run of commit ``f4d903d`` (runs/10)
-and are marked with the run that produced them. The outline, pins and
+Figures below come from release 1.0's release run of commit ``f4d903d``
+(runs/10) or from release 1.1's (runs/12), and are marked with the run
+that produced them. The partition and the released top rebuilt to the
+same layouts in both runs. What the ECO changes at the top is given for
+release 1.1 under Flat timing and Release 1.1. The outline, pins and
 layers were fixed at RTL freeze and are marked runs/08, whose layouts
 they share. Figures that rest on the
 digitizer's abstract views are estimates, since its layout and timing come
@@ -24,9 +27,13 @@ Hand-off set
 ============
 
 ``make`` builds the hand-off set of each level under
-``build/handoff/LEVEL``. Both levels come from one run, so the top's GDS
-holds the partition's layout of the same run, and the partition's Liberty
-files are those that the top was built and signed off with.
+``build/handoff/LEVEL``, and ``make eco`` the set of release 1.1's top
+under ``build/handoff/trk_top_eco1``. Both levels come from one run, so the
+top's GDS holds the partition's layout of the same run, and the
+partition's Liberty files are those that the top was built and signed off
+with. Release 1.1 hands off the partition's layout, netlist and timing
+models unchanged, with the stand-alone constraints and sign-off's
+parasitics described below, and the ECO top's set in place of the top's.
 
 Timing views and parasitics use three corners.
 
@@ -47,12 +54,16 @@ Timing views and parasitics use three corners.
      - 1.32 V, -40 C (memories -55 C)
      - extracted capacitance scaled by 0.88
 
-Every SPEF comes from one extraction of the routed DEF with the kit's
-pattern rules, scaled by corner through its capacitance unit as sign-off
-scales it. Resistance is not scaled. The timing models are written from
-the same SPEF of their corner and with the cell Liberty that sign-off
-reads (the flow platform's revision of the kit's cells), so that the top
-timed through the partition's models agrees with flat timing.
+Every SPEF of the set comes from one extraction of the routed DEF with the
+kit's pattern rules by the extractor that sign-off runs, scaled by corner
+through its capacitance unit as sign-off scales it, so the set gives
+sign-off's parasitics. Resistance is not scaled. The timing models are
+written with the cell Liberty that sign-off reads (the flow platform's
+revision of the kit's cells), from the router's own extraction of the same
+DEF, which the top's layout stages read and which the flat timing uses,
+so that the top timed through the partition's models agrees with flat
+timing. That extraction gives about 1.2% more capacitance at the partition
+and 2.0% more at the top than the set's SPEF.
 
 .. list-table:: ``build/handoff/trk_part``
    :header-rows: 1
@@ -76,10 +87,9 @@ timed through the partition's models agrees with flat timing.
    * - ``trk_part_slow.spef``, ``trk_part_typ.spef``,
        ``trk_part_fast.spef``
      - parasitics at each corner, as above
-   * - ``trk_part.func.sdc``, ``trk_part.shift.sdc``,
-       ``trk_part.capture.sdc``
-     - constraints of each mode, each of which reads the common
-       ``trk_part.sdc`` beside it
+   * - ``trk_part.MODE.CORNER.sdc``, for the modes ``func``, ``shift``
+       and ``capture`` and the corners ``slow``, ``typ`` and ``fast``
+     - stand-alone constraints of each mode at each corner, as below
 
 .. list-table:: ``build/handoff/trk_top``
    :header-rows: 1
@@ -104,19 +114,28 @@ timed through the partition's models agrees with flat timing.
    * - ``trk_top_slow.spef``, ``trk_top_typ.spef``, ``trk_top_fast.spef``
      - parasitics of the top's own wires at each corner. The partitions'
        parasitics are in the partition's set.
-   * - ``trk_top.func.sdc``, ``trk_top.shift.sdc``, ``trk_top.capture.sdc``
-     - constraints of each mode, each of which reads ``trk_top.sdc``
+   * - ``trk_top.MODE.CORNER.sdc``
+     - stand-alone constraints of each mode at each corner, as below
    * - ``afe_digitizer.lef``, ``afe_digitizer_slow.lib``,
        ``afe_digitizer_typ.lib``, ``afe_digitizer_fast.lib``
      - the digitizer's abstract and timing views that the top was built
        and signed off with, written from its data sheet
 
 The constraints count every port budget from the mean clock arrival over
-the block's registers, which they take from the procedure
-``at_mean_arrival`` of the sign-off command's SDC library
-(``/opt/signoff/sdc.tcl``). A timer that reads them must load that library,
-or the calls must be replaced by the clock and reference pin that they
-return.
+the block's registers. The project's own constraints take the clock and a
+reference pin for it from the sign-off command's SDC library, which a timer
+outside this project does not have. The hand-off files carry that answer
+written out for the routed level instead (``-clock clk -reference_pin``
+on the register clock pin nearest the mean arrival), and read no other
+file. The register nearest the mean differs by corner, so each mode has a
+file for each corner, which is read with that corner's Liberty and SPEF.
+``make handoff-sdc-check`` reads every file in the router's timer with the
+set's netlist, Liberty and SPEF alone. In release 1.1 they loaded with no
+error or unmatched object, and their worst setup and hold slack came
+within 1.8 ps of sign-off's at the partition and 1.4 ps at the ECO top
+(runs/12). On release 1.0's top they came within 7.3 ps, where the router
+takes the late arrival at the reference pin for an output's hold check
+and sign-off the early one.
 
 
 Floorplan
@@ -660,7 +679,8 @@ The digitizer has no scan.
 Flat timing
 ===========
 
-Flat timing links the top's and the partition's final netlists with four
+Flat timing of release 1.1 links the ECO top's and the partition's final
+netlists with four
 partition instances, joins both levels' parasitics into one network per
 corner at the 708 partition pins, and times every mode with propagated
 clocks. It reads the libraries and parasitic corners that sign-off reads:
@@ -668,8 +688,8 @@ the flow platform's cell Liberty, and one extraction of each level's
 routed DEF with the capacitance scaled by 1.12 at slow and 0.88 at fast.
 The slow corner takes the cells and memories at 1.08 V and 125 C with the
 digitizer's slow view, and the fast corner the cells at 1.32 V and -40 C
-and the memories at 1.32 V and -55 C with its fast view (runs/10, flat
-timing summary).
+and the memories at 1.32 V and -55 C with its fast view (runs/12, flat
+timing summary). Release 1.0's figures are in runs/10.
 
 .. list-table::
    :header-rows: 1
@@ -683,50 +703,52 @@ timing summary).
      - Capture window, worst of I and Q (ns)
    * - ``func``
      - slow
-     - +0.089
+     - +0.199
      - 0
-     - +0.302
-     - setup +5.290, hold +1.043
+     - +0.308
+     - setup +5.295, hold +1.029
    * - ``func``
      - fast
-     - +2.328
+     - +2.323
      - 0
      - +0.055
-     - setup +5.015, hold +1.478
+     - setup +5.017, hold +1.474
    * - ``shift``
      - slow
-     - +22.228
+     - +22.220
      - 0
-     - +0.302
+     - +0.308
      - not timed
    * - ``shift``
      - fast
-     - +23.834
+     - +23.833
      - 0
      - +0.055
      - not timed
    * - ``capture``
      - slow
-     - +22.228
+     - +22.220
      - 0
-     - +0.302
+     - +0.308
      - not timed
    * - ``capture``
      - fast
-     - +23.834
+     - +23.833
      - 0
      - +0.055
      - not timed
 
-Hold TNS is 0 in every mode. The worst setup path at slow ends at the
-output port ``meas_data[62]``, against the budget counted from the mean
-clock arrival over every register of both levels, and the worst hold at
-fast is inside each partition, on a scan data pin of the context swap.
+Hold TNS is 0 in every mode. The worst setup path at slow ends at
+``meas_data[41]``, and the worst hold at fast is inside each partition, on a scan
+data pin of the context swap. The output ports' budgets count from the
+mean clock arrival over every register of both levels, and the ECO's
+repair keeps them (release 1.0's worst path, ``meas_data[62]``, reads
++0.443 ns).
 The partition's views agree with flat timing: timed through them, the top
 reads every partition pin's worst register-to-register path within
 0.021 ns of the flat figure at slow and 0.009 ns at fast, and the twenty
 worst flat paths of each corner read the same at their own level
-(``make view-check``, runs/10). Paths to and from the top's ports read up
+(``make view-check-eco``, runs/12). Paths to and from the top's ports read up
 to 0.31 ns more slack in the top's own sign-off, whose budgets count from
 the mean arrival over the top's own registers only. The digitizer's clock is held in ``shift`` and
 ``capture``, so the capture window is timed in ``func`` only. Each level's
@@ -746,18 +768,88 @@ own sign-off gives, at slow and fast respectively:
      - +0.053 ns
      - +2.780 ns
      - +0.053 ns
-   * - ``trk_top``
+   * - ``trk_top`` (release 1.0)
      - +0.195 ns
      - +0.093 ns
      - +22.206 ns
      - +0.093 ns
+   * - ``trk_top_eco1`` (release 1.1)
+     - +0.161 ns
+     - +0.093 ns
+     - +22.196 ns
+     - +0.093 ns
+
+
+Release 1.1
+===========
+
+Release 1.1 fixes three faults of release 1.0's top by an ECO on its
+routed database and gives the hand-off set stand-alone constraints
+(review findings E1 to E4 in the Chivilcoy-TRK design review). The
+partition is unchanged. An integrator of release 1.0 must avoid the cases
+in the table below, or take release 1.1.
+
+.. list-table:: Faults of release 1.0
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Finding
+     - Case at the ports in release 1.0
+     - Release 1.1
+   * - E1
+     - after a core reset, the last register write before it is applied
+       again in the first cycle, when it was to a gain register (KC1 to
+       SC_RATIO), a channel staging register or CODE_DATA_LO/HI, so that
+       register reads the written value instead of its reset value
+     - every register reads its reset value after a core reset
+   * - E2
+     - a start or stop of a channel in the one cycle in which the
+       measurement unit scans that channel is lost: the record is not
+       fresh, the old loop state is written over the new channel's and a
+       loop update for the old satellite follows the start. A start or
+       stop in the record's store writes leaves words written under a
+       fresh record
+     - the outcome of the interface specification (Requests that meet)
+       at every cycle
+   * - E3
+     - ``s_axi_awready`` and ``s_axi_wready`` stay high for two edges of
+       ``axi_clk`` after ``rst_n`` falls, so a write can be accepted in
+       the core's reset and is answered with SLVERR
+     - the ready signals fall with ``rst_n``
+   * - E4
+     - the hand-off constraints need the sign-off command's SDC library
+     - stand-alone constraints, one file a mode and corner
+
+The ECO's RTL and bench changes are patches in ``eco/trk_top_eco1``,
+applied by ``make eco-src`` to a copy of the released sources, so that
+``make`` still rebuilds release 1.0 unchanged. ``make eco`` synthesizes the
+patched top as the released top was synthesized, compares the two
+netlists endpoint by endpoint, and patches release 1.0's final top
+database: the 589 changed endpoints take their new fan-in cones, built
+from 1,614 new gates and 1,153 nets of the database that already compute
+the same function, the dead cones are swept, the new cells are placed
+with every other cell locked, and the changed nets are routed and
+repaired at both corners in all three modes. Pins, pin order, outline,
+the clock tree and the place of every other cell are those of release
+1.0 (sign-off's ``frozen`` check on the configuration
+``signoff/trk_top_eco1.toml``). The ECO adds one register,
+``u_ctrl.u_meas.kept``, which joins scan chain 4 behind
+``u_ctrl.u_meas.beat[0]``, so chain 4 has 2,102 flops, every chain 2,101
+to 2,103, and the block 16,819.
+
+The release 1.1 hand-off set of the top stands in
+``build/handoff/trk_top_eco1`` under the same file names as the top's set
+above (``trk_top.gds``, ``trk_top.lef``, ``trk_top_CORNER.lib``,
+``trk_top.v``, ``trk_top_CORNER.spef``, ``trk_top.MODE.CORNER.sdc`` and the
+digitizer's views). The module is still ``trk_top`` and its ports are
+unchanged, so it replaces release 1.0's set file for file.
 
 
 Open items
 ==========
 
-Both levels give SIGNOFF PASS with the locked limits compared (runs/10).
-These items stay open in ``signoff/pending``:
+Both levels and the ECO top give SIGNOFF PASS with the locked limits
+compared (runs/12). These items stay open in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -778,8 +870,17 @@ These items stay open in ``signoff/pending``:
        partition-level bench, 28 of 30 at a release, 18 of 20 in
        control). None changes a port in specified use.
    * - top mutants
-     - three survive (27 of 30 caught, 85% needed). None changes a port in
-       specified use.
+     - three survive (27 of 30 caught, 85% needed), the same three at the
+       released top and at the ECO top. None changes a port in specified
+       use.
+
+Release 1.0's final top, which the ECO keeps as it is, has 23 of the
+broadcast's and the dump link's band stages of ``u_part0`` up to 6.6 um
+west of the band over the partition's ports, where the repair after
+placement moved them. The floorplan check of the placed layout found them
+in the band, and flat timing covers their paths. The tests of E2 rest on
+three latencies of the RTL, of which only the handshake's is checked at
+the ports (runs/11).
 
 The digitizer's layout, its timing at the real block and its supply
 current are not checked here. Its GDS cell is empty, so the top's DRC and

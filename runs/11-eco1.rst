@@ -83,7 +83,7 @@ first comparison by structural hashing alone flagged 3,114 endpoints that
 the new synthesis had only reshaped. The exact comparison found 589
 changed endpoints at 584 registers and 3 output ports (E1 and E3 alone
 gave 386, the count that the equivalence checker gave between the two
-netlists). Their new cones need 1,619 gates, and 1,139 nets of the
+netlists). Their new cones need 1,614 gates, and 1,153 nets of the
 database are reused where they compute the same function. The patch adds
 one register, ``u_ctrl.u_meas.kept``.
 
@@ -103,9 +103,19 @@ counts an output's budget from the mean clock arrival over the registers
 of both levels, up to 0.31 ns later than the top's own mean, and the
 ECO's rerouted wires had added 0.11 ns to that path. The repair now adds
 0.31 ns to each output's delay in its own session, and the port reads
-+0.527 ns flat. The new register first went into chain 1, which made the
++0.443 ns flat. The new register first went into chain 1, which made the
 chains 726 to 728 flops long against the floorplan check's one flop of
-spread. It now joins a chain that is shortest at this level (chain 0).
+spread. It now joins a chain that is shortest at this level (chain 4 in
+the release run, behind ``u_ctrl.u_meas.beat[0]``). Clocked at first from
+its scan neighbour's leaf net, it read 258 ps of clock slew at the typical corner in
+sign-off (at most 150 ps), since the leaf's buffer stood far from it; it
+now takes the leaf net of the nearest register whose leaf has room.
+
+The figures of this record come from the release run's clean build
+(record 12). The working build had synthesized the patched top with the
+partition's timing views read in, unlike the released top, and its patch
+had 1,619 gates and 1,139 reused nets. The [frozen] table is written from
+the clean build.
 
 Changes against release 1.0's final top (sign-off's ``frozen`` figures):
 
@@ -116,19 +126,19 @@ Changes against release 1.0's final top (sign-off's ``frozen`` figures):
      - ECO
      - goal
    * - cells added
-     - 2,640
+     - 2,521
      - at most 2,900
    * - cells removed (swept)
-     - 1,841
+     - 1,835
      -
    * - start cells resized
-     - 96
+     - 26
      -
    * - start cells moved
-     - 98
+     - 37
      - at most 120
    * - nets rerouted
-     - 7,361
+     - 7,020
      - at most 8,000
 
 The goals were first set from the patch alone at 2,900, 40 and 6,500.
@@ -136,7 +146,7 @@ Sign-off counts as rerouted every net whose wires changed, including the
 neighbours that detailed routing ripped up (7,194 on the first layout
 against 5,360 nets with changed pins), and the output budgets of the
 repair freed more start cells on the stream's output paths (37 moved
-before, 98 after). The bounds on nets and moves were derived again with
+before, 98 after on the working build, 37 in the release run). The bounds on nets and moves were derived again with
 those two allowances before the release run. Pins, pin order, outline,
 the clock tree (but for the added register) and the place of every other
 start cell are those of release 1.0.
@@ -148,8 +158,8 @@ start cell are those of release 1.0.
 Timing
 ------
 
-The layout flow's own timing of the start and of the ECO (worst slack in
-ns, TNS 0 everywhere):
+The layout flow's own timing of the start and of the ECO on the release
+run's build (worst slack in ns, TNS 0 everywhere):
 
 .. list-table::
    :header-rows: 1
@@ -161,22 +171,22 @@ ns, TNS 0 everywhere):
      - hold, ECO
    * - func slow
      - +0.082
-     - +0.030
+     - +0.063
      - +0.277
-     - +0.306
+     - +0.283
    * - func fast
      - +2.144
-     - +2.141
+     - +2.134
      - +0.089
      - +0.089
    * - shift and capture, slow
      - +22.068
-     - +22.117
+     - +22.061
      - +0.277
-     - +0.306
+     - +0.283
    * - shift and capture, fast
      - +23.708
-     - +23.731
+     - +23.707
      - +0.089
      - +0.089
 
@@ -193,27 +203,27 @@ Flat timing across the partition and the top (``make flat-timing`` and
      - hold, ECO
    * - func slow
      - +0.089
-     - +0.144
+     - +0.199
      - +0.302
      - +0.308
    * - func fast
      - +2.328
-     - +2.329
+     - +2.323
      - +0.055
      - +0.055
    * - shift and capture, slow
      - +22.228
-     - +22.258
+     - +22.220
      - +0.302
      - +0.308
    * - shift and capture, fast
      - +23.834
-     - +23.850
+     - +23.833
      - +0.055
      - +0.055
 
-The capture window is unchanged (setup +5.018 ns and hold +1.032 ns at
-worst). The view check agrees as for release 1.0.
+The capture window is met by setup +5.017 ns and hold +1.029 ns at
+worst. The view check found the listed worst paths at their own level within 0.000 ns, and every partition pin within 0.021 ns at slow and 0.009 ns at fast.
 
 Not done or open
 ----------------

@@ -184,6 +184,56 @@ Runs
      -
      -
      -
+   * - 11
+     - ``618a8b3``
+     - ``trk_top_eco1``
+     - ECO of release 1.0's top, flow timing
+     - +0.063
+     - 0
+     - +0.089
+     -
+     - 0
+     - 611,739
+   * - 12
+     - ``618a8b3``
+     - ``trk_part``
+     - release 1.1, SIGNOFF PASS
+     - +0.248
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 313,022
+   * - 12
+     - ``618a8b3``
+     - ``trk_top``
+     - release 1.0's layout, SIGNOFF PASS
+     - +0.195
+     - 0
+     - +0.093
+     - 161
+     - 0
+     - 605,166
+   * - 12
+     - ``618a8b3``
+     - ``trk_top_eco1``
+     - release 1.1, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.093
+     -
+     - 0
+     - 611,739
+   * - 12
+     - ``618a8b3``
+     - both, flat
+     - release 1.1, flat timing
+     - +0.199
+     - 0
+     - +0.055
+     -
+     -
+     -
 
 Slack is at the slow corner in func mode, hold at the fast corner.
 Placement figures use ideal clocks and placement parasitics; sign-off

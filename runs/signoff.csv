@@ -29,3 +29,18 @@ trk_top,setup_slack_ns,0.194802
 trk_top,synth_cells,20314
 trk_top,timed_endpoints,45031
 trk_top,wire_length_um,2.89244e+06
+trk_top_eco1,bench_burst_cycles,587
+trk_top_eco1,bench_chunk_cycles,669
+trk_top_eco1,cell_area_um2,611739
+trk_top_eco1,core_area_um2,4.82237e+06
+trk_top_eco1,die_area_um2,4.87116e+06
+trk_top_eco1,excepted_endpoints,11322
+trk_top_eco1,exceptions,20
+trk_top_eco1,hold_slack_ns,0.092623
+trk_top_eco1,max_delays_ns,57.299
+trk_top_eco1,period_ns,7.299
+trk_top_eco1,power_mw,60.9455
+trk_top_eco1,setup_slack_ns,0.161292
+trk_top_eco1,synth_cells,20457
+trk_top_eco1,timed_endpoints,45039
+trk_top_eco1,wire_length_um,3.05315e+06
