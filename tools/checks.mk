@@ -105,3 +105,6 @@ check-scan-shift-fault: check-scan-shift
 	  grep -q '$(scan_fault_reason_$(fault))' $(CHECK_DIR)/scan_fault_$(fault)/$(scan_fault_log_$(fault)) || \
 	  { echo "the $(fault) fault failed for another reason than: $(scan_fault_reason_$(fault))"; exit 1; };)
 	@echo "the scan check failed on each faulty netlist, as it must"
+
+# $(call proof_differs,FOLDER): the equivalence job in FOLDER found its two sides different
+proof_differs = grep -q 'Verdict: NOT-EQUIVALENT' $(1)/eqcheck.log
