@@ -559,7 +559,7 @@ equivalence-eco-fault-level:
 	@folder=$$(realpath $(ECO_CHECK_DIR)/equivalence_fault); \
 	  ( $(call prove_equal,$$folder,$(ECO_START)/final.v) ); \
 	  test $$? -eq 1 || { echo "the proof did not find the released netlist different"; exit 1; }
-	@grep -q 'Verdict: NOT-EQUIVALENT' $(ECO_CHECK_DIR)/equivalence_fault/eqcheck.log
+	@$(call proof_differs,$(ECO_CHECK_DIR)/equivalence_fault)
 	@echo "the proof found the released netlist different from the patched RTL, as it must"
 
 # the reset and scan simulations of the top, on the patched RTL and on the ECO's final netlist
