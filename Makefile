@@ -450,12 +450,18 @@ ECO_DIR = build/eco1
 ECO_START = build/trk_top
 ECO_RESULTS = build/$(ECO_NAME)
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_DESIGN = designs/$(ECO_NAME).json
 
 .PHONY: eco-src
 
 eco-src: $(ECO_DIR)/src/applied
 
-$(ECO_DIR)/src/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*)
+eco_src_inputs = $(ECO_PATCHES) $(ECO_DESIGN) $(sort $(wildcard rtl/*.sv) $(wildcard tb/*))
+
+$(ECO_DIR)/src.sum: $(eco_src_inputs) FORCE
+	@$(call refresh_sum,$(eco_src_inputs),$(ECO_NAME))
+
+$(ECO_DIR)/src/applied: $(ECO_DIR)/src.sum
 	@rm -rf $(ECO_DIR)/src
 	@mkdir -p $(ECO_DIR)/src
 	@cp -r rtl tb $(ECO_DIR)/src/
@@ -470,11 +476,9 @@ $(ECO_DIR)/src/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*)
 	@echo "$(words $(ECO_PATCHES)) patches applied to a copy in $(ECO_DIR)/src"
 
 # the patched top, synthesized as the released one was
-ECO_DESIGN = designs/$(ECO_NAME).json
 ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN) 2>/dev/null)
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
-eco_synth_inputs = $(ECO_DIR)/src/applied $(ECO_DESIGN) $(SDC_FILE) tools/synth.tcl $(LIB_FILES) $(ADDITIONAL_LIBS) $(TECH_LEF) $(SC_LEF) \
-  $(ADDITIONAL_LEFS)
+eco_synth_inputs = $(ECO_RTL_FILES) $(SDC_FILE) tools/synth.tcl $(LIB_FILES) $(ADDITIONAL_LIBS) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 .PHONY: eco-synth eco-synth-level
 
@@ -483,8 +487,11 @@ eco-synth: eco-src
 
 eco-synth-level: $(ECO_SYNTH_DIR)/synth.v
 
+$(ECO_SYNTH_DIR)/synth.sum: $(eco_synth_inputs) FORCE
+	@$(call refresh_sum,$(eco_synth_inputs),$(SYNTH_VERSION) $(DESIGN_NAME) $(SYNTH_BLACKBOXES) $(RTL_INCLUDES) $(DONT_USE_CELLS))
+
 $(ECO_SYNTH_DIR)/synth.v: RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_SYNTH_DIR)/synth.v: $(eco_synth_inputs)
+$(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/synth.sum
 	@mkdir -p $(ECO_SYNTH_DIR)
 	@echo "synthesis of the patched $(DESIGN_NAME)"
 	@$(call synthesize,$(ECO_SYNTH_DIR)) || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
