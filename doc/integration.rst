@@ -63,7 +63,8 @@ revision of the kit's cells), from the router's own extraction of the same
 DEF, which the top's layout stages read and which the flat timing uses,
 so that the top timed through the partition's models agrees with flat
 timing. That extraction gives about 1.2% more capacitance at the partition
-and 2.0% more at the top than the set's SPEF.
+and 1.9% more at the ECO top (2.0% at release 1.0's top) than the set's
+SPEF.
 
 .. list-table:: ``build/handoff/trk_part``
    :header-rows: 1
@@ -746,11 +747,14 @@ repair keeps them (release 1.0's worst path, ``meas_data[62]``, reads
 +0.443 ns).
 The partition's views agree with flat timing: timed through them, the top
 reads every partition pin's worst register-to-register path within
-0.021 ns of the flat figure at slow and 0.009 ns at fast, and the twenty
-worst flat paths of each corner read the same at their own level
-(``make view-check-eco``, runs/12). Paths to and from the top's ports read up
-to 0.31 ns more slack in the top's own sign-off, whose budgets count from
-the mean arrival over the top's own registers only. The digitizer's clock is held in ``shift`` and
+0.021 ns of the flat figure at slow and 0.009 ns at fast, and each of the
+twenty worst flat paths of each corner that starts and ends on registers
+reads the same at its own level (``make view-check-eco``, runs/12).
+Paths to and from the top's ports differ, because their budgets count
+from the mean clock arrival over the top's own registers in the top's
+sign-off and over the registers of both levels in flat timing. The
+stream's outputs read 0.295 ns more slack at the top at slow and
+0.162 ns more at fast, and ``epoch_in`` reads 0.179 ns less at fast. The digitizer's clock is held in ``shift`` and
 ``capture``, so the capture window is timed in ``func`` only. Each level's
 own sign-off gives, at slow and fast respectively:
 
@@ -828,10 +832,12 @@ netlists endpoint by endpoint, and patches release 1.0's final top
 database: the 589 changed endpoints take their new fan-in cones, built
 from 1,614 new gates and 1,153 nets of the database that already compute
 the same function, the dead cones are swept, the new cells are placed
-with every other cell locked, and the changed nets are routed and
-repaired at both corners in all three modes. Pins, pin order, outline,
-the clock tree and the place of every other cell are those of release
-1.0 (sign-off's ``frozen`` check on the configuration
+with the start cells locked, and the changed nets are routed and
+repaired at both corners in all three modes. The repair may resize a
+start cell or move it to a legal site beside its old one (26 resized and
+37 moved). Pins, pin order, outline, the clock tree and the place of
+every other start cell are those of release 1.0 (sign-off's ``frozen``
+check on the configuration
 ``signoff/trk_top_eco1.toml``). The ECO adds one register,
 ``u_ctrl.u_meas.kept``, which joins scan chain 4 behind
 ``u_ctrl.u_meas.beat[0]``, so chain 4 has 2,102 flops, every chain 2,101

@@ -128,7 +128,7 @@ the floorplan checks of both levels (and the turned memory), the
 equivalence of the partition's placed netlist with the RTL (verdict
 EQUIVALENT), the four-state reset simulations (and the reset
 taken out of ``dump_valid``), the scan shift simulations of both final
-netlists (and a cut, a swapped and a tied scan data pin, and the lockup
+netlists (and a cut and a swapped scan data pin, a scan enable tied low, and the lockup
 latch taken out), flat timing in all three modes (and the top without
 ``u_part3``), the view check (and the fast view at the slow corner), the
 clock report (and a SPEF without one net), the model's 83 unit tests and

@@ -23,7 +23,12 @@ released top's, and whose patch therefore differed (1,619 new cells and
 1,139 reused nets against 1,614 and 1,153)::
 
     FAIL  frozen       4 of 6 items passed, 225 s
+            fail placement: 67 changes: _15720_ (was 456.48 604.8 MX, is 459.84 612.36 MX), ... and 62 more
             fail listed: 77 frozen.except names that match no change: _16182_, _18708_, _18801_, _18802_, _18806_ and 72 more
+
+Both failed items follow from the different patch: the clean build moved
+67 cells that the table did not list, and 77 of the cells that it did
+list were not changed.
 
 The run was stopped there and the ECO was completed in the same clone,
 brought forward to each fix in turn (its two levels' builds and sign-off
@@ -50,7 +55,13 @@ At ``618a8b3`` the ECO's part of ``make signoff`` ran whole in the clone:
 so it wrote the GDS, picture and hand-off set again), ``signoff run
 signoff/trk_top_eco1.toml --record -j 8`` (SIGNOFF PASS) and ``make
 own-checks-eco`` (exit 0), with ``signoff run --release`` on the ECO top
-beside the sign-off run.
+beside the sign-off run. An earlier ``make own-checks-eco``, started while
+that sign-off run was still going, failed only the hand-off constraint
+check and its planted fault, because they read sign-off's report, which
+did not exist yet::
+
+    FAIL build/signoff/trk_top_eco1/report.json is missing
+    FAIL trk_top_eco1 handoff-sdc-check-eco
 
 The first part of ``make signoff`` took about 70 minutes, from the clean
 clone to the ECO: both levels built, signed off and checked. The ECO's
@@ -164,7 +175,7 @@ failed, as in record 10, and so did each check of the ECO top
      - reset taken out of ``irq``
    * - scan shift, final netlists
      - 8 chains, every pattern out after exactly its chain's length
-     - a cut, a swapped and a tied scan data pin, the lockup latch taken
+     - a cut and a swapped scan data pin, a scan enable tied low, the lockup latch taken
        out
    * - flat timing
      - setup +0.199 ns (slow), hold +0.055 ns (fast), TNS 0
