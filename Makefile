@@ -478,6 +478,11 @@ $(ECO_DIR)/src/applied: $(ECO_DIR)/src.sum
 # the patched top, synthesized as the released one was
 ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN) 2>/dev/null)
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
+# The patched top reads the released top's views alone. A stage of the ECO, whose settings add the partition's and
+# the digitizer's views, passes them on to the synthesis it asks for, and they change its sum and its netlist, so
+# they are set whole here as for the released top's synthesis.
+$(ECO_SYNTH_DIR)/%: ADDITIONAL_LEFS = $(memory_lefs)
+$(ECO_SYNTH_DIR)/%: ADDITIONAL_LIBS = $(memory_libs)
 eco_synth_inputs = $(ECO_RTL_FILES) $(SDC_FILE) tools/synth.tcl $(LIB_FILES) $(ADDITIONAL_LIBS) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 .PHONY: eco-synth eco-synth-level
