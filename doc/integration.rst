@@ -329,8 +329,9 @@ from the mean clock arrival over the registers, and the least delay is
 
 Inputs are timed with an ``sg13g2_buf_4`` driver and outputs with 20 fF.
 Flat timing across both levels shows the top meeting every budget. The
-worst flat slack of any path through a partition port is listed below
-(runs/10, flat timing summary).
+worst flat slack of any path through a partition port with the ECO top
+is listed below (runs/13, flat timing summary). Release 1.0's figures are
+in runs/10.
 
 .. list-table::
    :header-rows: 1
@@ -344,40 +345,40 @@ worst flat slack of any path through a partition port is listed below
      - Out of, hold (ns)
    * - ``func``
      - slow
-     - +1.367
-     - +0.574
-     - +0.877
-     - +0.621
+     - +1.315
+     - +0.583
+     - +0.869
+     - +0.634
    * - ``func``
      - fast
      - +3.107
-     - +0.188
-     - +2.484
-     - +0.251
+     - +0.192
+     - +2.483
+     - +0.259
    * - ``shift``
      - slow
-     - +27.119
-     - +0.576
-     - +22.228
-     - +0.621
+     - +27.109
+     - +0.586
+     - +22.220
+     - +0.634
    * - ``shift``
      - fast
      - +28.726
-     - +0.189
-     - +23.834
-     - +0.251
+     - +0.194
+     - +23.833
+     - +0.259
    * - ``capture``
      - slow
-     - +27.119
-     - +0.576
-     - +22.228
-     - +0.621
+     - +27.109
+     - +0.586
+     - +22.220
+     - +0.634
    * - ``capture``
      - fast
      - +28.726
-     - +0.189
-     - +23.834
-     - +0.251
+     - +0.194
+     - +23.833
+     - +0.259
 
 
 Clocks
@@ -419,32 +420,33 @@ registers on ``clk``.
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Clock figure (runs/10)
+   * - Clock figure, ECO top (runs/13)
      - slow
      - fast
    * - ``clk``, mean register arrival, top sign-off (ns)
-     - 3.632
-     - 1.636
+     - 3.669
+     - 1.655
    * - ``axi_clk``, mean register arrival, top sign-off (ns)
-     - 3.693
-     - 1.594
+     - 3.701
+     - 1.597
    * - ``smp_clk``, mean register arrival, top sign-off (ns)
-     - 0.905
+     - 0.908
      - 0.379
    * - ``clk``, mean insertion over both levels, flat (ns)
-     - 3.316
-     - 1.476
+     - 3.334
+     - 1.485
    * - setup skew / hold skew over both levels, flat (ns)
-     - 0.666 / 0.353
-     - 0.401 / 0.113
+     - 0.670 / 0.356
+     - 0.402 / 0.114
    * - partition registers against the top's mean, flat (ns)
-     - -0.420 to -0.471
-     - -0.204 to -0.234
+     - -0.444 to -0.494
+     - -0.217 to -0.247
    * - memories ahead of the registers around them, flat (ns)
-     - 0.455 to 0.987
-     - 0.156 to 0.416
+     - 0.433 to 0.995
+     - 0.142 to 0.420
 
-The flat figures are from the clock report on both routed levels.
+The flat figures are from the clock report on both routed levels
+(``make clock-report-eco``). Release 1.0's figures are in runs/10.
 
 
 Resets and start-up
@@ -517,7 +519,7 @@ The capture window is timed in the flat timing against the digitizer's
 views, whose window of 2.0 to 6.5 ns is the same at every corner. The
 constraints widen it by 10% each way (1.8 to 7.15 ns). The figures are
 estimates until the analog block's own views replace the team's
-(runs/10, flat timing summary).
+(runs/13, flat timing summary of the ECO top).
 
 .. list-table::
    :header-rows: 1
@@ -529,15 +531,15 @@ estimates until the analog block's own views replace the team's
      - Setup, fast (ns)
      - Hold, fast (ns)
    * - I, captured on the falling edge
-     - +5.337
-     - +1.043
-     - +5.039
-     - +1.478
+     - +5.349
+     - +1.029
+     - +5.043
+     - +1.474
    * - Q, captured on the rising edge
-     - +5.290
-     - +1.110
-     - +5.015
-     - +1.509
+     - +5.295
+     - +1.104
+     - +5.017
+     - +1.507
 
 
 Power
@@ -573,18 +575,19 @@ AVDD and AVSS are held to 2%. The digitizer draws 8 mA DC at 1.2 V
 figure rests on the stated current and is an estimate.
 
 Power on the testbench's sustained workload at the typical corner is
-9.758 mW for one partition and 60.90 mW for the block, which counts each
-partition with its own 9.758 mW and the digitizer with its stated 9.6 mW.
-The activity comes from a simulation without cell delays, so glitch power
-is left out. All figures in this section come from the sign-off reports
-(runs/10).
+9.758 mW for one partition and 60.95 mW for the ECO top, which counts
+each partition with its own 9.758 mW and the digitizer with its stated
+9.6 mW (60.90 mW for release 1.0's top). The activity comes from a
+simulation without cell delays, so glitch power is left out. All figures
+in this section come from the sign-off reports of the partition and the
+ECO top (runs/13).
 
 
 Scan
 ====
 
-Each level is full scan. The scan shift check (``make check-scan-shift``,
-runs/10) traces every chain of the final netlists from ``scan_in`` to
+Each level is full scan. The scan shift check (``make check-scan-shift-eco``,
+runs/13) traces every chain of the final netlists from ``scan_in`` to
 ``scan_out``, through the partition's chains, and its simulation of the
 same netlists gave the same lengths, each pattern leaving after exactly
 as many clocks as the chain has flops.
@@ -621,8 +624,8 @@ as many clocks as the chain has flops.
    * - 4
      - ``u_part2`` chain 0
      - 1,375
-     - 726
-     - 2,101
+     - 727
+     - 2,102
    * - 5
      - ``u_part2`` chain 1
      - 1,376
@@ -640,7 +643,9 @@ as many clocks as the chain has flops.
      - 2,103
 
 The partition has two chains of 1,375 and 1,376 flops (2,751 in all), and
-the block 16,818 scan flops, every one on a chain. Chain ``2k + j``
+the ECO top 16,819 scan flops, every one on a chain. The ECO's register
+``u_ctrl.u_meas.kept`` joins chain 4 behind ``u_ctrl.u_meas.beat[0]``
+(release 1.0 has 726 top flops in chain 4 and 16,818 in all). Chain ``2k + j``
 enters at ``scan_in[2k + j]``, runs through chain ``j`` of partition ``k``
 and then through a slice of the top's own flops to ``scan_out[2k + j]``.
 In chain 1 the lockup latch ``scan_lockup_1`` (``sg13g2_dllrq_1``, open
