@@ -234,6 +234,46 @@ Runs
      -
      -
      -
+   * - 13
+     - ``9b79eec``
+     - ``trk_part``
+     - release 1.1 in one pass, SIGNOFF PASS
+     - +0.248
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 313,022
+   * - 13
+     - ``9b79eec``
+     - ``trk_top``
+     - release 1.0's layout, SIGNOFF PASS
+     - +0.195
+     - 0
+     - +0.093
+     - 161
+     - 0
+     - 605,166
+   * - 13
+     - ``9b79eec``
+     - ``trk_top_eco1``
+     - release 1.1 in one pass, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.093
+     -
+     - 0
+     - 611,739
+   * - 13
+     - ``9b79eec``
+     - both, flat
+     - release 1.1 in one pass, flat timing
+     - +0.199
+     - 0
+     - +0.055
+     -
+     -
+     -
 
 Slack is at the slow corner in func mode, hold at the fast corner.
 Placement figures use ideal clocks and placement parasitics; sign-off
