@@ -10,9 +10,13 @@ LAYOUT_VERSION := $(shell $(LAYOUT) --version 2>/dev/null | head -1)
 # --no-guess stops a stage at anything dropped or guessed, such as a constraint that matches nothing
 LAYOUT_FLAGS = -threads $(NUM_CORES) -no_splash -exit --no-guess
 
+# a level may add its own lines to the synthesis script, and free cells for synthesis alone
+SYNTH_HOOK ?=
+SYNTH_DONT_USE_CELLS ?= $(DONT_USE_CELLS)
+
 # $(call synthesize,FOLDER)
-synthesize = SYNTH_TOP=$(DESIGN_NAME) SYNTH_OUT=$(1) SYNTH_THREADS=$(SYNTH_THREADS) \
-  SYNTH_LIBS='$(LIB_FILES)' SYNTH_MACRO_LIBS='$(ADDITIONAL_LIBS)' SYNTH_DONT_USE='$(DONT_USE_CELLS)' \
+synthesize = SYNTH_TOP=$(DESIGN_NAME) SYNTH_OUT=$(1) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_HOOK='$(SYNTH_HOOK)' \
+  SYNTH_LIBS='$(LIB_FILES)' SYNTH_MACRO_LIBS='$(ADDITIONAL_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE_CELLS)' \
   SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_CELL_LEFS='$(SC_LEF) $(ADDITIONAL_LEFS)' \
   SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES)' SYNTH_INCLUDES='$(RTL_INCLUDES)' SYNTH_FILES='$(RTL_FILES)' \
   SYNTH_SDC='$(SDC_FILE)' SYNTH_SDC_HELPERS='$(SYNTH_SDC_HELPERS)' $(SYNTH) tools/synth.tcl > $(1)/synth.log 2>&1

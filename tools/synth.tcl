@@ -34,6 +34,11 @@ set_tie_cells -low {sg13g2_tielo L_LO} -high {sg13g2_tiehi L_HI} -per_port
 # the constraints source the sign-off helper for their port budgets
 read_sdc -read_dir $::env(SYNTH_SDC_HELPERS) $::env(SYNTH_SDC)
 
+# a level's own additions, such as clock gating
+if {$::env(SYNTH_HOOK) ne ""} {
+  source $::env(SYNTH_HOOK)
+}
+
 synthesize -stages $out/stages
 
 report_results > $out/results.rpt
