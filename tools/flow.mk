@@ -46,8 +46,8 @@ layout_allow_8_global_route = $(backend_allow)
 # enclosures, metal density, which fill and the kit's deck judge, and current density.
 # The antenna check names the input pins whose LEF gives no gate area (ANT-9312): at the top the digitizer's
 # enable, which has a diode beside it from global routing, its analog inputs, and each partition's bcast_gap,
-# which nothing reads.
-route_allow = $(backend_allow),DRT-9890,ANT-9312:afe_digitizer/adc_en
+# which nothing reads. The message names the first of the seven, which differs between layouts.
+route_allow = $(backend_allow),DRT-9890,ANT-9312:afe_digitizer/adc_en,ANT-9312:afe_digitizer/rf_in_n
 layout_allow_9_route = $(route_allow)
 layout_allow_10_route_repair = $(route_allow)
 layout_allow_11_finish = $(route_allow)
