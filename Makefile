@@ -8,6 +8,13 @@ export CLOCK_ALIGNMENTS =
 export ANTENNA_GUARDED_BLOCKS =
 export EXTRACTION_CAP_SCALES =
 export CTS_CLUSTER_DIAMETER =
+export CTS_SINK_BUFFER =
+export CTS_BUFFERS =
+export CTS_ROOT_BUFFER =
+export CTS_MAX_SLEW =
+export CLOCK_ARRIVALS =
+export MEMORY_TAP_ROOT =
+export ROUTE_REPAIR_ROUNDS = 1
 export CAPTURE_CELLS =
 export RESET_WIRE_PORTS =
 
@@ -16,6 +23,10 @@ include tools/checks.mk
 include tools/handoff.mk
 include flow/platform.mk
 include flow/$(LEVEL)/config.mk
+
+# a level's build folder and design file, which a new layout of a released level names for itself
+BUILD_NAME ?= $(DESIGN_NAME)
+DESIGN_JSON ?= designs/$(DESIGN_NAME).json
 
 .DELETE_ON_ERROR:
 .PHONY: ci synth-part synth-top place-part check-floorplan check-floorplan-fault equivalence-part \
@@ -73,14 +84,14 @@ comma = ,
 space = $(subst x, ,x)
 
 # sources and constraints of the level
-json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' designs/$(DESIGN_NAME).json $(1) 2>/dev/null)
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1) 2>/dev/null)
 RTL_FILES = $(call json_list,files)
 RTL_INCLUDES = $(call json_list,inc)
 export SDC_FILE = constraints/$(DESIGN_NAME).func.sdc
 
-SYNTH_DIR = build/synth/$(DESIGN_NAME)
+SYNTH_DIR = build/synth/$(BUILD_NAME)
 export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/synth.v
-export RESULTS_DIR = build/$(DESIGN_NAME)
+export RESULTS_DIR = build/$(BUILD_NAME)
 export REPORTS_DIR = $(RESULTS_DIR)/reports
 LOG_DIR = $(RESULTS_DIR)/logs
 
@@ -90,12 +101,12 @@ refresh_sum = mkdir -p $(@D) && { echo '$(2)'; sha256sum $(1); } | sha256sum > $
   { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
 # synthesis
-synth_inputs = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(LIB_FILES) $(ADDITIONAL_LIBS) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+synth_inputs = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(SYNTH_HOOK) $(LIB_FILES) $(ADDITIONAL_LIBS) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 synth: $(SYNTH_NETLIST_FILES)
 
 $(SYNTH_DIR)/synth.sum: $(synth_inputs) FORCE
-	@$(call refresh_sum,$(synth_inputs),$(SYNTH_VERSION) $(DESIGN_NAME) $(SYNTH_BLACKBOXES) $(RTL_INCLUDES) $(DONT_USE_CELLS))
+	@$(call refresh_sum,$(synth_inputs),$(SYNTH_VERSION) $(DESIGN_NAME) $(SYNTH_BLACKBOXES) $(RTL_INCLUDES) $(SYNTH_DONT_USE_CELLS))
 
 $(SYNTH_NETLIST_FILES): $(SYNTH_DIR)/synth.sum
 	@echo "synthesis of $(DESIGN_NAME)"
@@ -161,7 +172,7 @@ check-fault: $(RESULTS_DIR)/6_stitch.odb
 	@grep -E '^FAIL orientation' $(LOG_DIR)/check_floorplan_fault.log
 
 # the last netlist of the flow against the RTL
-EQUIVALENCE_DIR = $(abspath $(realpath $(dir $(RESULTS_DIR)))/$(DESIGN_NAME))/equivalence
+EQUIVALENCE_DIR = $(abspath $(realpath $(dir $(RESULTS_DIR)))/$(BUILD_NAME))/equivalence
 
 equivalence: $(RESULTS_DIR)/6_stitch.odb
 	@echo "equivalence of $(RESULTS_DIR)/6_stitch.v with the RTL"
@@ -178,8 +189,8 @@ export LAYER_RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 backend_inputs = flow/scenes.tcl tools/flow.mk $(mode_constraints) $(FAST_LIB_FILES) $(LAYER_RC_FILE)
 
 7_cts_scripts = flow/cts.tcl $(backend_inputs)
-7_cts_settings = TIMING_MODES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_BRANCH_BUFFER CLOCK_BRANCH_SIZES EARLY_CLOCK_PINS \
-  MEMORY_CLOCK_ADVANCE CLOCK_ALIGNMENTS MACRO_PLACE_HALO DESIGN_REPAIR_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_UNCERTAINTY \
+7_cts_settings = TIMING_MODES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_SINK_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW CLOCK_BRANCH_BUFFER CLOCK_BRANCH_SIZES EARLY_CLOCK_PINS \
+  MEMORY_CLOCK_ADVANCE MEMORY_TAP_ROOT CLOCK_ARRIVALS CLOCK_ALIGNMENTS MACRO_PLACE_HALO DESIGN_REPAIR_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_UNCERTAINTY \
   HOLD_DELAY_CELLS
 
 $(eval $(call layout_stage,7_cts,$(RESULTS_DIR)/6_stitch.odb))
@@ -205,7 +216,7 @@ route: $(RESULTS_DIR)/9_route.odb
 
 10_route_repair_scripts = flow/route_repair.tcl $(backend_inputs) $(RCX_RULES)
 10_route_repair_settings = TIMING_MODES EARLY_CLOCK_PINS DESIGN_REPAIR_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
-  MEMORY_HOLD_UNCERTAINTY HOLD_DELAY_CELLS EXTRACTION_CAP_SCALES RESET_WIRE_PORTS
+  MEMORY_HOLD_UNCERTAINTY HOLD_DELAY_CELLS EXTRACTION_CAP_SCALES RESET_WIRE_PORTS ROUTE_REPAIR_ROUNDS
 
 $(eval $(call layout_stage,10_route_repair,$(RESULTS_DIR)/9_route.odb))
 
@@ -266,7 +277,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/final.def flow/views.tcl flow/
 
 # the hand-off set of the level: layout, abstract, timing and parasitics at each corner, netlist and constraints,
 # with the views of the blocks that the level was built with and that no other level's set holds
-HANDOFF_DIR = build/handoff/$(DESIGN_NAME)
+HANDOFF_DIR = build/handoff/$(BUILD_NAME)
 
 # parasitics of the hand-off set, extracted from the routed DEF as sign-off extracts it
 # The views keep the router's own extraction, which the top's stages read. Carried in the hand-off set, it
@@ -767,3 +778,81 @@ $(ECO_RESULTS)/eco_cells.png: $(ECO_REPORTS)/eco.rpt scripts/eco/eco_picture.py
 eco-frozen-table:
 	python3 scripts/eco/frozen_except.py --start $(ECO_START)/final.def --final $(ECO_RESULTS)/final.def --skip sg13g2_fill_ \
 	  --out signoff/$(ECO_NAME).frozen.toml
+
+# release 1.2: new layouts of both levels at release 1.1's function, drawing less power
+# The released levels keep their own settings and layouts. The new ones, trk_part_lp and trk_top_lp, have
+# build folders of their own, and the top places four copies of the new partition.
+LP_PART = trk_part_lp
+LP_TOP = trk_top_lp
+LP_CHECK_DIR = build/checks
+lp_flat_dir = $(LP_CHECK_DIR)/$(LP_TOP)/flat
+
+.PHONY: lp lp-signoff own-checks-lp
+
+lp: eco-src
+	$(MAKE) LEVEL=$(LP_PART) handoff-level
+	$(MAKE) LEVEL=$(LP_TOP) handoff-level
+
+# project checks of the new levels, with the released levels' scripts and faults
+lp_part_scan = $(MAKE) --no-print-directory LEVEL=trk_part CHECK_DIR=$(LP_CHECK_DIR)/$(LP_PART) SCAN_NETLIST=build/$(LP_PART)/final.v
+lp_top_scan = $(MAKE) --no-print-directory LEVEL=trk_top CHECK_DIR=$(LP_CHECK_DIR)/$(LP_TOP) SCAN_NETLIST=build/$(LP_TOP)/final.v \
+  SCAN_PART_NETLIST=build/$(LP_PART)/final.v
+lp_top_reset = $(MAKE) --no-print-directory LEVEL=trk_top CHECK_DIR=$(LP_CHECK_DIR)/$(LP_TOP) 'check_rtl=$(eco_check_rtl)' \
+  reset_fault_file_trk_top=$(ECO_DIR)/src/rtl/reg_file.sv
+LP_FLAT_ARGS = --part-netlist build/$(LP_PART)/final.v --part-def build/$(LP_PART)/final.def \
+  --part-lef build/$(LP_PART)/views/trk_part.lef --top-netlist build/$(LP_TOP)/final.v --top-def build/$(LP_TOP)/final.def \
+  --top-config flow/$(LP_TOP)/config.mk $(TIMING_ARGS)
+LP_VIEW_CHECK_ARGS = --part-netlist build/$(LP_PART)/final.v --top-netlist build/$(LP_TOP)/final.v \
+  --views build/$(LP_PART)/views --timing-program $(TIMING_PROGRAM) --threads $(NUM_CORES)
+
+.PHONY: check-scan-shift-lp check-reset-x-lp flat-timing-lp flat-timing-lp-fault view-check-lp view-check-lp-fault \
+  clock-report-lp clock-report-lp-fault
+
+check-scan-shift-lp:
+	@$(lp_part_scan) check-scan-shift-fault
+	@$(lp_top_scan) check-scan-shift-fault
+
+check-reset-x-lp: eco-src
+	@$(MAKE) --no-print-directory LEVEL=trk_part CHECK_DIR=$(LP_CHECK_DIR)/$(LP_PART) check-reset-x check-reset-x-fault
+	@$(lp_top_reset) check-reset-x check-reset-x-fault
+
+flat-timing-lp:
+	python3 scripts/flat_timing/flat_timing.py $(LP_FLAT_ARGS) --out $(lp_flat_dir)
+
+# a copy of the new top's netlist without u_part3 must stop the flat timing
+flat-timing-lp-fault:
+	@mkdir -p $(lp_flat_dir)/faults
+	@awk '/^ trk_part u_part3 / {skip = 1} !skip {print} skip && /\);$$/ {skip = 0}' build/$(LP_TOP)/final.v > $(lp_flat_dir)/faults/no_part3.v
+	@! python3 scripts/flat_timing/flat_timing.py $(LP_FLAT_ARGS) --top-netlist $(lp_flat_dir)/faults/no_part3.v --modes func \
+	  --out $(lp_flat_dir)/faults/no_part3 > /dev/null
+	@grep -q 'no instance u_part3' $(lp_flat_dir)/faults/no_part3/summary.txt
+	@echo "the flat timing failed on the new top's netlist without u_part3, as it must"
+
+view-check-lp:
+	python3 scripts/view_check/view_check.py $(LP_VIEW_CHECK_ARGS) --flat $(lp_flat_dir)
+
+view-check-lp-fault:
+	@! python3 scripts/view_check/view_check.py $(LP_VIEW_CHECK_ARGS) --flat $(lp_flat_dir) --view-corner slow=fast \
+	  --out $(lp_flat_dir)/views_fault > /dev/null
+	@grep -q '^FAIL slow setup at u_part' $(lp_flat_dir)/views_fault/summary.txt
+	@echo "the view check failed with the fast view at the slow corner, as it must"
+
+# the new top's register arrival against release 1.1's, measured alike on both
+lp_arrival_reference = $(eco_flat_dir)/clock/arrivals.json
+
+$(lp_arrival_reference):
+	$(MAKE) clock-report-eco
+
+clock-report-lp: $(lp_arrival_reference)
+	python3 scripts/clock_report/clock_report.py $(LP_FLAT_ARGS) --part-views build/$(LP_PART)/views \
+	  --arrival-reference $(lp_arrival_reference) --out $(lp_flat_dir)/clock
+
+# a reference whose clk arrival at slow is 60 ps later must fail the arrival check
+clock-report-lp-fault: $(lp_arrival_reference)
+	@mkdir -p $(lp_flat_dir)/faults
+	@python3 -c 'import json, sys; figures = json.load(open(sys.argv[1])); figures["slow"]["clk"] += 0.060; \
+	  json.dump(figures, open(sys.argv[2], "w"))' $(lp_arrival_reference) $(lp_flat_dir)/faults/arrivals_shifted.json
+	@! python3 scripts/clock_report/clock_report.py $(LP_FLAT_ARGS) --part-views build/$(LP_PART)/views \
+	  --arrival-reference $(lp_flat_dir)/faults/arrivals_shifted.json --out $(lp_flat_dir)/faults/clock_shifted > /dev/null
+	@grep -q '^FAIL arrival of clk at slow' $(lp_flat_dir)/faults/clock_shifted/clock_report.txt
+	@echo "the clock report failed on a reference arrival moved by 60 ps, as it must"

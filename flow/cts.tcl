@@ -43,6 +43,20 @@ set cluster_options [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
 if {$::env(CTS_CLUSTER_DIAMETER) ne ""} {
   lappend cluster_options -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 }
+
+# a level may name the cells of its tree, smaller than the tree builder's own choice, to draw less power
+if {$::env(CTS_SINK_BUFFER) ne ""} {
+  lappend cluster_options -sink_clustering_buffer $::env(CTS_SINK_BUFFER)
+}
+if {$::env(CTS_BUFFERS) ne ""} {
+  lappend cluster_options -buf_list $::env(CTS_BUFFERS)
+}
+if {$::env(CTS_ROOT_BUFFER) ne ""} {
+  lappend cluster_options -root_buf $::env(CTS_ROOT_BUFFER)
+}
+if {$::env(CTS_MAX_SLEW) ne ""} {
+  lappend cluster_options -max_slew $::env(CTS_MAX_SLEW)
+}
 clock_tree_synthesis {*}$cluster_options -max_skew $::env(CTS_MAX_SKEW)
 report_cts -out_file $::env(REPORTS_DIR)/$::env(STAGE).tree.rpt
 
@@ -265,7 +279,13 @@ if {$worst > $most_advance} {
   }
 
   set best ""
-  foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 11] {
+  set candidates [lrange [lsort -integer -index 1 $candidates] 0 11]
+  # a level may let the root compete, where the registers' mean lies only just past the window from it and
+  # the memories' own buffers can take up the rest
+  if {$::env(MEMORY_TAP_ROOT) ne ""} {
+    lappend candidates [list $trunk_root 0]
+  }
+  foreach candidate $candidates {
     lassign $candidate net distance
     $trunk_input connect $net
     estimate_parasitics -placement
@@ -302,6 +322,43 @@ foreach early $early_pins {
   if {$advance < $least_advance || $advance > $most_advance} {
     error [format "%s is clocked %.3f ns ahead of the registers, outside %s ns" $name $advance $::env(MEMORY_CLOCK_ADVANCE)]
   }
+}
+
+# a clock whose registers must keep an earlier layout's mean arrival, as the chip's tree is balanced to it
+# Buffers go between its port and its tree until the mean meets the target at the slow corner, the last of
+# them sized to come nearest it. Everything behind the port moves alike, the blocks and memories too.
+foreach pair $::env(CLOCK_ARRIVALS) {
+  lassign [split $pair :] clock target
+  set net [[$block findBTerm $clock] getNet]
+  set chain 0
+  while {[set gap [expr {$target - [mean_clock_arrival $clock $slow_scene]}]] > 0} {
+    if {$chain == 20} {
+      error [format "%s is still %.3f ns ahead of %.3f ns after %d buffers" $clock $gap $target $chain]
+    }
+    set buffer [insert_buffer -buffer_cell $::env(CLOCK_BRANCH_BUFFER) -net [get_nets [$net getName]] \
+      -buffer_name ${clock}_arrival -net_name ${clock}_arrival]
+    estimate_parasitics -placement
+    incr chain
+    lappend branch_buffers $buffer
+    if {[mean_clock_arrival $clock $slow_scene] > $target} {
+      set inst [$block findInst [get_full_name $buffer]]
+      set best ""
+      foreach size $::env(CLOCK_BRANCH_SIZES) {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set remaining [expr {abs($target - [mean_clock_arrival $clock $slow_scene])}]
+        if {$best eq "" || $remaining < $best_remaining} {
+          set best $size
+          set best_remaining $remaining
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      estimate_parasitics -placement
+      break
+    }
+  }
+  puts [format "%s: %d buffers after its port, registers %.3f ns from the target %.3f ns at %s" \
+    $clock $chain [expr {[mean_clock_arrival $clock $slow_scene] - $target}] $target $slow_scene]
 }
 
 # clocks aligned with another clock's registers

@@ -49,3 +49,24 @@ save_stage
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$::env(STAGE).spef
+
+# further rounds where a net is still over its slew or load limit once routed
+# A buffer that repair puts in a gap beside a memory can be routed round it, so that its own net comes out
+# long again. A level may ask for another round, which splits such a net once more.
+for {set round 2} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
+  read_parasitics $::env(RESULTS_DIR)/$::env(STAGE).spef
+  set violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "round $round: $violators slew and load limits missed on extracted wires"
+  if {!$violators} {
+    break
+  }
+  global_route -start_incremental
+  repair_design_all_nets
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(STAGE).drc.rpt -verbose 1
+  check_routing
+  save_stage
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$::env(STAGE).spef
+}

@@ -47,6 +47,28 @@ foreach inst [$block getInsts] {
 }
 puts "replaced $replaced flops by their scan twins"
 
+# clock gates that synthesis added hold their test enable low, so that a closed gate would stop the shift
+# clock: each is joined to scan_en as the RTL's own gates are, and a tie cell left without loads goes
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match {clockgate$*} [$inst getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set tied [$test_enable getNet]
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr joined
+  if {$tied ne "NULL" && [llength [$tied getITerms]] == 1} {
+    set tie [[lindex [$tied getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tied
+  }
+}
+if {$joined} {
+  puts "joined the test enables of $joined clock gates to scan_en"
+}
+
 read_sdc $::env(SDC_FILE)
 
 # a register without a scan twin (a latch, or a flop missing from the map) would stay out of the chains

@@ -1,0 +1,20 @@
+# release 1.2's layout of the partition: the released netlist, floorplan and pins, with a tree and repairs that draw less
+include flow/trk_part/config.mk
+
+BUILD_NAME = trk_part_lp
+
+# clock tree
+# Leaves of eight registers need no more than a buf_2, where the tree builder picked buf_4 and buf_8
+# for most of them. The branches keep cells up to buf_8.
+export CTS_SINK_BUFFER = sg13g2_buf_2
+export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+
+# Edges at the registers may take up to 200 ps at the slow corner, about 130 ps at the typical one where the
+# limit is 150, so that a buf_2 drives a full leaf. The registers' mean then lies 0.80 ns behind the root, just
+# past the memories' window, so the root competes as the memory branch's tap.
+export CTS_MAX_SLEW = 0.2
+export MEMORY_TAP_ROOT = 1
+
+# repair on extracted wires
+# a second round where a net is still over its limits once routed
+export ROUTE_REPAIR_ROUNDS = 2
