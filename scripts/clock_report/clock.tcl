@@ -56,6 +56,15 @@ foreach pin $memories {
   figure memory [get_full_name $pin] [arrival $pin]
 }
 
+# registers of axi_clk, whose arrival the chip balances to as well
+if {[llength [get_clocks -quiet axi_clk]]} {
+  foreach pin [all_registers -rise_clock [get_clocks axi_clk] -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $::env(CLOCK_BLOCKS)} {
+      figure axi_register [get_full_name $pin] [arrival $pin]
+    }
+  }
+}
+
 # each block's clock pin, and where its own tree starts
 foreach instance $::env(CLOCK_INSTANCES) {
   set pin [get_pins $instance/clk]

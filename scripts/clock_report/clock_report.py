@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import json
 import os
 import re
 import statistics
@@ -74,11 +75,14 @@ def session(level, corner, settings, options):
     strays = flat_timing.spef_strays(log)
     if strays:
         raise Failure(f"{level} at {corner}: {len(strays)} SPEF lines name what the netlist lacks, first: {strays[0]}")
-    result = {"registers": {}, "memories": {}, "pins": {}, "entries": {}, "skew": {}, "seconds": seconds}
+    result = {"registers": {}, "axi_registers": {}, "memories": {}, "pins": {}, "entries": {}, "skew": {},
+              "seconds": seconds}
     for line in figures.read_text().splitlines():
         words = line.split()
         if words[0] == "register":
             result["registers"][words[1]] = float(words[2])
+        elif words[0] == "axi_register":
+            result["axi_registers"][words[1]] = float(words[2])
         elif words[0] == "memory":
             result["memories"][words[1]] = float(words[2])
         elif words[0] == "block_pin":
@@ -125,6 +129,9 @@ def main():
     parser = argparse.ArgumentParser(description="clock insertion delay, skew and memory advance of clk at both levels")
     flat_timing.add_arguments(parser, "build/flat/clock")
     parser.add_argument("--part-views", default="build/trk_part/views")
+    parser.add_argument("--arrival-reference", help="arrivals.json of an earlier report, whose top register means "
+                        "this top must keep")
+    parser.add_argument("--arrival-limit", type=float, default=0.05, help="largest difference of a mean in ns")
     options = parser.parse_args()
     os.chdir(ROOT)
     started = time.time()
@@ -218,6 +225,36 @@ def main():
         register_table(top, lines)
         lines.append("")
         memory_table(top, lines)
+        lines.append("")
+        arrivals = {}
+        for corner in CORNERS:
+            arrivals[corner] = {"clk": statistics.fmean(top[corner]["registers"].values())}
+            if top[corner]["axi_registers"]:
+                arrivals[corner]["axi_clk"] = statistics.fmean(top[corner]["axi_registers"].values())
+        (out / "arrivals.json").write_text(json.dumps(arrivals, indent=1, sort_keys=True) + "\n")
+        lines.append(f"{'clock':<10}{'corner':<8}{'mean register arrival':>23}")
+        for corner, means in arrivals.items():
+            for clock, mean in means.items():
+                lines.append(f"{clock:<10}{corner:<8}{mean:>23.3f}")
+        if options.arrival_reference:
+            lines.append("")
+            lines.append(f"against {options.arrival_reference}, within {options.arrival_limit:.3f} ns")
+            try:
+                reference = json.loads(Path(options.arrival_reference).read_text())
+            except (OSError, ValueError) as error:
+                reference = {}
+                problems.append(f"arrival reference not read: {error}")
+            for corner in CORNERS:
+                for clock in ("clk", "axi_clk"):
+                    if clock not in reference.get(corner, {}) or clock not in arrivals[corner]:
+                        problems.append(f"arrival of {clock} at {corner}: missing here or in the reference")
+                        continue
+                    difference = arrivals[corner][clock] - reference[corner][clock]
+                    lines.append(f"{clock:<10}{corner:<8}{arrivals[corner][clock]:>9.3f} against "
+                                 f"{reference[corner][clock]:.3f}, {difference:+.3f} ns")
+                    if abs(difference) > options.arrival_limit:
+                        problems.append(f"arrival of {clock} at {corner}: {arrivals[corner][clock]:.3f} ns, "
+                                        f"{difference:+.3f} from {reference[corner][clock]:.3f}")
         lines.append("")
         lines.append("the view's latency is the midpoint of its min and max clock tree path at the pin's slew")
         lines.append(f"{'partition':<10}{'corner':<8}{'pin arrival':>13}{'pin slew':>10}{'view latency':>14}"
