@@ -14,8 +14,10 @@ A fourth review, of the floorplan as first fixed at RTL freeze, gave F1 to
 F5. A reading of the RTL at hand-off gave H1. A functional reading of
 release 1.0's RTL against the interface specification, with short
 simulations at the top's ports, gave E1 to E4. E1 to E3 are fixed in
-release 1.1 by an ECO of the top, and E4 in its hand-off set. No
-requirement was eased. Runs named ``+test=`` are runs of the top-level
+release 1.1 by an ECO of the top, and E4 in its hand-off set. The plan of
+release 1.2, power recovery at release 1.1's function, gave P1 to P3 in its
+own review, and a fresh reviewer given only the requirements and the
+plan's power section gave P4 to P20. No requirement was eased. Runs named ``+test=`` are runs of the top-level
 testbench, in release 1.1 with the ECO's patches applied.
 
 .. list-table::
@@ -424,3 +426,170 @@ testbench, in release 1.1 with the ECO's patches applied.
      - ``make handoff-sdc-check``: the hand-off constraints read with the
        hand-off netlist, Liberty and SPEF of each level in each mode at
        both corners, against sign-off's worst slack
+   * - P1
+     - The drop-in rested on pins, pin order and outline alone, while the
+       levers change the clock insertion. With the padding past the
+       partitions gone, the top's ``clk`` registers' mean arrival falls
+       from 3.67 to about 3.20 ns at slow. Sign-off still passes, since
+       port budgets count from the level's own mean, but in the chip,
+       balanced to 3.67 ns, ``epoch_in`` keeps 7.299 - 3.7 - 0.47 = 3.13 ns
+       inside the block instead of 3.60, and ``fwd_*`` and ``meas_*``
+       leave 0.47 ns early and take that much hold from their receivers.
+     - serious
+     - The mean arrival of the top's ``clk`` and ``axi_clk`` registers
+       stays within 50 ps of release 1.1's at slow and fast, measured by
+       the project's clock report on both tops. A chain of buffers at the
+       ``clk`` port brings the mean back after the tree. The partition's
+       insertion may change.
+     - ``make clock-report-lp``, against the clock report of release
+       1.1's top; ``make clock-report-lp-fault``, a reference moved by
+       60 ps, must fail it
+   * - P2
+     - The targets did not add up: a partition at 9.27 mW and a top at
+       55.8 mW left the top's own logic 9.12 mW, a cut of 26%, where the
+       levers give about 1.5 to 3 mW.
+     - serious
+     - Targets per level: the partition at most 9.27 mW, the top's own
+       logic at most 11.09 mW, the top's figure at most 57.7 mW.
+     - sign-off's power figure and goal in ``trk_part_lp`` and
+       ``trk_top_lp``
+   * - P3
+     - The ``axi_clk`` alignment chain was named as a lever. It follows
+       ``clk``'s arrival (300 ps rule at the AXI port registers, and hold
+       between the two clocks).
+     - moderate
+     - Not a lever. The chain is built after the ``clk`` arrival chain,
+       so it aligns to the restored mean.
+     - the arrival check of P1, which covers ``axi_clk`` too
+   * - P4
+     - The arrival chain is sized at the slow corner by the tree stage's
+       estimate. At fast it adds the chain's delay divided by its own
+       slow-to-fast ratio, which differs from the tree's, and routing
+       moves the mean after the tree stage. A chain can add delay but
+       never take it away.
+     - serious
+     - The chain's target is release 1.1's figure by the same estimate at
+       the same stage. The routed and extracted layout is judged at both
+       corners, and a miss stands open with its figure.
+     - ``make clock-report-lp`` at slow and fast for ``clk`` and
+       ``axi_clk``
+   * - P5
+     - ``axi_clk`` has its own port, so a chain at ``clk`` does not move
+       it. In shift and capture the ``clock_mux`` takes ``clk`` from the
+       tree, and the memories' lead is set inside the tree.
+     - moderate
+     - The ``axi_clk`` alignment runs after the ``clk`` chain and aligns
+       to the new mean. The lead is built and checked after the chain
+       (the tree stage fails outside 0.6 to 0.8 ns). Test-mode hold is
+       timed in full.
+     - the clock report's ``axi_clk`` rows; flat timing in ``shift`` and
+       ``capture`` at both corners; the tree stage's lead check
+   * - P6
+     - The gating rule names no units, so it could gate the capture flops,
+       the AXI slave's held registers or the band's holding buffers, whose
+       hold windows are tight.
+     - moderate
+     - Synchronizer stages are excluded by name. The synthesized set has
+       152 gates in ``u_ctrl`` (measurement unit, register file, update
+       sender, stream), ``u_epoch`` and ``u_replay``, none in the capture
+       unit, the AXI slave or the band.
+     - the synthesis report's gate list; the capture window and band
+       hold in flat timing; sign-off's crossings check
+   * - P7
+     - Many new gates sit behind the RTL's own gates, which are closed
+       most of the time, so they save little and add a gate's delay.
+     - moderate
+     - The saving is measured per level on the workload, and the figure
+       stands as measured.
+     - sign-off's power figure of ``trk_top_lp`` against ``trk_top_eco1``
+   * - P8
+     - A gate of drive 1 driving eight clock pins has a slower edge than a
+       ``sg13g2_buf_2`` leaf.
+     - moderate
+     - The tree builder buffers the net behind each gate where the slew
+       needs it.
+     - sign-off's clocks check (slew at most 150 ps at typical)
+   * - P9
+     - An enable path now ends at the gate's enable pin, whose clock
+       arrives a gate's delay before the flops'.
+     - minor
+     - No change ahead of a failing path.
+     - sign-off's slack check, clock gating checks included
+   * - P10
+     - The ``scan_en`` transition into the new test enables is not timed,
+       since every mode holds ``scan_en`` constant.
+     - moderate
+     - As for release 1.1's 87 gates, whose test enables are on the same
+       net: ``scan_en`` is held constant in every mode, and its settle time
+       around shift and capture is the tester's, as in release 1.1's
+       integration notes.
+     - the scan shift simulation through every chain of the new netlists
+   * - P11
+     - An enable cone that reaches another clock's register turns a
+       qualified crossing into an asynchronous path into a gate.
+     - moderate
+     - The crossing check judges the new netlist with its gates.
+     - sign-off's crossings check of ``trk_top_lp``
+   * - P12
+     - A smaller leaf cell gives the memories a slower clock edge, and the
+       memories' hold was derived at 0.107 ns of clock slew.
+     - moderate
+     - The memories stay on their own branch with its buffer. Their lead
+       is checked at the tree stage, and hold is timed at every corner.
+     - the tree stage's lead check; sign-off's slack check (hold at the
+       memories' pins)
+   * - P13
+     - The partition's insertion changes while its port budgets count
+       from its own mean, and at fast its registers move by the insertion
+       times the difference of the levels' slow-to-fast ratios.
+     - moderate
+     - The top's tree is balanced to the new partition through its views.
+     - flat timing across both levels in every mode at slow and fast with
+       0.05 ns kept; the view check
+   * - P14
+     - 4 x 9.27 + 11.09 + 9.6 = 57.77 mW, not 57.7.
+     - minor
+     - The top's goal stays at 57.7 mW as set, which is 0.07 mW tighter
+       than the level targets added up.
+     - sign-off's goal of ``trk_top_lp``
+   * - P15
+     - Activity taken from RTL names would leave the new gates' enables at
+       a default probability.
+     - serious
+     - None needed: sign-off's power check runs the workload on the final
+       netlist and needs the activity of 95% of the pins, clock pins
+       included.
+     - sign-off's power check of both new levels
+   * - P16
+     - Synthesis reads a reset bound other than the constraints'.
+     - minor
+     - The synthesis hook states it, and layout and sign-off read the
+       constraints unchanged.
+     - sign-off's slack check (recovery and removal) in every mode
+   * - P17
+     - Continuous integration does not prove the new gates.
+     - minor
+     - Sign-off's equivalence and RTL checks of ``trk_top_lp`` prove them
+       in ``make signoff``. Continuous integration runs the new levels'
+       lock and design checks and their early sign-off.
+     - ``make signoff``
+   * - P18
+     - New cell names would break the drop-in.
+     - moderate
+     - The modules, LEF macros, Liberty cells and GDS cells keep the names
+       ``trk_part`` and ``trk_top``; only configurations and folders are
+       new.
+     - sign-off's frozen check (pins, pin order, outline); the hand-off
+       constraints check
+   * - P19
+     - The port registers' bound is checked on the mean only.
+     - minor
+     - Sign-off checks every port register against its level's mean at
+       every corner.
+     - sign-off's clocks check
+   * - P20
+     - The plan said that clock gates serve every register group with an
+       enable, and a stray line cut the testbench's run table.
+     - minor
+     - Both corrected in the specification.
+     - reading of the specification

@@ -200,9 +200,10 @@ the ports is given in the interface specification (Resets).
 With ``test_mode`` high, ``clock_mux`` puts the ``smp_clk`` and ``axi_clk``
 registers on ``clk`` and the reset synchronizers are bypassed to ``rst_n``
 or ``axi_rst_n``. ``scan_en`` drives the test enable of every clock gate.
-Clock gates serve every register group that has an enable, among them the
-datapath of an idle slot, the measurement unit between epochs and the
-output registers of the memory wrappers.
+The RTL's clock gates serve the large register groups that have an
+enable, among them the datapath of an idle slot, the measurement unit
+between epochs and the output registers of the memory wrappers. Release
+1.2's top adds gates from synthesis for the smaller banks (see Power).
 
 
 Data flow
@@ -1245,6 +1246,100 @@ packing registers and the buffer's write port, short enough to keep the
 capture hold.
 
 
+Power (release 1.2)
+===================
+
+Release 1.2 lowers the power of both levels on release 1.1's function, as
+new layouts (``trk_part_lp`` and ``trk_top_lp``) that integration can drop
+in for release 1.1's. The RTL, the ECO's patches, the testbench, the
+constraints, the modes, the outline, the pins and the port budgets are
+release 1.1's. Power is sign-off's figure on the testbench's workload at
+the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1 (mW)
+     - Target (mW)
+     - Reduction
+   * - Partition
+     - 9.758
+     - 9.27
+     - 5%
+   * - Top's own logic
+     - 12.32
+     - 11.09
+     - 10%
+   * - Top with four partitions and the digitizer's 9.6 mW
+     - 60.95
+     - 57.7
+     - 5.3%
+
+The breakdown is given in the run record "Where release 1.1's power goes".
+Registers clocked on every edge take about half of each level, and the
+clock trees most of the rest. The partition's registers already sit behind
+the RTL's clock gates, so its lever is the tree. At the top, the enable
+flops of the measurement unit, the register file and the epoch and replay
+units that share an enable are gated.
+
+Levers
+------
+
+Partition tree cells. The leaves are driven by ``sg13g2_buf_2`` and the
+branches by cells up to ``sg13g2_buf_8``, where the tree builder chose
+``sg13g2_buf_4`` to ``sg13g2_buf_16``. Leaves of up to eight registers
+keep the fanout limit. The tree gets more cells of a smaller size, with a
+little more skew, and the memories' clock lead stays in its 0.6 to 0.8 ns
+window.
+
+Top clock gates from synthesis. Each bank of four or more enable flops
+that share an enable gets an ``sg13g2_slgcp_1``, the cell that the RTL's
+own gates use, with at most eight registers behind it, so that a gate
+drives one leaf. No synchronizer stage is gated. Synthesis ties the
+gate's test enable low, and the layout joins it to ``scan_en`` before the
+flops are swapped for their scan twins, so that shift clocks every
+register as in release 1.1. Sign-off's equivalence checks prove the gates
+as enables. The reset constraint from ``rst_n`` covers the core reset's
+bypass path into the gated units, and a register whose clear lies on a
+path with an exception keeps its enable multiplexer in synthesis. For
+synthesis alone that bound is kept only to the sample clock's reset
+synchronizer.
+
+Top arrival. The gates change the tree, and with it the registers' mean
+arrival. A chain of buffers between the ``clk`` port and the tree brings
+the mean back to release 1.1's at the slow corner, the last buffer sized
+to come nearest. Everything behind the port moves alike, so the
+partitions, the memories' lead and the ``axi_clk`` alignment keep their
+relation to the registers.
+
+Rejected. A top tree without ``sg13g2_buf_16`` had a latency of 2.52 to
+4.27 ns at the slow corner after the tree stage, against 1.67 to 3.60 ns,
+so the registers came far outside the arrival bound. Bounding the partition's
+leaves to 60 um split them into clusters of two to four registers and
+doubled the tree's cells. Giving setup slack back as smaller cells
+(power recovery after global routing) saved 0.01 mW at the partition and
+cost 0.3 ns of setup slack. The ``axi_clk`` alignment chain follows
+``clk``'s arrival and is not a lever.
+
+Bounds
+------
+
+Every lever is held to release 1.1's rules: fanout at most 8 on every net,
+clock nets too; clock-pin slew at most 150 ps at the typical corner;
+registers on port paths within 2% of the period or 300 ps of their
+level's mean arrival (3% or 500 ps with macros); 5% OCV; the memories'
+clock lead of 0.6 to 0.8 ns; the capture flops' 2.0 ns hold window.
+
+The chip's tree is balanced to the top's register arrival, and the port
+budgets count from it. The mean arrival of the top's ``clk`` and
+``axi_clk`` registers therefore stays within 50 ps of release 1.1's at the
+slow and at the fast corner. The project's clock report measures both
+tops alike (release 1.1's ``clk`` 3.636 and 1.637 ns, ``axi_clk`` 3.713
+and 1.601 ns) and fails a difference over 50 ps. The partition's own
+insertion may change, because the top is laid out again around it.
+
+
 Scan and test
 =============
 
@@ -1333,7 +1428,6 @@ among it.
      - capture restarted and a strobe accepted while epoch chunk 1 is
        replayed, records of chunk 1 against the model, the next epoch chunk
        at 10 with all its records, EPOCH_TAG and no early strobe
-=======
    * - ``trk_part_tb`` ``+test=reset``
      - one slot's dump record against the context words it started with,
        ``rst_n`` falling while a dump word waits for ``dump_ready`` (from
