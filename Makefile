@@ -36,7 +36,8 @@ DESIGN_JSON ?= designs/$(DESIGN_NAME).json
 # its patched RTL, the partition's flow through
 # placement with its checks and proof, and the early sign-off of both levels on what was placed
 # the test command of continuous integration
-# The three configurations' checks run side by side, five jobs each, to keep the whole within 20 minutes.
+# The three configurations' checks run side by side, five jobs each, to keep the whole within 20 minutes. Release
+# 1.2's configurations share their RTL and bench, so only their lock and design checks and their early sign-off run.
 ci_configs = trk_part trk_top $(ECO_NAME)
 
 ci:
@@ -51,12 +52,18 @@ ci:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(ci_configs); do cat build/signoff/ci.$$config.log; done; \
 	exit $$status
+	signoff run signoff/$(LP_PART).toml --only lock,design --out build/signoff/ci.$(LP_PART) -j 4
+	signoff run signoff/$(LP_TOP).toml --only lock,design --out build/signoff/ci.$(LP_TOP) -j 4
 	$(MAKE) place-part check-floorplan check-floorplan-fault equivalence-part
 	$(MAKE) LEVEL=trk_top place check check-fault part-views
 	signoff run signoff/trk_part.toml --early build/trk_part/6_stitch.def --out build/signoff/ci.trk_part.early -j 4
 	signoff run signoff/trk_top.toml --early build/trk_top/6_stitch.def --out build/signoff/ci.trk_top.early -j 4
 	$(MAKE) eco-synth
 	signoff run signoff/$(ECO_NAME).toml --early $(ECO_SYNTH_DIR)/synth.v --out build/signoff/ci.$(ECO_NAME).early -j 4
+	$(MAKE) LEVEL=$(LP_PART) place
+	signoff run signoff/$(LP_PART).toml --early build/$(LP_PART)/6_stitch.def --out build/signoff/ci.$(LP_PART).early -j 4
+	$(MAKE) LEVEL=$(LP_TOP) synth
+	signoff run signoff/$(LP_TOP).toml --early build/synth/$(LP_TOP)/synth.v --out build/signoff/ci.$(LP_TOP).early -j 4
 	$(MAKE) LEVEL=trk_part check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault
 	$(MAKE) LEVEL=trk_top check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault
 	tests/views/check_views.sh
@@ -330,8 +337,9 @@ handoff_sdc_write = python3 scripts/handoff_sdc/handoff_sdc.py write $(handoff_s
 
 # checked with the hand-off set alone: a block's Liberty from this level's set if it carries it, else from the block's own set
 handoff_block_views = $(notdir $(HANDOFF_BLOCK_VIEWS:%_slow.lib=%_CORNER.lib))
+handoff_block_dir ?= build/handoff/$(1:%_CORNER.lib=%)
 handoff_block_libs = $(foreach lib,$(notdir $(VIEW_BLOCK_LIBS)),\
-  $(if $(filter $(lib),$(handoff_block_views)),$(HANDOFF_DIR)/$(lib),build/handoff/$(lib:%_CORNER.lib=%)/$(lib)))
+  $(if $(filter $(lib),$(handoff_block_views)),$(HANDOFF_DIR)/$(lib),$(call handoff_block_dir,$(lib))/$(lib)))
 handoff_sdc_check = python3 scripts/handoff_sdc/handoff_sdc.py check $(handoff_sdc_args) --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v \
   --spef '$(HANDOFF_DIR)/$(DESIGN_NAME)_{corner}.spef' $(call handoff_sdc_libs,$(handoff_block_libs)) \
   --signoff $(HANDOFF_SDC_SIGNOFF) --layout-def $(RESULTS_DIR)/final.def
@@ -375,7 +383,40 @@ handoff-sdc-check-fault:
 SIGNOFF_JOBS = 6
 
 .PHONY: signoff own-checks
-signoff: handoff
+signoff:
+	@status=0; \
+	$(MAKE) released || status=1; \
+	$(MAKE) lp || status=1; \
+	signoff run signoff/$(LP_PART).toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(LP_TOP).toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(LP_TOP).log 2>&1 & top=$$!; \
+	$(MAKE) own-checks-lp || status=1; \
+	wait $$top || status=1; \
+	cat build/signoff/$(LP_TOP).log; \
+	$(MAKE) own-checks-lp-handoff || status=1; \
+	exit $$status
+
+# the released levels' layouts rebuilt from their committed sources and compared with the released ones
+# Their sign-off and own checks stand as recorded, since the layouts are the same, and run again by
+# make signoff-released.
+.PHONY: released released-checksums released-checksums-fault signoff-released
+
+released: handoff
+	$(MAKE) eco
+	$(MAKE) released-checksums
+
+released-checksums:
+	sha256sum --check signoff/released.sha256
+
+# a copy of the partition's DEF with one digit of its die area changed must fail the comparison
+released-checksums-fault:
+	@mkdir -p build/released_fault/build/trk_part
+	@sed '0,/^DIEAREA ( 0 0 )/s//DIEAREA ( 0 1 )/' build/trk_part/final.def > build/released_fault/build/trk_part/final.def
+	@! cmp -s build/trk_part/final.def build/released_fault/build/trk_part/final.def || { echo "the fault changed nothing"; exit 1; }
+	@grep 'build/trk_part/final.def' signoff/released.sha256 > build/released_fault/released.sha256
+	@! ( cd build/released_fault && sha256sum --check --quiet released.sha256 ) 2> /dev/null
+	@echo "the comparison failed on a changed partition DEF, as it must"
+
+signoff-released: handoff
 	@status=0; \
 	for level in trk_part trk_top; do \
 	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) || status=1; \
@@ -787,7 +828,7 @@ LP_TOP = trk_top_lp
 LP_CHECK_DIR = build/checks
 lp_flat_dir = $(LP_CHECK_DIR)/$(LP_TOP)/flat
 
-.PHONY: lp lp-signoff own-checks-lp
+.PHONY: lp own-checks-lp own-checks-lp-handoff
 
 lp: eco-src
 	$(MAKE) LEVEL=$(LP_PART) handoff-level
@@ -856,3 +897,30 @@ clock-report-lp-fault: $(lp_arrival_reference)
 	  --arrival-reference $(lp_flat_dir)/faults/arrivals_shifted.json --out $(lp_flat_dir)/faults/clock_shifted > /dev/null
 	@grep -q '^FAIL arrival of clk at slow' $(lp_flat_dir)/faults/clock_shifted/clock_report.txt
 	@echo "the clock report failed on a reference arrival moved by 60 ps, as it must"
+
+# every check of the new levels in turn; each runs, and the target fails at the end if any of them failed
+own_checks_lp_part = check check-fault equivalence handoff-sdc-check handoff-sdc-check-fault
+own_checks_lp_top = check check-fault
+own_checks_lp = released-checksums-fault check-scan-shift-lp check-reset-x-lp flat-timing-lp flat-timing-lp-fault \
+  view-check-lp view-check-lp-fault clock-report-lp clock-report-lp-fault
+
+own-checks-lp:
+	@status=0; \
+	for target in $(own_checks_lp_part); do \
+	  $(MAKE) --no-print-directory LEVEL=$(LP_PART) $$target || { echo "FAIL $(LP_PART) $$target"; status=1; }; \
+	done; \
+	for target in $(own_checks_lp); do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
+	done; \
+	for target in $(own_checks_lp_top); do \
+	  $(MAKE) --no-print-directory LEVEL=$(LP_TOP) $$target || { echo "FAIL $(LP_TOP) $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+# the new top's hand-off constraints against its own sign-off run, which must have ended
+own-checks-lp-handoff:
+	@status=0; \
+	for target in handoff-sdc-check handoff-sdc-check-fault; do \
+	  $(MAKE) --no-print-directory LEVEL=$(LP_TOP) $$target || { echo "FAIL $(LP_TOP) $$target"; status=1; }; \
+	done; \
+	exit $$status

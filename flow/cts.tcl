@@ -325,40 +325,44 @@ foreach early $early_pins {
 }
 
 # a clock whose registers must keep an earlier layout's mean arrival, as the chip's tree is balanced to it
-# Buffers go between its port and its tree until the mean meets the target at the slow corner, the last of
-# them sized to come nearest it. Everything behind the port moves alike, the blocks and memories too.
+# Buffers go between its port and its tree until the mean passes the target at the slow corner. One buffer's
+# delay is a step of 60 ps or more there, so the last two are sized together to come nearest it. Everything
+# behind the port moves alike, the blocks and memories too.
 foreach pair $::env(CLOCK_ARRIVALS) {
   lassign [split $pair :] clock target
   set net [[$block findBTerm $clock] getNet]
-  set chain 0
+  set chain {}
   while {[set gap [expr {$target - [mean_clock_arrival $clock $slow_scene]}]] > 0} {
-    if {$chain == 20} {
-      error [format "%s is still %.3f ns ahead of %.3f ns after %d buffers" $clock $gap $target $chain]
+    if {[llength $chain] == 60} {
+      error [format "%s is still %.3f ns ahead of %.3f ns after %d buffers" $clock $gap $target [llength $chain]]
     }
     set buffer [insert_buffer -buffer_cell $::env(CLOCK_BRANCH_BUFFER) -net [get_nets [$net getName]] \
       -buffer_name ${clock}_arrival -net_name ${clock}_arrival]
     estimate_parasitics -placement
-    incr chain
+    lappend chain [$block findInst [get_full_name $buffer]]
     lappend branch_buffers $buffer
-    if {[mean_clock_arrival $clock $slow_scene] > $target} {
-      set inst [$block findInst [get_full_name $buffer]]
-      set best ""
-      foreach size $::env(CLOCK_BRANCH_SIZES) {
-        $inst swapMaster [[ord::get_db] findMaster $size]
-        estimate_parasitics -placement
-        set remaining [expr {abs($target - [mean_clock_arrival $clock $slow_scene])}]
-        if {$best eq "" || $remaining < $best_remaining} {
-          set best $size
-          set best_remaining $remaining
-        }
-      }
-      $inst swapMaster [[ord::get_db] findMaster $best]
-      estimate_parasitics -placement
-      break
+  }
+  set trimmed [lrange $chain end-1 end]
+  set best {}
+  foreach sizes [expr {[llength $trimmed] == 0 ? {} : [llength $trimmed] == 2 ?
+      [concat {*}[lmap first $::env(CLOCK_BRANCH_SIZES) {lmap second $::env(CLOCK_BRANCH_SIZES) {list $first $second}}]] :
+      [lmap size $::env(CLOCK_BRANCH_SIZES) {list $size}]}] {
+    foreach inst $trimmed size $sizes {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+    }
+    estimate_parasitics -placement
+    set remaining [expr {abs($target - [mean_clock_arrival $clock $slow_scene])}]
+    if {![llength $best] || $remaining < $best_remaining} {
+      set best $sizes
+      set best_remaining $remaining
     }
   }
-  puts [format "%s: %d buffers after its port, registers %.3f ns from the target %.3f ns at %s" \
-    $clock $chain [expr {[mean_clock_arrival $clock $slow_scene] - $target}] $target $slow_scene]
+  foreach inst $trimmed size $best {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+  }
+  estimate_parasitics -placement
+  puts [format "%s: %d buffers after its port, the last two %s, registers %.3f ns from the target %.3f ns at %s" \
+    $clock [llength $chain] $best [expr {[mean_clock_arrival $clock $slow_scene] - $target}] $target $slow_scene]
 }
 
 # clocks aligned with another clock's registers

@@ -14,6 +14,21 @@ trk_part,setup_slack_ns,0.247607
 trk_part,synth_cells,11978
 trk_part,timed_endpoints,17956
 trk_part,wire_length_um,1.51148e+06
+trk_part_lp,bench_burst_cycles,587
+trk_part_lp,bench_chunk_cycles,669
+trk_part_lp,cell_area_um2,305659
+trk_part_lp,core_area_um2,726344
+trk_part_lp,die_area_um2,737771
+trk_part_lp,excepted_endpoints,394
+trk_part_lp,exceptions,8
+trk_part_lp,hold_slack_ns,0.092751
+trk_part_lp,max_delays_ns,7.299
+trk_part_lp,period_ns,7.299
+trk_part_lp,power_mw,9.24803
+trk_part_lp,setup_slack_ns,0.248725
+trk_part_lp,synth_cells,11978
+trk_part_lp,timed_endpoints,17956
+trk_part_lp,wire_length_um,1.37765e+06
 trk_top,bench_burst_cycles,587
 trk_top,bench_chunk_cycles,669
 trk_top,cell_area_um2,605166
