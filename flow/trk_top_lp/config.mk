@@ -90,6 +90,8 @@ part-views: $(part_views_files)
 VIEW_BLOCK_LIBS = views/afe_digitizer_CORNER.lib $(part_views)/trk_part_CORNER.lib
 VIEW_BLOCK_LEFS = views/afe_digitizer.lef $(part_views)/trk_part.lef
 HANDOFF_BLOCK_VIEWS = views/afe_digitizer.lef $(foreach corner,slow typ fast,views/afe_digitizer_$(corner).lib)
+# the partition's hand-off set is release 1.2's
+handoff_block_dir = build/handoff/$(1:%_CORNER.lib=%)_lp
 
 # clock tree
 # The partitions' clock pins are sinks whose own latency, about 1.4 ns at the slow corner, comes from their
@@ -103,11 +105,14 @@ export CLOCK_BRANCH_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 # the sample buffer's read port and the measurement store; the buffer's write port is on the sample clock
 export EARLY_CLOCK_PINS = u_buffer.u_mem/B_CLK u_ctrl.u_store.u_mem/A_CLK
 export MEMORY_CLOCK_ADVANCE = 0.6 0.8
-# the registers keep release 1.1's mean arrival, which the chip's tree is balanced to: 3.501 ns at the slow corner
-# by the tree stage's own estimate, as release 1.0's top, from which the ECO's tree is unchanged, reported it
-export CLOCK_ARRIVALS = clk:3.501
-# axi_clk is divided from clk outside and aligned with it at the ports, so its registers take clk's insertion delay
-export CLOCK_ALIGNMENTS = axi_clk:clk
+# The registers of both clocks keep release 1.1's mean arrival, which the chip's tree is balanced to. Each clock
+# gets a chain at its port up to a target at the slow corner by the tree stage's own estimate. For clk that is
+# 3.501 ns, release 1.0's figure at the same stage, since the ECO kept its tree; the gated tree already reaches
+# 3.625 ns, so its chain is empty, and its registers land 0.032 ns past release 1.1's in the clock report.
+# axi_clk takes its own target rather than clk's mean: on the gated tree its registers read 0.15 ns later in
+# the clock report than by the tree stage's estimate, against 0.29 ns in release 1.1.
+export CLOCK_ARRIVALS = clk:3.501 axi_clk:3.522
+export CLOCK_ALIGNMENTS =
 
 # repair after the tree
 # Slew and load keep two fifths of their limits in hand. Nets that run round the store from its south side
