@@ -15,6 +15,7 @@ export CTS_MAX_SLEW =
 export CLOCK_ARRIVALS =
 export MEMORY_TAP_ROOT =
 export ROUTE_REPAIR_ROUNDS = 1
+export FLAT_OUTPUT_OFFSET =
 export CAPTURE_CELLS =
 export RESET_WIRE_PORTS =
 
@@ -223,7 +224,8 @@ route: $(RESULTS_DIR)/9_route.odb
 
 10_route_repair_scripts = flow/route_repair.tcl $(backend_inputs) $(RCX_RULES)
 10_route_repair_settings = TIMING_MODES EARLY_CLOCK_PINS DESIGN_REPAIR_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
-  MEMORY_HOLD_UNCERTAINTY HOLD_DELAY_CELLS EXTRACTION_CAP_SCALES RESET_WIRE_PORTS ROUTE_REPAIR_ROUNDS
+  MEMORY_HOLD_UNCERTAINTY HOLD_DELAY_CELLS EXTRACTION_CAP_SCALES RESET_WIRE_PORTS ROUTE_REPAIR_ROUNDS \
+  FLAT_OUTPUT_OFFSET FLAT_OUTPUT_BUDGETS
 
 $(eval $(call layout_stage,10_route_repair,$(RESULTS_DIR)/9_route.odb))
 
@@ -884,18 +886,22 @@ lp_arrival_reference = $(eco_flat_dir)/clock/arrivals.json
 $(lp_arrival_reference):
 	$(MAKE) clock-report-eco
 
+$(lp_flat_dir)/clock/arrivals.json:
+	$(MAKE) clock-report-lp
+
 clock-report-lp: $(lp_arrival_reference)
 	python3 scripts/clock_report/clock_report.py $(LP_FLAT_ARGS) --part-views build/$(LP_PART)/views \
 	  --arrival-reference $(lp_arrival_reference) --out $(lp_flat_dir)/clock
 
-# a reference whose clk arrival at slow is 60 ps later must fail the arrival check
-clock-report-lp-fault: $(lp_arrival_reference)
+# the new top's own arrivals as reference, with clk at slow moved by 60 ps, must fail the arrival check
+clock-report-lp-fault: $(lp_flat_dir)/clock/arrivals.json
 	@mkdir -p $(lp_flat_dir)/faults
-	@python3 -c 'import json, sys; figures = json.load(open(sys.argv[1])); figures["slow"]["clk"] += 0.060; \
-	  json.dump(figures, open(sys.argv[2], "w"))' $(lp_arrival_reference) $(lp_flat_dir)/faults/arrivals_shifted.json
+	@python3 -c 'import json, sys; figures = json.load(open(sys.argv[1])); figures["slow"]["clk"] -= 0.060; \
+	  json.dump(figures, open(sys.argv[2], "w"))' $< $(lp_flat_dir)/faults/arrivals_shifted.json
 	@! python3 scripts/clock_report/clock_report.py $(LP_FLAT_ARGS) --part-views build/$(LP_PART)/views \
 	  --arrival-reference $(lp_flat_dir)/faults/arrivals_shifted.json --out $(lp_flat_dir)/faults/clock_shifted > /dev/null
 	@grep -q '^FAIL arrival of clk at slow' $(lp_flat_dir)/faults/clock_shifted/clock_report.txt
+	@! grep -q '^FAIL arrival of \(axi_clk\|clk at fast\)' $(lp_flat_dir)/faults/clock_shifted/clock_report.txt
 	@echo "the clock report failed on a reference arrival moved by 60 ps, as it must"
 
 # every check of the new levels in turn; each runs, and the target fails at the end if any of them failed

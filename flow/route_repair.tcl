@@ -6,6 +6,21 @@ report_scenes
 file rename -force $::env(REPORTS_DIR)/$::env(STAGE).slack.rpt $::env(REPORTS_DIR)/$::env(STAGE).routed_slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/$::env(STAGE).routed_limits.rpt
 
+# output budgets as flat timing counts them, on a level that asks for it
+# Flat timing across both levels counts an output's budget from the mean clock arrival over the registers of both
+# levels, which lies before the top's own mean because the partitions' registers sit earlier on the tree. The
+# repairs take that offset off each output's budget, so that the ports keep the setup margin there too.
+if {$::env(FLAT_OUTPUT_OFFSET) ne ""} {
+  foreach mode $::env(TIMING_MODES) {
+    set_mode $mode
+    set reference [at_mean_arrival clk]
+    foreach {ports budget} $::env(FLAT_OUTPUT_BUDGETS) {
+      set_output_delay {*}$reference -add_delay -max [expr {$budget + $::env(FLAT_OUTPUT_OFFSET)}] [get_ports $ports]
+    }
+  }
+  set_mode [lindex $::env(TIMING_MODES) 0]
+}
+
 # repairs on extracted wires
 # Long nets on the upper layers read up to 1.7 times the capacitance of their estimates once extracted, so what
 # the estimates missed is mended here, and only the nets that the repairs touch are routed again.

@@ -131,6 +131,11 @@ export ANTENNA_RATIO_MARGIN = 10
 export ANTENNA_GUARDED_BLOCKS = trk_part
 
 # repair on extracted wires
+# Flat timing's mean clock arrival over both levels' registers lies 0.45 ns before the top's own mean in this
+# layout (0.30 ns in release 1.1), so the outputs' budgets of FLAT_OUTPUT_BUDGETS are tightened by that much for
+# the repairs on extracted wires. Tightened in the repairs after global routing as well, they left one routing
+# violation that the router could not clear, and flat timing no better.
+export FLAT_OUTPUT_OFFSET = 0.45
 # the reset along the strip, whose wires flat timing holds to one period up to the partitions' synchronizers
 export RESET_WIRE_PORTS = rst_n
 # the capacitance scales of sign-off's slow and fast corners
