@@ -49,12 +49,14 @@ ci:
 	  signoff run signoff/$$config.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.$$config -j 5 \
 	    > build/signoff/ci.$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for config in $(LP_PART) $(LP_TOP); do \
+	  signoff run signoff/$$config.toml --only lock,design --out build/signoff/ci.$$config -j 1 \
+	    > build/signoff/ci.$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
 	status=0; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(ci_configs); do cat build/signoff/ci.$$config.log; done; \
+	for config in $(ci_configs) $(LP_PART) $(LP_TOP); do cat build/signoff/ci.$$config.log; done; \
 	exit $$status
-	signoff run signoff/$(LP_PART).toml --only lock,design --out build/signoff/ci.$(LP_PART) -j 4
-	signoff run signoff/$(LP_TOP).toml --only lock,design --out build/signoff/ci.$(LP_TOP) -j 4
 	$(MAKE) place-part check-floorplan check-floorplan-fault equivalence-part
 	$(MAKE) LEVEL=trk_top place check check-fault part-views
 	signoff run signoff/trk_part.toml --early build/trk_part/6_stitch.def --out build/signoff/ci.trk_part.early -j 4
