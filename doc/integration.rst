@@ -856,6 +856,55 @@ digitizer's views). The module is still ``trk_top`` and its ports are
 unchanged, so it replaces release 1.0's set file for file.
 
 
+Release 1.2 (not released)
+==========================
+
+Release 1.2 is to replace both hand-off sets by new layouts of the same
+function that draw less power. It is in progress on main and no hand-off
+set of it is released; the figures below come from main at ``73b7306``
+(runs/15). ``make lp`` writes its sets under ``build/handoff/trk_part_lp``
+and ``build/handoff/trk_top_lp``, under the file names of release 1.1's
+sets, since the modules, LEF macros, Liberty cells and GDS cells keep the
+names ``trk_part`` and ``trk_top``.
+
+The outline, pins, pin order, constraints, modes and port budgets are
+release 1.1's, and sign-off's ``frozen`` check holds the outline, pin
+shapes and pin order of each level against release 1.1's final layout.
+The mean arrival of the top's ``clk`` and ``axi_clk`` registers, to which
+the chip's tree is balanced, stays within 50 ps of release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 on main
+   * - partition power, workload, typical
+     - 9.758 mW
+     - 9.248 mW
+   * - top with four partitions and the digitizer
+     - 60.95 mW
+     - 57.94 mW
+   * - ``clk`` register arrival, slow and fast
+     - 3.636, 1.637 ns
+     - 3.668, 1.614 ns
+   * - ``axi_clk`` register arrival, slow and fast
+     - 3.713, 1.601 ns
+     - 3.753, 1.614 ns
+   * - top's clock gates
+     - 87
+     - 239
+   * - partition's clock tree cells
+     - 589
+     - 695
+
+The partition's own insertion changes: its registers' mean arrival at
+slow is 1.510 ns after its clock pin by the flow's figure, against 1.577
+ns, and its memories are clocked from the root of its tree. The new
+partition is only timed with the new top, whose tree is balanced to its
+views.
+
+
 Open items
 ==========
 

@@ -1288,10 +1288,16 @@ Levers
 
 Partition tree cells. The leaves are driven by ``sg13g2_buf_2`` and the
 branches by cells up to ``sg13g2_buf_8``, where the tree builder chose
-``sg13g2_buf_4`` to ``sg13g2_buf_16``. Leaves of up to eight registers
-keep the fanout limit. The tree gets more cells of a smaller size, with a
-little more skew, and the memories' clock lead stays in its 0.6 to 0.8 ns
-window.
+``sg13g2_buf_4`` to ``sg13g2_buf_16``. Edges at the registers may take up
+to 200 ps at the slow corner (about 130 ps at typical, against the limit
+of 150 ps), so that a ``sg13g2_buf_2`` drives a full leaf of eight. The
+registers' mean then lies just past the memories' window from the root,
+so the root may serve as the memory branch's tap, and the memories' own
+buffers take up the rest of their lead.
+
+Partition repair margin. Slew and load keep a fifth of their limits in
+hand after the tree rather than two fifths, and a second round of repair
+on extracted wires splits any net that still misses its limit once routed.
 
 Top clock gates from synthesis. Each bank of four or more enable flops
 that share an enable gets an ``sg13g2_slgcp_1``, the cell that the RTL's
@@ -1307,15 +1313,26 @@ synthesis alone that bound is kept only to the sample clock's reset
 synchronizer.
 
 Top arrival. The gates change the tree, and with it the registers' mean
-arrival. A chain of buffers between the ``clk`` port and the tree brings
-the mean back to release 1.1's at the slow corner, the last buffer sized
-to come nearest. Everything behind the port moves alike, so the
-partitions, the memories' lead and the ``axi_clk`` alignment keep their
-relation to the registers.
+arrival. A chain of buffers between each clock's port and its tree brings
+the mean of its registers to a target at the slow corner, the last two
+buffers sized together to come nearest. Everything behind a port moves
+alike, so the partitions and the memories' lead keep their relation to
+the ``clk`` registers. The ``axi_clk`` chain, which release 1.1 aligned to
+the ``clk`` registers' mean, gets a target of its own, because its
+registers' arrival moved by another amount between the tree stage and the
+finished layout.
+
+Flat output budgets. Flat timing counts the top's output budgets from the
+mean arrival over both levels' registers, which lies before the top's own
+mean. The repairs on extracted wires take that offset off each output's
+budget, as the ECO of release 1.1 did.
 
 Rejected. A top tree without ``sg13g2_buf_16`` had a latency of 2.52 to
 4.27 ns at the slow corner after the tree stage, against 1.67 to 3.60 ns,
-so the registers came far outside the arrival bound. Bounding the partition's
+so the registers came far outside the arrival bound, and slower edges or
+``sg13g2_buf_2`` leaves at the top made the tree later as well. A chain at
+the port can only add delay, so the top keeps the tree builder's own
+cells. Bounding the partition's
 leaves to 60 um split them into clusters of two to four registers and
 doubled the tree's cells. Giving setup slack back as smaller cells
 (power recovery after global routing) saved 0.01 mW at the partition and

@@ -274,6 +274,38 @@ Runs
      -
      -
      -
+   * - 15
+     - ``b25bc96``
+     - ``trk_part_lp``
+     - release 1.2's partition, SIGNOFF PASS
+     - +0.249
+     - 0
+     - +0.093
+     -
+     - 0
+     - 305,659
+   * - 15
+     - ``73b7306``
+     - ``trk_top_lp``
+     - release 1.2's top on main, SIGNOFF FAIL (slack, power goal)
+     - -0.001
+     - -0.001
+     - +0.103
+     -
+     - 0
+     - 599,258
+   * - 15
+     - ``73b7306``
+     - both new levels, flat
+     - release 1.2's top on main, flat timing
+     - -0.040
+     - -0.208
+     - +0.068
+     -
+     -
+     -
+
+Record 14 analyses release 1.1's power and builds nothing.
 
 Slack is at the slow corner in func mode, hold at the fast corner.
 Placement figures use ideal clocks and placement parasitics; sign-off
