@@ -277,6 +277,13 @@ at ``b25bc96`` and the top at ``73b7306``, with the lock compared.
        ``c36764e`` and ``73b7306``; the changed-DEF fault fails
      -
 
+The setup miss lies on a scan hop that the stitch by location made
+between domains: ``u_ctrl.u_regs.word[2]`` (``clk``) now feeds the scan
+input of ``u_ctrl.u_axi.delay_chain[3]`` (``axi_clk``), and hold repair
+gave the hop nine ``sg13g2_dlygate4sd3_1`` of about 0.63 ns each. In
+release 1.1 that flop's scan input came from the AXI side's own reset
+synchronizer, with no delay cell.
+
 The flat miss lies on the measurement stream's outputs. Their paths end
 in the port's buffer, which hold repair made a delay cell of 0.70 ns, so
 the setup repair on extracted wires, which may only resize cells, could
