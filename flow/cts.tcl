@@ -36,6 +36,21 @@ foreach name [early_clock_pins] {
   $iterm disconnect
 }
 
+# blocks leave the net while the tree is built, where a level names their clock pins
+# A block's own tree brings most of its latency, so the tree builder reaches its pin early and builds the
+# registers' share of the insertion into each branch below the split, in parallel. Without the blocks, the
+# registers' tree stays short, and their delay is a serial chain at the port (CLOCK_ARRIVALS); the blocks get
+# a branch of their own from the port, ahead of that chain (below).
+set block_clock_pins {}
+foreach name $::env(BLOCK_CLOCK_PINS) {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "no block clock pin $name"
+  }
+  lappend block_clock_pins [list $iterm [$iterm getNet] $name]
+  $iterm disconnect
+}
+
 # register tree
 # The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster is larger. Where a level bounds the
 # clusters' span as well, a leaf net can't gather registers from far apart, whose wire slows the edge at them.
@@ -407,6 +422,81 @@ foreach pair $::env(CLOCK_ALIGNMENTS) {
   set gap [expr {$target - [mean_clock_arrival $clock $slow_scene]}]
   puts [format "%s: %d buffers after its port, registers %.3f ns from the mean of %s at %s" \
     $clock $chain $gap $reference $slow_scene]
+}
+
+# block branch
+# The blocks' clock pins join the port's net ahead of the registers' chain, through a buffer beside the port and a
+# tree of their own from the cells of BLOCK_CLOCK_BUFFERS, and a chain in front of that tree brings their mean
+# arrival to the level's target at the slow corner (BLOCK_CLOCK_TARGET), the last two buffers sized together.
+# Tapped from the registers' tree instead, the blocks at the east end could not be reached early enough, since
+# the registers' trunk reaches them only after the chain at the port.
+if {[llength $block_clock_pins]} {
+  lassign $::env(BLOCK_CLOCK_TARGET) port_name target
+  set port [$block findBTerm $port_name]
+  set port_net [$port getNet]
+  foreach pin $block_clock_pins {
+    [lindex $pin 0] connect $port_net
+  }
+  set names [lmap pin $block_clock_pins {lindex $pin 2}]
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2 / $dbu + 5}]
+  set port_y [expr {double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu}]
+  set root [insert_buffer -buffer_cell $::env(CLOCK_BRANCH_BUFFER) -load_pins [get_pins $names] \
+    -location [list $port_x $port_y] -buffer_name block_clock -net_name block_clock]
+  lappend branch_buffers $root
+  set root_inst [$block findInst [get_full_name $root]]
+  set root_output [lindex [lmap iterm [$root_inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  detailed_placement
+  clock_tree_synthesis -clk_nets [[$root_output getNet] getName] -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -buf_list $::env(BLOCK_CLOCK_BUFFERS) -max_slew $::env(BLOCK_CLOCK_MAX_SLEW)
+  estimate_parasitics -placement
+  proc block_arrival {names scene} {
+    set sum 0.0
+    foreach name $names {
+      set sum [expr {$sum + [clock_arrival [get_pins $name] $scene]}]
+    }
+    expr {$sum / [llength $names]}
+  }
+  puts [format "block branch: %s from %.3f to %.3f ns at %s before its chain" $names \
+    [tcl::mathfunc::min {*}[lmap name $names {clock_arrival [get_pins $name] $slow_scene}]] \
+    [tcl::mathfunc::max {*}[lmap name $names {clock_arrival [get_pins $name] $slow_scene}]] $slow_scene]
+  set root_input [lindex [lmap iterm [$root_inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set chain {}
+  while {[block_arrival $names $slow_scene] < $target} {
+    if {[llength $chain] == 60} {
+      error [format "the blocks are still %.3f ns ahead of %.3f ns after %d buffers" \
+        [expr {$target - [block_arrival $names $slow_scene]}] $target [llength $chain]]
+    }
+    set buffer [insert_buffer -buffer_cell $::env(CLOCK_BRANCH_BUFFER) -load_pins [pin_of $root_input] \
+      -location [list $port_x $port_y] -buffer_name block_clock_arrival -net_name block_clock_arrival]
+    detailed_placement
+    estimate_parasitics -placement
+    lappend chain [$block findInst [get_full_name $buffer]]
+    lappend branch_buffers $buffer
+    set root_input [lindex [lmap iterm [[lindex $chain end] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  }
+  set trimmed [lrange $chain end-1 end]
+  set best {}
+  foreach sizes [expr {[llength $trimmed] == 0 ? {} : [llength $trimmed] == 2 ?
+      [concat {*}[lmap first $::env(CLOCK_BRANCH_SIZES) {lmap second $::env(CLOCK_BRANCH_SIZES) {list $first $second}}]] :
+      [lmap size $::env(CLOCK_BRANCH_SIZES) {list $size}]}] {
+    foreach inst $trimmed size $sizes {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+    }
+    estimate_parasitics -placement
+    set remaining [expr {abs($target - [block_arrival $names $slow_scene])}]
+    if {![llength $best] || $remaining < $best_remaining} {
+      set best $sizes
+      set best_remaining $remaining
+    }
+  }
+  foreach inst $trimmed size $best {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+  }
+  estimate_parasitics -placement
+  puts [format "block branch: %d buffers in its chain, blocks' mean %.3f ns against the target %.3f ns at %s, registers' mean %.3f ns" \
+    [llength $chain] [block_arrival $names $slow_scene] $target $slow_scene [mean_clock_arrival clk $slow_scene]]
 }
 
 set_dont_touch $branch_buffers

@@ -111,6 +111,16 @@ proc repair_design_all_nets {} {
     unset_case_analysis [get_ports scan_en]
   }
   set_mode [lindex $::env(TIMING_MODES) 0]
+  # A level may bound the edges of its signal nets below the cells' own limit, for the repairs alone. With the
+  # kit's 2.5 ns at the slow corner, and a fifth or two in hand, repair left long wires along the strip driven by
+  # chains of the smallest cells, each edge near 1 ns.
+  if {$::env(SIGNAL_MAX_SLEW) ne ""} {
+    foreach mode $::env(TIMING_MODES) {
+      set_mode $mode
+      set_max_transition $::env(SIGNAL_MAX_SLEW) [current_design]
+    }
+    set_mode [lindex $::env(TIMING_MODES) 0]
+  }
   repair_design -slew_margin $::env(DESIGN_REPAIR_MARGIN) -cap_margin $::env(DESIGN_REPAIR_MARGIN)
   foreach mode $::env(TIMING_MODES) {
     set_mode $mode

@@ -75,6 +75,45 @@ proc out_and_back {flops} {
   return $walk
 }
 
+# the clocks that reach an instance's clock pins in the constraints read, as one key
+proc clock_key {name} {
+  set clocks {}
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == input"] {
+    lappend clocks {*}[lmap clock [get_property $pin clocks] {get_name $clock}]
+  }
+  return [join [lsort -unique $clocks] +]
+}
+
+# A slice's flops by clock, each clock's flops walked out and back as one run: the run of the chain's
+# entering clock first, the run of its last flop's clock last, so that a chain changes clock only where it
+# must. A hop between clocks is timed in the functional mode between the two clocks' trees, which are built
+# apart, where a hop within one clock sees one tree.
+proc grouped_walk {flops first last} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_key [[lindex $flop 0] getName]] $flop
+  }
+  set order [lsort [dict keys $groups]]
+  set ordered {}
+  if {$first in $order && $first ne $last} {
+    lappend ordered $first
+  }
+  foreach key $order {
+    if {$key ni [list $first $last]} {
+      lappend ordered $key
+    }
+  }
+  if {$last in $order} {
+    lappend ordered $last
+  }
+  set walk {}
+  foreach key $ordered {
+    lappend walk {*}[out_and_back [dict get $groups $key]]
+    puts "  [llength [dict get $groups $key]] flops on $key"
+  }
+  return $walk
+}
+
 set heads {}
 set flops {}
 foreach inst [$block getInsts] {
@@ -196,7 +235,12 @@ if {[dict size $through] == 0} {
         lappend rest $flop
       }
     }
-    set walk [concat [out_and_back $rest] [list [lindex $tails $slice]]]
+    set tail [lindex $tails $slice]
+    if {[info exists ::env(STITCH_CLOCK_GROUPS)] && $::env(STITCH_CLOCK_GROUPS) ne "" && $::env(STITCH_CLOCK_GROUPS)} {
+      set walk [concat [grouped_walk $rest [clock_key [[$iterm getInst] getName]] [clock_key [[lindex $tail 0] getName]]] [list $tail]]
+    } else {
+      set walk [concat [out_and_back $rest] [list $tail]]
+    }
     incr slice
     set source [$iterm getNet]
     if {[llength $leading]} {
