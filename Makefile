@@ -342,7 +342,10 @@ handoff_sdc_args = --module $(DESIGN_NAME) --modes $(TIMING_MODES) --corners slo
   --timing-program $(TIMING_PROGRAM) --threads $(NUM_CORES)
 handoff_sdc_libs = $(foreach lib,$(1),--block-lib '$(subst CORNER,{corner},$(lib))')
 
-handoff_sdc_write = python3 scripts/handoff_sdc/handoff_sdc.py write $(handoff_sdc_args) --netlist $(RESULTS_DIR)/final.v \
+# A level that sets HANDOFF_SDC_NUMERIC writes its port delays as plain delays with the reference pin's arrival
+# added, as sign-off's timer reads a reference pin, where the router's timer reads it otherwise.
+HANDOFF_SDC_NUMERIC ?=
+handoff_sdc_write = python3 scripts/handoff_sdc/handoff_sdc.py write $(handoff_sdc_args) $(if $(HANDOFF_SDC_NUMERIC),--numeric-references) --netlist $(RESULTS_DIR)/final.v \
   --spef '$(HANDOFF_SPEF_DIR)/$(DESIGN_NAME)_{corner}.spef' $(call handoff_sdc_libs,$(VIEW_BLOCK_LIBS)) --work $(HANDOFF_SDC_WORK)/write
 
 # checked with the hand-off set alone: a block's Liberty from this level's set if it carries it, else from the block's own set
@@ -369,13 +372,23 @@ handoff_sdc_fault_file = $(DESIGN_NAME).func.$(HANDOFF_SDC_FAULT_CORNER).sdc
 handoff_sdc_fault_run = $(handoff_sdc_check) --modes func --corners $(HANDOFF_SDC_FAULT_CORNER) \
   --out $(HANDOFF_SDC_WORK)/faults/$(1) --work $(HANDOFF_SDC_WORK)/faults/$(1).work > /dev/null
 
+# With plain delays, the faults are the first output delay's clock renamed to match nothing, and every port
+# delay without the arrival that it adds, as if the reference were the clock port.
+handoff_sdc_unmatched_numeric = '0,/set_output_delay -clock clk /s//set_output_delay -clock clk_missing /'
+handoff_sdc_unmatched_pin = '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {u_missing\/CLK}]/'
+handoff_sdc_unmatched_fault = $(if $(HANDOFF_SDC_NUMERIC),$(handoff_sdc_unmatched_numeric),$(handoff_sdc_unmatched_pin))
+handoff_sdc_unmatched_message = $(if $(HANDOFF_SDC_NUMERIC),there is no clock 'clk_missing',pin 'u_missing/CLK' not found)
+handoff_sdc_port_numeric = 's/\[expr {\([^}]*\) [-+] [0-9.]*}\]/\1/g'
+handoff_sdc_port_pin = '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_ports clk]/'
+handoff_sdc_port_fault = $(if $(HANDOFF_SDC_NUMERIC),$(handoff_sdc_port_numeric),$(handoff_sdc_port_pin))
+
 handoff-sdc-check-fault:
 	@rm -rf $(HANDOFF_SDC_WORK)/faults
 	@mkdir -p $(HANDOFF_SDC_WORK)/faults/intact $(HANDOFF_SDC_WORK)/faults/unmatched $(HANDOFF_SDC_WORK)/faults/port
 	@cp $(HANDOFF_DIR)/$(handoff_sdc_fault_file) $(HANDOFF_SDC_WORK)/faults/intact/
-	@sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {u_missing\/CLK}]/' \
+	@sed $(handoff_sdc_unmatched_fault) \
 	  $(HANDOFF_DIR)/$(handoff_sdc_fault_file) > $(HANDOFF_SDC_WORK)/faults/unmatched/$(handoff_sdc_fault_file)
-	@sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_ports clk]/' \
+	@sed $(handoff_sdc_port_fault) \
 	  $(HANDOFF_DIR)/$(handoff_sdc_fault_file) > $(HANDOFF_SDC_WORK)/faults/port/$(handoff_sdc_fault_file)
 	@for fault in unmatched port; do \
 	  ! cmp -s $(HANDOFF_DIR)/$(handoff_sdc_fault_file) $(HANDOFF_SDC_WORK)/faults/$$fault/$(handoff_sdc_fault_file) || \
@@ -383,10 +396,10 @@ handoff-sdc-check-fault:
 	done
 	@$(call handoff_sdc_fault_run,intact) || { echo "the check failed on the intact $(handoff_sdc_fault_file)"; exit 1; }
 	@! $(call handoff_sdc_fault_run,unmatched)
-	@grep -q "^FAIL func $(HANDOFF_SDC_FAULT_CORNER): .*pin 'u_missing/CLK' not found" $(HANDOFF_SDC_WORK)/faults/unmatched.work/summary.txt
+	@grep -q "^FAIL func $(HANDOFF_SDC_FAULT_CORNER): .*$(handoff_sdc_unmatched_message)" $(HANDOFF_SDC_WORK)/faults/unmatched.work/summary.txt
 	@! $(call handoff_sdc_fault_run,port)
 	@grep -q "^FAIL func $(HANDOFF_SDC_FAULT_CORNER): setup .* against sign-off's" $(HANDOFF_SDC_WORK)/faults/port.work/summary.txt
-	@echo "the check failed on an unmatched reference pin and on the clock port as reference pin, as it must"
+	@echo "the check failed on an unmatched reference and on the clock port as reference, as it must"
 
 # every level rebuilt to its layout and views, the sign-off command on each, then the project's own checks
 # Every step runs, and the target fails at the end if any of them failed.

@@ -23,3 +23,8 @@ export DESIGN_REPAIR_MARGIN = 20
 # repair on extracted wires
 # a second round where a net is still over its limits once routed
 export ROUTE_REPAIR_ROUNDS = 2
+
+# hand-off constraints
+# Port delays are written as plain delays with the reference register's arrival added, as sign-off's timer reads
+# a reference pin, so that the router's timer, which reads it as a capture clock, gives sign-off's slack.
+HANDOFF_SDC_NUMERIC = 1

@@ -149,3 +149,8 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # stays an empty cell
 ADDITIONAL_GDS = build/trk_part_lp/final.gds
 GDS_BLACKBOXES = afe_digitizer
+
+# hand-off constraints
+# Port delays are written as plain delays with the reference register's arrival added, as sign-off's timer reads
+# a reference pin, so that the router's timer, which reads it as a capture clock, gives sign-off's slack.
+HANDOFF_SDC_NUMERIC = 1

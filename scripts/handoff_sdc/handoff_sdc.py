@@ -90,6 +90,7 @@ def resolve_session(mode, corner, options):
         "HANDOFF_SDC": str(sdc_of(options, mode)),
         "HANDOFF_RECORD": str(record.resolve()),
         "HANDOFF_PROCS": " ".join(ARRIVAL_PROCS),
+        "HANDOFF_ARRIVALS": "1" if options.numeric_references else "0",
     }
     status, seconds = run(options, HERE / "resolve.tcl", folder / "resolve.log", env)
     text = (folder / "resolve.log").read_text()
@@ -99,6 +100,7 @@ def resolve_session(mode, corner, options):
         raise Failure(f"{mode} {corner}: the constraints were not read to the end: {reason} (see {folder}/resolve.log)")
     calls = {}
     sources = {}
+    arrivals = {}
     for line in lines:
         fields = line.split("\t")
         if fields[0] == "call":
@@ -109,7 +111,9 @@ def resolve_session(mode, corner, options):
             calls.setdefault((file, number), []).append((text_command, words))
         elif fields[0] == "source" and fields[1]:
             sources[(fields[1], int(fields[2]))] = (fields[3], fields[4:])
-    return {"calls": calls, "sources": sources, "seconds": seconds}
+        elif fields[0] == "arrival":
+            arrivals[fields[1]] = (float(fields[2]), float(fields[3]))
+    return {"calls": calls, "sources": sources, "arrivals": arrivals, "seconds": seconds}
 
 
 def sdc_of(options, mode):
@@ -153,7 +157,29 @@ def call_spans(line, names):
     return spans
 
 
-def rewrite(file, resolved, folder, mode, corner):
+# A port delay against a reference pin, written as a plain delay: sign-off's timer takes the pin's late arrival
+# for the late side of a port and its early arrival for the early side, as it would a launch, with no credit for
+# the clock path that the pin shares with the port's register. The router's timer takes the pin as a capture
+# clock instead (early for an output's setup, late for its hold, with that credit), which put its slack up to
+# 54 ps off sign-off's. A plain delay with the arrival added reads alike in both.
+PORT_DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(.*?)-(min|max)\s+(\S+)\s+(.*)$")
+
+
+def numeric_delay(line, references, file, number, mode, corner):
+    match = PORT_DELAY.match(line)
+    if not match:
+        raise Failure(f"{mode} {corner}: {relative(file)}:{number} uses a reference that only a port delay with -min or "
+                      f"-max can take as a plain delay: {line.strip()}")
+    indent, command_name, variable, flags, side, value, rest = match.groups()
+    clock, early, late = references[variable]
+    arrival = late if side == "max" else early
+    sign = "+" if command_name == "set_input_delay" else "-"
+    return (f"{indent}{command_name} -clock {clock} {flags}-{side} [expr {{{value} {sign} {arrival:.6f}}}] {rest}"
+            .replace("  ", " "))
+
+
+def rewrite(file, resolved, folder, mode, corner, numeric=False, references=None):
+    references = {} if references is None else references
     text = Path(file).read_text().splitlines()
     output = []
     for number, line in enumerate(text, 1):
@@ -163,7 +189,7 @@ def rewrite(file, resolved, folder, mode, corner):
             if not re.match(r"\s*source\s", line):
                 raise Failure(f"{relative(file)}:{number} sources a file in a way that cannot be written out: {line.strip()}")
             if Path(target).parent == folder:
-                output += rewrite(target, resolved, folder, mode, corner)
+                output += rewrite(target, resolved, folder, mode, corner, numeric, references)
             continue
         calls = resolved["calls"].get(key, [])
         spans = call_spans(line, ARRIVAL_PROCS)
@@ -173,9 +199,23 @@ def rewrite(file, resolved, folder, mode, corner):
                 raise Failure(f"{mode} {corner}: {relative(file)}:{number} gave {len(answers)} answers for "
                               f"{len(spans)} calls, which one line cannot hold")
             start, end = spans[0]
-            line = line[:start] + replacement(calls[0][1]) + line[end:]
+            words = calls[0][1]
+            pins = [value for kind, value in words if kind == "pin"]
+            if numeric and pins:
+                assigned = re.match(r"^\s*set\s+(\w+)\s+\[", line)
+                clocks = [value for kind, value in words if kind == "clock"] or \
+                    [words[index + 1][1] for index, (kind, value) in enumerate(words[:-1]) if value == "-clock"]
+                if not assigned or len(pins) != 1 or len(clocks) != 1 or pins[0] not in resolved["arrivals"]:
+                    raise Failure(f"{mode} {corner}: {relative(file)}:{number} gives a reference pin that cannot be "
+                                  f"written as plain delays: {line.strip()}")
+                references[assigned.group(1)] = (clocks[0], *resolved["arrivals"][pins[0]])
+                line = line[:start] + f"[list -clock {clocks[0]}]" + line[end:]
+            else:
+                line = line[:start] + replacement(words) + line[end:]
         elif spans:
             raise Failure(f"{mode} {corner}: {relative(file)}:{number} calls a library proc that never ran in the session: {line.strip()}")
+        elif numeric and any(re.search(rf"\$(\{{)?{re.escape(variable)}\b", line) for variable in references):
+            line = numeric_delay(line, references, file, number, mode, corner)
         output.append(line)
     return output
 
@@ -198,7 +238,7 @@ def write_level(options):
             for target, added in resolved["sources"].values():
                 if Path(target).parent != sdc.parent:
                     library_commands.update(added)
-            lines = rewrite(str(sdc), resolved, sdc.parent, mode, corner)
+            lines = rewrite(str(sdc), resolved, sdc.parent, mode, corner, options.numeric_references)
             body = "\n".join(lines)
             for name in sorted(library_commands):
                 found = re.search(rf"(?<![\w:]){re.escape(name)}(?![\w:])", body)
@@ -209,10 +249,17 @@ def write_level(options):
                 raise Failure(f"{mode} {corner}: a source command is left")
             generated = (f"# generated by scripts/handoff_sdc/handoff_sdc.py from {relative(sdc)}, "
                          f"{corner} corner of {relative(options.netlist)}")
-            routed = ["", "# routed clocks",
-                      "# Clocks are propagated through the built tree. Each reference pin above is a register's clock pin at",
-                      f"# the mean register arrival of its clock at the {corner} corner, so every corner has a file of its own.",
-                      "set_propagated_clock [all_clocks]"]
+            if options.numeric_references:
+                routed = ["", "# routed clocks",
+                          "# Clocks are propagated through the built tree. Each port delay above adds the early or late arrival of",
+                          f"# the register nearest the mean register arrival of its clock at the {corner} corner, as sign-off reads",
+                          "# a reference pin, so every corner has a file of its own.",
+                          "set_propagated_clock [all_clocks]"]
+            else:
+                routed = ["", "# routed clocks",
+                          "# Clocks are propagated through the built tree. Each reference pin above is a register's clock pin at",
+                          f"# the mean register arrival of its clock at the {corner} corner, so every corner has a file of its own.",
+                          "set_propagated_clock [all_clocks]"]
             target = out / f"{options.module}.{mode}.{corner}.sdc"
             target.write_text("\n".join([generated] + lines + routed) + "\n")
             for (file, number), calls in sorted(resolved["calls"].items()):
@@ -360,6 +407,8 @@ def main():
     parser.add_argument("--timing-program", default="sta")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--numeric-references", action="store_true",
+                        help="write port delays against a reference pin as plain delays with the pin's arrival added")
     options = parser.parse_args()
     options.constraints = options.constraints or options.module
     os.chdir(ROOT)

@@ -86,6 +86,11 @@ proc run_command {file first command} {
         lappend words {*}[word $value]
       }
     }
+    foreach {kind name} $words {
+      if {$kind eq "pin" && $name ni $::reference_pins} {
+        lappend ::reference_pins $name
+      }
+    }
     emit call $file $line $code [join $call] {*}$words
   }
   uplevel #0 $command
@@ -122,7 +127,20 @@ proc read_constraints {file} {
 
 # the routed design, read as sign-off reads it
 set ::clock_tree_built 1
+set ::reference_pins {}
 set constraints [file dirname [file normalize $::env(HANDOFF_SDC)]]
 read_constraints [file normalize $::env(HANDOFF_SDC)]
+
+# each reference pin's early and late rising arrival on the built tree, for constraints written without one
+if {[info exists ::env(HANDOFF_ARRIVALS)] && $::env(HANDOFF_ARRIVALS)} {
+  set_propagated_clock [all_clocks]
+  foreach name $::reference_pins {
+    with_output_to_variable text {report_arrival -digits 6 [get_pins $name]}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no rising clock arrives at $name"
+    }
+    emit arrival $name $early $late
+  }
+}
 emit read $::env(HANDOFF_SDC)
 close $record
