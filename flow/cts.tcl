@@ -185,6 +185,34 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 
+# registers clocked one stage earlier, where a level names them
+# Each named register's clock pin moves from its leaf net to the net that drives the leaf buffer, where that net
+# has room under the fanout limit, so that the paths it launches gain the leaf buffer's delay. The repairs that
+# follow see the change.
+foreach name $::env(CLOCK_EARLY_REGISTERS) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no register $name to clock earlier"
+  }
+  set iterm [$inst findITerm CLK]
+  set leaf_driver [driver_of [$iterm getNet]]
+  if {$leaf_driver eq "" || ![is_buffer [$leaf_driver getInst]]} {
+    error "$name is not clocked from a tree buffer"
+  }
+  set leaf_input [lindex [lmap candidate [[$leaf_driver getInst] getITerms] {expr {[$candidate isInputSignal] ? $candidate : [continue]}}] 0]
+  set parent [$leaf_input getNet]
+  if {[llength [$parent getITerms]] >= $::env(CTS_CLUSTER_SIZE)} {
+    error "[$parent getName] has no room for $name under the fanout limit"
+  }
+  set slow [lindex $::env(TIMING_MODES) 0]_slow
+  set before [clock_arrival [pin_of $iterm] $slow]
+  $iterm disconnect
+  $iterm connect $parent
+  estimate_parasitics -placement
+  puts [format "%s: clocked from %s, %.3f ns earlier at %s" $name [$parent getName] \
+    [expr {$before - [clock_arrival [pin_of $iterm] $slow]}] $slow]
+}
+
 # memory branch
 # One buffer at the root drives the memories' clock pins, so that they see the root's arrival and one stage.
 foreach early $early_pins {
@@ -351,8 +379,8 @@ foreach pair $::env(CLOCK_ARRIVALS) {
     if {[llength $chain] == 60} {
       error [format "%s is still %.3f ns ahead of %.3f ns after %d buffers" $clock $gap $target [llength $chain]]
     }
-    set buffer [insert_buffer -buffer_cell $::env(CLOCK_BRANCH_BUFFER) -net [get_nets [$net getName]] \
-      -buffer_name ${clock}_arrival -net_name ${clock}_arrival]
+    set buffer [insert_buffer -buffer_cell [expr {$::env(CLOCK_CHAIN_BUFFER) ne "" ? $::env(CLOCK_CHAIN_BUFFER) : $::env(CLOCK_BRANCH_BUFFER)}] \
+      -net [get_nets [$net getName]] -buffer_name ${clock}_arrival -net_name ${clock}_arrival]
     estimate_parasitics -placement
     lappend chain [$block findInst [get_full_name $buffer]]
     lappend branch_buffers $buffer
