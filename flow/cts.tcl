@@ -370,17 +370,20 @@ foreach early $early_pins {
 # a clock whose registers must keep an earlier layout's mean arrival, as the chip's tree is balanced to it
 # Buffers go between its port and its tree until the mean passes the target at the slow corner. One buffer's
 # delay is a step of 60 ps or more there, so the last two are sized together to come nearest it. Everything
-# behind the port moves alike, the blocks and memories too.
+# behind the port moves alike, the blocks and memories too. An entry may name the chain's cell as clock:target:cell.
 foreach pair $::env(CLOCK_ARRIVALS) {
-  lassign [split $pair :] clock target
+  lassign [split $pair :] clock target chain_cell
+  if {$chain_cell eq ""} {
+    set chain_cell [expr {$::env(CLOCK_CHAIN_BUFFER) ne "" ? $::env(CLOCK_CHAIN_BUFFER) : $::env(CLOCK_BRANCH_BUFFER)}]
+  }
   set net [[$block findBTerm $clock] getNet]
   set chain {}
   while {[set gap [expr {$target - [mean_clock_arrival $clock $slow_scene]}]] > 0} {
     if {[llength $chain] == 60} {
       error [format "%s is still %.3f ns ahead of %.3f ns after %d buffers" $clock $gap $target [llength $chain]]
     }
-    set buffer [insert_buffer -buffer_cell [expr {$::env(CLOCK_CHAIN_BUFFER) ne "" ? $::env(CLOCK_CHAIN_BUFFER) : $::env(CLOCK_BRANCH_BUFFER)}] \
-      -net [get_nets [$net getName]] -buffer_name ${clock}_arrival -net_name ${clock}_arrival]
+    set buffer [insert_buffer -buffer_cell $chain_cell -net [get_nets [$net getName]] \
+      -buffer_name ${clock}_arrival -net_name ${clock}_arrival]
     estimate_parasitics -placement
     lappend chain [$block findInst [get_full_name $buffer]]
     lappend branch_buffers $buffer
