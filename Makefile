@@ -404,16 +404,25 @@ handoff-sdc-check-fault:
 	@echo "the check failed on an unmatched reference and on the clock port as reference, as it must"
 
 # every level rebuilt to its layout and views, the sign-off command on each, then the project's own checks
-# Every step runs, and the target fails at the end if any of them failed.
+# Every step runs, and the target fails at the end if any of them failed. The released levels rebuild beside the
+# new ones, which share only the ECO's patched sources, made first; the partition's sign-off runs while the top
+# is laid out, and the top's, which reads the partition's report, while the project's checks run.
 SIGNOFF_JOBS = 6
 
 .PHONY: signoff own-checks
 signoff:
-	@status=0; \
-	$(MAKE) released || status=1; \
-	$(MAKE) lp || status=1; \
-	signoff run signoff/$(LP_PART).toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	@mkdir -p build/signoff; \
+	status=0; \
+	$(MAKE) eco-src || status=1; \
+	$(MAKE) released > build/released.log 2>&1 & released=$$!; \
+	$(MAKE) LEVEL=$(LP_PART) handoff-level || status=1; \
+	signoff run signoff/$(LP_PART).toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(LP_PART).log 2>&1 & part=$$!; \
+	$(MAKE) LEVEL=$(LP_TOP) handoff-level || status=1; \
+	wait $$part || status=1; \
+	cat build/signoff/$(LP_PART).log; \
 	signoff run signoff/$(LP_TOP).toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(LP_TOP).log 2>&1 & top=$$!; \
+	wait $$released || status=1; \
+	grep -E "final.def: " build/released.log; \
 	$(MAKE) own-checks-lp || status=1; \
 	wait $$top || status=1; \
 	cat build/signoff/$(LP_TOP).log; \
