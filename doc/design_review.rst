@@ -17,7 +17,8 @@ simulations at the top's ports, gave E1 to E4. E1 to E3 are fixed in
 release 1.1 by an ECO of the top, and E4 in its hand-off set. The plan of
 release 1.2, power recovery at release 1.1's function, gave P1 to P3 in its
 own review, and a fresh reviewer given only the requirements and the
-plan's power section gave P4 to P20. No requirement was eased. Runs named ``+test=`` are runs of the top-level
+plan's power section gave P4 to P20. The project's checks during release
+1.2's layout runs gave P21 to P23. No requirement was eased. Runs named ``+test=`` are runs of the top-level
 testbench, in release 1.1 with the ECO's patches applied.
 
 .. list-table::
@@ -593,3 +594,30 @@ testbench, in release 1.1 with the ECO's patches applied.
      - minor
      - Both corrected in the specification.
      - reading of the specification
+   * - P21
+     - The hand-off constraints, read in the router's timer, put the new
+       partition's worst hold 41 ps and the new top's worst setup at
+       typical 54 ps off sign-off's, beyond the 10 ps bound: the two
+       timers read a port delay's reference pin differently (sign-off's
+       the register's late arrival for the late side and early arrival
+       for the early side; the router's as a capture clock, with credit
+       for a shared clock path).
+     - moderate
+     - The new levels' hand-off constraints carry plain port delays with
+       the reference register's arrival added as sign-off reads it, and
+       the integration notes say so.
+     - ``make handoff-sdc-check`` of both new levels, with its two faults
+   * - P22
+     - A scan chain stitched by location passes between ``clk`` and
+       ``axi_clk`` flops; each such hop took nine hold delay cells up to
+       the setup limit, and one missed setup by 1 ps.
+     - moderate
+     - The new top's chains are stitched clock by clock within each slice.
+     - scan shift simulation of every chain; sign-off's slack check
+   * - P23
+     - The new top's tree moves the update sender's channel pointer late
+       against the registers it feeds, whose paths are the longest of the
+       top.
+     - moderate
+     - The pointer is clocked one stage up the tree before the repairs.
+     - sign-off's slack check; flat timing with 0.05 ns kept

@@ -1312,32 +1312,53 @@ path with an exception keeps its enable multiplexer in synthesis. For
 synthesis alone that bound is kept only to the sample clock's reset
 synchronizer.
 
-Top arrival. The gates change the tree, and with it the registers' mean
-arrival. A chain of buffers between each clock's port and its tree brings
-the mean of its registers to a target at the slow corner, the last two
-buffers sized together to come nearest. Everything behind a port moves
-alike, so the partitions and the memories' lead keep their relation to
-the ``clk`` registers. The ``axi_clk`` chain, which release 1.1 aligned to
-the ``clk`` registers' mean, gets a target of its own, because its
-registers' arrival moved by another amount between the tree stage and the
-finished layout.
+Top tree. The partitions' clock pins leave the registers' tree while it is
+built. On release 1.1's tree the partitions, whose own latency comes from
+their views, were reached early, and the registers' share of the
+insertion was built into a dozen branches below the split. Without the
+partitions the registers' tree, of the tree builder's own cells, is
+shorter, and the rest of their delay to release 1.1's arrival is one chain
+of buffers at the port, the last two sized together to come nearest a
+target at the slow corner. The ``clk`` chain is of ``sg13g2_buf_2``, which
+draws about a quarter of a ``sg13g2_buf_8`` for the same delay; the
+``axi_clk`` chain keeps ``sg13g2_buf_8``, because a chain of
+``sg13g2_buf_2`` there scaled from slow to fast otherwise than release
+1.1's and could not meet the arrival bound at both corners. The
+partitions get a branch of their own from the port, ahead of the
+registers' chain: a buffer beside the port, a tree of ``sg13g2_buf_4`` and
+``sg13g2_buf_8`` and a chain that puts their pins about 1.3 ns ahead of
+the registers' mean at slow, so that their registers sit about 0.14 ns
+before the top's. Everything behind a port moves alike, so the memories'
+lead keeps its relation to the ``clk`` registers.
+
+Update sender's pointer. The update sender's channel pointer selects
+among the channels' state for every word it sends, and on the new tree its
+paths into the sender's phase and shift registers missed setup. Its clock
+pin moves one stage up the tree, 0.14 ns earlier, before the repairs.
+
+Scan order. Each chain's flops are stitched clock by clock within their
+slice, so that a chain changes clock only where it must. Stitched by
+location alone, a chain through the AXI slave passed eleven times between
+``clk`` and ``axi_clk`` flops, and those hops took hold delay cells up to
+the setup limit.
 
 Flat output budgets. Flat timing counts the top's output budgets from the
 mean arrival over both levels' registers, which lies before the top's own
 mean. The repairs on extracted wires take that offset off each output's
 budget, as the ECO of release 1.1 did.
 
-Rejected. A top tree without ``sg13g2_buf_16`` had a latency of 2.52 to
-4.27 ns at the slow corner after the tree stage, against 1.67 to 3.60 ns,
-so the registers came far outside the arrival bound, and slower edges or
-``sg13g2_buf_2`` leaves at the top made the tree later as well. A chain at
-the port can only add delay, so the top keeps the tree builder's own
-cells. Bounding the partition's
-leaves to 60 um split them into clusters of two to four registers and
-doubled the tree's cells. Giving setup slack back as smaller cells
-(power recovery after global routing) saved 0.01 mW at the partition and
-cost 0.3 ns of setup slack. The ``axi_clk`` alignment chain follows
-``clk``'s arrival and is not a lever.
+Rejected. Tree cells of ``sg13g2_buf_2`` to ``sg13g2_buf_8`` for the top's
+registers drew 0.2 mW less than the tree builder's own cells, but clocked
+the update sender's pointer up to 1.1 ns late and left its paths short by
+up to 0.45 ns; a partitions' branch of those cells took 2.2 ns and 752 ps
+edges. Tapping the partitions from the registers' tree could not reach the
+east partitions early enough, since that tree follows the chain at the
+port. A bound of 0.6 ns on signal edges for the repairs put large buffers
+into the update sender's paths. Bounding the partition's leaves to 60 um
+split them into clusters of two to four registers and doubled the tree's
+cells. Giving setup slack back as smaller cells (power recovery after
+global routing) saved 0.01 mW at the partition and cost 0.3 ns of setup
+slack.
 
 Bounds
 ------

@@ -42,6 +42,9 @@ export SCAN_CHAIN_END_EXCLUDE = *stage1_q*
 # and the tie cell that holds its reset off
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
+# Each chain's flops are stitched clock by clock. Stitched by location alone, a chain passed eleven times between
+# clk and axi_clk flops in the AXI slave, and one such hop took nine hold delay cells and missed setup by 1 ps.
+export STITCH_CLOCK_GROUPS = 1
 
 # placement
 # At 0.60 the west zone could not hold the measurement unit, which spread east along the band: 417 signals
@@ -94,8 +97,10 @@ HANDOFF_BLOCK_VIEWS = views/afe_digitizer.lef $(foreach corner,slow typ fast,vie
 handoff_block_dir = build/handoff/$(1:%_CORNER.lib=%)_lp
 
 # clock tree
-# The partitions' clock pins are sinks whose own latency, about 1.4 ns at the slow corner, comes from their
-# timing views, so the tree reaches them that much earlier than the top's registers.
+# The partitions' clock pins leave the registers' tree while it is built. On release 1.1's tree the partitions,
+# whose own latency of about 1.2 ns at the slow corner comes from their views, were reached early and the
+# registers' share of the insertion was built into a dozen branches below the split, about 2.8 mW of them.
+# Without the partitions the registers' tree is shorter, and the rest of their delay is one chain at the port.
 export CTS_CLUSTER_SIZE = 8
 # each leaf gathers registers within 60 um, so that no leaf wire runs long
 export CTS_CLUSTER_DIAMETER = 60
@@ -106,12 +111,28 @@ export CLOCK_BRANCH_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 export EARLY_CLOCK_PINS = u_buffer.u_mem/B_CLK u_ctrl.u_store.u_mem/A_CLK
 export MEMORY_CLOCK_ADVANCE = 0.6 0.8
 # The registers of both clocks keep release 1.1's mean arrival, which the chip's tree is balanced to. Each clock
-# gets a chain at its port up to a target at the slow corner by the tree stage's own estimate. For clk that is
-# 3.501 ns, release 1.0's figure at the same stage, since the ECO kept its tree; the gated tree already reaches
-# 3.625 ns, so its chain is empty, and its registers land 0.032 ns past release 1.1's in the clock report.
-# axi_clk takes its own target rather than clk's mean: on the gated tree its registers read 0.15 ns later in
-# the clock report than by the tree stage's estimate, against 0.29 ns in release 1.1.
-export CLOCK_ARRIVALS = clk:3.501 axi_clk:3.522
+# gets a chain at its port up to a target at the slow corner by the tree stage's own estimate, chosen so that
+# the clock report lands on release 1.1's figures. The clk chain is of buf_2, which draws about a quarter of a
+# buf_8 for the same delay and reads about 0.09 ns later in the clock report than by that estimate. The axi_clk
+# chain keeps buf_8: one of buf_2 there read 0.29 to 0.37 ns later than estimated, and scaled from slow to fast
+# otherwise than release 1.1's, so that no length met the bound at both corners (record 16, runs 21 to 23).
+export CLOCK_ARRIVALS = clk:3.55 axi_clk:3.551:sg13g2_buf_8
+export CLOCK_CHAIN_BUFFER = sg13g2_buf_2
+# the partitions' branch, from the port ahead of the registers' chain, with a tree of buf_4 and buf_8 and a chain
+# that puts their pins 1.3 ns ahead of the registers' mean at the slow corner, so that their registers sit about
+# 0.14 ns before the top's. Reached 0.55 ns earlier, they put the mean over both levels' registers, from which
+# flat timing counts the ports' budgets, 0.36 ns before the top's own mean, and the measurement stream's outputs
+# missed by 0.20 ns there.
+export BLOCK_CLOCK_PINS = u_part0/clk u_part1/clk u_part2/clk u_part3/clk
+export BLOCK_CLOCK_TARGET = clk 2.30
+export BLOCK_CLOCK_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
+# the tree builder's slew target for that tree; its edges at the pins come out at 0.20 ns at the slow corner
+# all the same, within sign-off's clock limits
+export BLOCK_CLOCK_MAX_SLEW = 0.12
+# The update sender's channel pointer selects among the channels' state for every word it sends, and its paths
+# into the sender's phase and shift registers missed setup by 0.06 to 0.11 ns on this tree. Its clock pin moves
+# one stage up the tree, 0.14 ns earlier.
+export CLOCK_EARLY_REGISTERS = u_ctrl.u_upd.send_pointer$$_DFFE_PP0P_
 export CLOCK_ALIGNMENTS =
 
 # repair after the tree
@@ -131,11 +152,13 @@ export ANTENNA_RATIO_MARGIN = 10
 export ANTENNA_GUARDED_BLOCKS = trk_part
 
 # repair on extracted wires
-# Flat timing's mean clock arrival over both levels' registers lies 0.45 ns before the top's own mean in this
-# layout (0.30 ns in release 1.1), so the outputs' budgets of FLAT_OUTPUT_BUDGETS are tightened by that much for
-# the repairs on extracted wires. Tightened in the repairs after global routing as well, they left one routing
-# violation that the router could not clear, and flat timing no better.
-export FLAT_OUTPUT_OFFSET = 0.45
+# Flat timing's mean clock arrival over both levels' registers lies 0.08 ns before the top's own mean in this
+# layout, so the outputs' budgets of FLAT_OUTPUT_BUDGETS are tightened by that much for the repairs on extracted
+# wires. Tightened in the repairs after global routing as well, they left one routing violation that the router
+# could not clear, and flat timing no better.
+export FLAT_OUTPUT_OFFSET = 0.08
+# a second round where a net is still over its limits once routed
+export ROUTE_REPAIR_ROUNDS = 2
 # the reset along the strip, whose wires flat timing holds to one period up to the partitions' synchronizers
 export RESET_WIRE_PORTS = rst_n
 # the capacitance scales of sign-off's slow and fast corners
