@@ -856,60 +856,93 @@ digitizer's views). The module is still ``trk_top`` and its ports are
 unchanged, so it replaces release 1.0's set file for file.
 
 
-Release 1.2 (not released)
-==========================
+Release 1.2
+===========
 
-Release 1.2 is to replace both hand-off sets by new layouts of the same
-function that draw less power. It is in progress on main and no hand-off
-set of it is released; the figures below come from main at ``73b7306``
-(runs/15). ``make lp`` writes its sets under ``build/handoff/trk_part_lp``
-and ``build/handoff/trk_top_lp``, under the file names of release 1.1's
-sets, since the modules, LEF macros, Liberty cells and GDS cells keep the
-names ``trk_part`` and ``trk_top``.
+Release 1.2 replaces both hand-off sets by new layouts of the same
+function that draw less power on the testbench's workload. Its sets stand
+in ``build/handoff/trk_part_lp`` and ``build/handoff/trk_top_lp`` (``make
+lp``), under the file names of release 1.1's sets, since the modules, LEF
+macros, Liberty cells and GDS cells keep the names ``trk_part`` and
+``trk_top``. Each file replaces release 1.1's file of the same name; no
+other file changes. The figures below come from the release run (runs/17).
 
-The outline, pins, pin order, constraints, modes and port budgets are
-release 1.1's, and sign-off's ``frozen`` check holds the outline, pin
-shapes and pin order of each level against release 1.1's final layout.
-The mean arrival of the top's ``clk`` and ``axi_clk`` registers, to which
-the chip's tree is balanced, stays within 50 ps of release 1.1's.
+A drop-in. The outline, pins, pin order, constraints, modes and port
+budgets are release 1.1's, and sign-off's ``frozen`` check holds the
+outline, pin shapes and pin order of each level against release 1.1's
+final layout. The mean arrival of the top's ``clk`` and ``axi_clk``
+registers, to which the chip's tree is balanced and from which the port
+budgets count, stays within 50 ps of release 1.1's at slow and fast, as
+the project's clock report measures both layouts.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1
-     - Release 1.2 on main
+     - Release 1.2
    * - partition power, workload, typical
      - 9.758 mW
      - 9.248 mW
-   * - top with four partitions and the digitizer
+   * - top with four partitions and the digitizer's 9.6 mW
      - 60.95 mW
-     - 57.94 mW
+     - 57.567 mW
+   * - top's own logic
+     - 12.31 mW
+     - 10.975 mW
    * - ``clk`` register arrival, slow and fast
      - 3.636, 1.637 ns
-     - 3.668, 1.614 ns
+     - 3.658, 1.646 ns
    * - ``axi_clk`` register arrival, slow and fast
      - 3.713, 1.601 ns
-     - 3.753, 1.614 ns
+     - 3.741, 1.617 ns
+   * - partitions' clock pin arrival at the top, slow
+     - 1.69 to 1.73 ns
+     - 2.32 to 2.36 ns
    * - top's clock gates
      - 87
-     - 239
+     - 239 (152 from synthesis over 1,138 registers)
    * - partition's clock tree cells
      - 589
      - 695
 
-The partition's own insertion changes: its registers' mean arrival at
-slow is 1.510 ns after its clock pin by the flow's figure, against 1.577
-ns, and its memories are clocked from the root of its tree. The new
-partition is only timed with the new top, whose tree is balanced to its
-views.
+What differs inside:
 
+* Partition: leaves of ``buf_2`` and branches up to ``buf_8``, edges at
+  the registers up to 200 ps at slow (within the 150 ps limit at
+  typical), the memories clocked from the root of the tree, and repair
+  margins of a fifth with a second repair on extracted wires. Its
+  registers' mean arrival at slow is 1.510 ns after its clock pin by the
+  flow's figure, against 1.577 ns; the new partition is only timed with
+  the new top, whose tree is balanced to its views.
+* Top: clock gates from synthesis on banks of enable registers, their
+  test enables on ``scan_en``; the partitions' clock pins on a branch of
+  their own from the port, and the top's registers' balance delay as one
+  chain at each clock port (``buf_2`` at ``clk``, ``buf_8`` at
+  ``axi_clk``). The partitions' registers now sit 0.17 to 0.22 ns before
+  the top's at slow, against 0.65 to 0.71 ns in release 1.1, so that the
+  mean over both levels' registers, from which flat timing counts the
+  ports' budgets, lies 0.08 ns before the top's own (3.579 against 3.658
+  ns at slow). The scan chains keep their
+  ports, lengths (2,101 to 2,103 flops) and order through the partitions;
+  within each chain's slice of the top the flops are now stitched clock by
+  clock, so a test program's bit positions inside the top's segments
+  differ from release 1.1's and come from the new netlist.
+* Hand-off constraints: the port delays that count from the mean register
+  arrival are written as plain delays with the reference register's
+  arrival added (its late arrival on the late side, its early arrival on
+  the early side), as sign-off's timer reads a reference pin. A timer that
+  reads a reference pin as a capture clock, as the router's does, gives
+  up to 0.15 ns less slack at a port when handed release 1.1's form; with
+  the plain delays it gives sign-off's slack within the project's 10 ps
+  check.
 
 Open items
 ==========
 
 Both levels and the ECO top give SIGNOFF PASS with the locked limits
-compared (runs/12). These items stay open in ``signoff/pending``:
+compared (runs/12), and so do release 1.2's levels (runs/17). These items
+stay open in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -933,6 +966,17 @@ compared (runs/12). These items stay open in ``signoff/pending``:
      - three survive (27 of 30 caught, 85% needed), the same three at the
        released top and at the ECO top. None changes a port in specified
        use.
+   * - release 1.2: flat timing's hold at fast
+     - +0.043 ns at the scan hop into ``u_ctrl.u_upd.send_phase[12]`` in
+       every mode, 7 ps inside the 0.05 ns margin; sign-off's own hold of
+       the top is +0.033 ns. Setup keeps +0.209 ns at slow.
+   * - release 1.2: view check
+     - at ``u_part1/scan_out[0]`` the partition's view reads the scan hop
+       into a sample-clock flop 1.25 ns shorter than flat timing (3.202
+       against 4.455 ns at slow), because the hop's bound leaves clock
+       latency out and the view carries the partition's tree inside its
+       arc. The error is on the safe side; integration timing through the
+       views reads that hop pessimistically.
 
 Release 1.0's final top, which the ECO keeps as it is, has 23 of the
 broadcast's and the dump link's band stages of ``u_part0`` up to 6.6 um

@@ -1327,7 +1327,7 @@ draws about a quarter of a ``sg13g2_buf_8`` for the same delay; the
 partitions get a branch of their own from the port, ahead of the
 registers' chain: a buffer beside the port, a tree of ``sg13g2_buf_4`` and
 ``sg13g2_buf_8`` and a chain that puts their pins about 1.3 ns ahead of
-the registers' mean at slow, so that their registers sit about 0.14 ns
+the registers' mean at slow, so that their registers sit about 0.2 ns
 before the top's. Everything behind a port moves alike, so the memories'
 lead keeps its relation to the ``clk`` registers.
 

@@ -197,6 +197,16 @@ setup and hold over all modes and corners.
        fast
      - rejected: ``axi_clk`` arrival at fast, and the update sender's
        paths
+   * - 28
+     - 25 with each chain's entering clock stitched first also where its
+       last flop has the same clock, after the release run's view check
+       (record 17)
+     -
+     - not run (the flow's own -0.37)
+     - func slow -0.440 at ``send_phase[31]``, hold at fast +0.040;
+       ``axi_clk`` +0.058 ns
+     - rejected: the new scan order moved the update sender's paths and
+       ``axi_clk`` out of their bounds, so release 1.2 keeps run 25
 
 The repairs' larger area allowance of runs 19 to 21, which the router's
 timing repair suggests where it stops for area, made the update sender's

@@ -304,8 +304,40 @@ Runs
      -
      -
      -
+   * - 17
+     - ``95e37e1``
+     - ``trk_part_lp``
+     - release 1.2's partition, release run, SIGNOFF PASS
+     - +0.249
+     - 0
+     - +0.093
+     -
+     - 0
+     - 305,659
+   * - 17
+     - ``95e37e1``
+     - ``trk_top_lp``
+     - release 1.2's top, release run, SIGNOFF PASS (record 16, run 25)
+     - +0.349
+     - 0
+     - +0.033
+     -
+     - 0
+     - 587,178
+   * - 17
+     - ``95e37e1``
+     - both new levels, flat
+     - release 1.2, flat timing
+     - +0.209
+     - 0
+     - +0.043
+     -
+     -
+     -
 
-Record 14 analyses release 1.1's power and builds nothing.
+Record 14 analyses release 1.1's power and builds nothing. Record 16's
+runs of the new top are compared in its own table; its run 25 is the layout
+of record 17.
 
 Slack is at the slow corner in func mode, hold at the fast corner.
 Placement figures use ideal clocks and placement parasitics; sign-off

@@ -61,16 +61,16 @@ trk_top_eco1,timed_endpoints,45039
 trk_top_eco1,wire_length_um,3.05315e+06
 trk_top_lp,bench_burst_cycles,587
 trk_top_lp,bench_chunk_cycles,669
-trk_top_lp,cell_area_um2,599258
+trk_top_lp,cell_area_um2,587178
 trk_top_lp,core_area_um2,4.82237e+06
 trk_top_lp,die_area_um2,4.87116e+06
-trk_top_lp,excepted_endpoints,11326
+trk_top_lp,excepted_endpoints,11324
 trk_top_lp,exceptions,20
-trk_top_lp,hold_slack_ns,0.103408
+trk_top_lp,hold_slack_ns,0.032989
 trk_top_lp,max_delays_ns,57.299
 trk_top_lp,period_ns,7.299
-trk_top_lp,power_mw,57.9364
-trk_top_lp,setup_slack_ns,-0.000948
+trk_top_lp,power_mw,57.5673
+trk_top_lp,setup_slack_ns,0.349207
 trk_top_lp,synth_cells,18095
 trk_top_lp,timed_endpoints,45496
-trk_top_lp,wire_length_um,3.01328e+06
+trk_top_lp,wire_length_um,2.96556e+06

@@ -120,7 +120,7 @@ export CLOCK_ARRIVALS = clk:3.55 axi_clk:3.551:sg13g2_buf_8
 export CLOCK_CHAIN_BUFFER = sg13g2_buf_2
 # the partitions' branch, from the port ahead of the registers' chain, with a tree of buf_4 and buf_8 and a chain
 # that puts their pins 1.3 ns ahead of the registers' mean at the slow corner, so that their registers sit about
-# 0.14 ns before the top's. Reached 0.55 ns earlier, they put the mean over both levels' registers, from which
+# 0.2 ns before the top's. Reached 0.55 ns earlier, they put the mean over both levels' registers, from which
 # flat timing counts the ports' budgets, 0.36 ns before the top's own mean, and the measurement stream's outputs
 # missed by 0.20 ns there.
 export BLOCK_CLOCK_PINS = u_part0/clk u_part1/clk u_part2/clk u_part3/clk
