@@ -32,8 +32,8 @@ Verdicts
      - SIGNOFF PASS, 32 checks passed (rebuilt and faults not
        applicable), 928 s
 
-The lock compared ``../shared/lock`` with the project in both
-configurations (``lock`` passed). The top's ``goals`` check passed its
+Sign-off's ``lock`` check compared the project with the locked limits
+and bench in both configurations and passed. The top's ``goals`` check passed its
 three goals, power 57.567 mW against 57.7 among them; the partition's
 passed its two, 9.248 mW against 9.27.
 
