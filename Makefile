@@ -46,7 +46,8 @@ DESIGN_JSON ?= designs/$(DESIGN_NAME).json
 # placement with its checks and proof, and the early sign-off of both levels on what was placed
 # the test command of continuous integration
 # The three configurations' checks run side by side, five jobs each, to keep the whole within 20 minutes. Release
-# 1.2's configurations share their RTL and bench, so only their lock and design checks and their early sign-off run.
+# 1.2's configurations and release 1.3's ECO share their RTL and bench, so only their lock and design checks and their
+# early sign-off run. The ECO's early sign-off reads release 1.2's synthesized top, which is its own netlist.
 ci_configs = trk_part trk_top $(ECO_NAME)
 
 ci:
@@ -57,13 +58,13 @@ ci:
 	  signoff run signoff/$$config.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.$$config -j 5 \
 	    > build/signoff/ci.$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	for config in $(LP_PART) $(LP_TOP); do \
+	for config in $(LP_PART) $(LP_TOP) $(LP_ECO); do \
 	  signoff run signoff/$$config.toml --only lock,design --out build/signoff/ci.$$config -j 1 \
 	    > build/signoff/ci.$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(ci_configs) $(LP_PART) $(LP_TOP); do cat build/signoff/ci.$$config.log; done; \
+	for config in $(ci_configs) $(LP_PART) $(LP_TOP) $(LP_ECO); do cat build/signoff/ci.$$config.log; done; \
 	exit $$status
 	$(MAKE) place-part check-floorplan check-floorplan-fault equivalence-part
 	$(MAKE) LEVEL=trk_top place check check-fault part-views
@@ -75,6 +76,7 @@ ci:
 	signoff run signoff/$(LP_PART).toml --early build/$(LP_PART)/6_stitch.def --out build/signoff/ci.$(LP_PART).early -j 4
 	$(MAKE) LEVEL=$(LP_TOP) synth
 	signoff run signoff/$(LP_TOP).toml --early build/synth/$(LP_TOP)/synth.v --out build/signoff/ci.$(LP_TOP).early -j 4
+	signoff run signoff/$(LP_ECO).toml --early build/synth/$(LP_TOP)/synth.v --out build/signoff/ci.$(LP_ECO).early -j 4
 	$(MAKE) LEVEL=trk_part check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault
 	$(MAKE) LEVEL=trk_top check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault
 	tests/views/check_views.sh
@@ -962,3 +964,5 @@ own-checks-lp-handoff:
 	  $(MAKE) --no-print-directory LEVEL=$(LP_TOP) $$target || { echo "FAIL $(LP_TOP) $$target"; status=1; }; \
 	done; \
 	exit $$status
+
+include flow/trk_top_lp_eco1/eco.mk

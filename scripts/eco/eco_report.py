@@ -42,9 +42,9 @@ def main():
     parser.add_argument("--start-def", required=True)
     parser.add_argument("--final-def", required=True)
     parser.add_argument("--fill", nargs="+", required=True)
-    parser.add_argument("--changes", required=True, help="the netlist comparison's report")
-    parser.add_argument("--timing-before", required=True)
-    parser.add_argument("--timing-after", required=True)
+    parser.add_argument("--changes", help="the netlist comparison's report, for an ECO of the logic")
+    parser.add_argument("--timing-before")
+    parser.add_argument("--timing-after")
     parser.add_argument("--lists", nargs="+", required=True, help="lists that the stages wrote")
     parser.add_argument("--times", nargs="*", default=[], help="files with a stage's name and its seconds")
     parser.add_argument("--out", required=True)
@@ -68,18 +68,18 @@ def main():
             words = line.split(None, 1)
             if words:
                 lists[words[0]] = line
-    changes = open(args.changes).read()
-    summary, table = changes.split("\n\n", 1)
-    before = read_timing(args.timing_before)
-    after = read_timing(args.timing_after)
+    summary, table = open(args.changes).read().split("\n\n", 1) if args.changes else (None, None)
+    before = read_timing(args.timing_before) if args.timing_before else {}
+    after = read_timing(args.timing_after) if args.timing_after else {}
 
     with open(args.names, "w") as names:
         print("\n".join(added), file=names)
 
     out = open(args.out, "w")
-    print("changed registers and ports, from the netlist comparison", file=out)
-    print(summary, file=out)
-    print("", file=out)
+    if summary is not None:
+        print("changed registers and ports, from the netlist comparison", file=out)
+        print(summary, file=out)
+        print("", file=out)
     print(f"cells added {len(added)}: {dict(Counter(final[name][0] for name in added).most_common())}", file=out)
     print(f"cells removed {len(removed)}: {dict(Counter(start[name][0] for name in removed).most_common())}", file=out)
     print(f"cells resized {len(resized)}", file=out)
@@ -92,20 +92,22 @@ def main():
           file=out)
     print(f"nets rerouted {len(rerouted)} (of {len(final_nets)}), nets with other pins {len(repinned)}, "
           f"nets added {sum(1 for name in final_nets if name not in start_nets)}, nets removed {len(nets_removed)}", file=out)
-    print("", file=out)
-    print("timing, worst slack and total negative slack in ns, start and ECO", file=out)
-    print(f"{'scene':<14}{'check':<7}{'start WNS':>11}{'start TNS':>11}{'ECO WNS':>11}{'ECO TNS':>11}", file=out)
-    for key in before:
-        print(f"{key[0]:<14}{key[1]:<7}{before[key][0]:>11.3f}{before[key][1]:>11.3f}{after[key][0]:>11.3f}{after[key][1]:>11.3f}",
-              file=out)
+    if before:
+        print("", file=out)
+        print("timing, worst slack and total negative slack in ns, start and ECO", file=out)
+        print(f"{'scene':<14}{'check':<7}{'start WNS':>11}{'start TNS':>11}{'ECO WNS':>11}{'ECO TNS':>11}", file=out)
+        for key in before:
+            print(f"{key[0]:<14}{key[1]:<7}{before[key][0]:>11.3f}{before[key][1]:>11.3f}{after[key][0]:>11.3f}{after[key][1]:>11.3f}",
+                  file=out)
     if args.times:
         print("", file=out)
         print("run time of each step", file=out)
         for path in args.times:
             print("  " + open(path).read().strip(), file=out)
-    print("", file=out)
-    print("changed endpoints", file=out)
-    print(table.rstrip(), file=out)
+    if table is not None:
+        print("", file=out)
+        print("changed endpoints", file=out)
+        print(table.rstrip(), file=out)
     out.close()
     print(open(args.out).read().split("\nchanged endpoints\n")[0])
 

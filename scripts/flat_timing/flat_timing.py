@@ -375,8 +375,8 @@ def summarize(results, prepared, options, started):
         latency = figures.get("estimated_top_latency", "propagated" if prepared["clocks"] == "propagated" else None)
         cells = values + capture + [latency]
         missing = [name for name, value in zip(header[2:], cells) if value is None]
-        negative = [name for name, value in zip(header[2:], cells) if number(value) is not None and number(value) < 0
-                    and name != "top_latency"]
+        negative = [name for name, value in zip(header[2:], cells) if number(value) is not None
+                    and number(value) < (options.margin if name in ("setup_ws", "hold_ws") else 0) and name != "top_latency"]
         if result["strays"]:
             problems.append(f"{mode} {corner}: {len(result['strays'])} SPEF lines name what the netlist lacks, "
                             f"first: {result['strays'][0]}")
@@ -385,7 +385,8 @@ def summarize(results, prepared, options, started):
             reason = result["errors"][-1] if result["errors"] else f"exit {result['status']}"
             problems.append(f"{mode} {corner}: not produced ({', '.join(missing) or 'all'}): {reason}")
         if negative:
-            problems.append(f"{mode} {corner}: negative {', '.join(negative)}")
+            problems.append(f"{mode} {corner}: negative {', '.join(negative)}" if not options.margin else
+                            f"{mode} {corner}: below the margin of {options.margin:.3f} ns or negative: {', '.join(negative)}")
         row = [mode, corner] + ["-" if value is None else value for value in cells] + [status]
         lines.append("".join(f"{word:<9}" if index < 2 else f"{word:>14}" for index, word in enumerate(row)))
     lines.append("")
@@ -450,6 +451,7 @@ def main():
     add_arguments(parser, "build/flat")
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     parser.add_argument("--paths", type=int, default=100, help="worst paths a side listed in func mode for the view check")
+    parser.add_argument("--margin", type=float, default=0.0, help="worst setup and hold slack that passes, in ns")
     options = parser.parse_args()
     os.chdir(ROOT)
     started = time.time()
