@@ -1,5 +1,13 @@
 LEVEL ?= trk_part
 
+# installed locations taken from the environment
+# Make stops here when one is unset, because paths built on an empty one point at the root and fail only once
+# synthesis is done.
+about_FLOW_HOME = the flow's install location
+about_PDK_ROOT = the folder that holds the PDK
+about_PYTHON_EXE = the Python with KLayout's module
+$(foreach name,FLOW_HOME PDK_ROOT PYTHON_EXE,$(if $(strip $($(name))),,$(error $(name) is not set: $(about_$(name)), see tools/README.rst)))
+
 # hand-off views of both levels
 .DEFAULT_GOAL := all
 
@@ -406,39 +414,51 @@ handoff-sdc-check-fault:
 	@echo "the check failed on an unmatched reference and on the clock port as reference, as it must"
 
 # every level rebuilt to its layout and views, the sign-off command on each, then the project's own checks
-# Every step runs, and the target fails at the end if any of them failed. The released levels rebuild beside the
-# new ones, which share only the ECO's patched sources, made first; the partition's sign-off runs while the top
-# is laid out, and the top's, which reads the partition's report, while the project's checks run.
+# The released levels rebuild beside the new ones, which share only the ECO's patched sources, made first. The
+# partition's sign-off runs while the top and its ECO are laid out, and the ECO top's, which reads the partition's
+# report, while the project's checks run. The released DEFs are compared once the released rebuild and release 1.2's
+# levels are done.
+# A failed build stops the run before any sign-off starts on its level, and kills the jobs in the background.
+# Each of them is started in a process group of its own (setsid), so that the kill reaches the tools under it.
+# Past the builds every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_JOBS = 6
 
 .PHONY: signoff own-checks
 signoff:
 	@mkdir -p build/signoff; \
 	status=0; \
-	$(MAKE) eco-src || status=1; \
-	$(MAKE) released > build/released.log 2>&1 & released=$$!; \
-	$(MAKE) LEVEL=$(LP_PART) handoff-level || status=1; \
-	signoff run signoff/$(LP_PART).toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(LP_PART).log 2>&1 & part=$$!; \
-	$(MAKE) LEVEL=$(LP_TOP) handoff-level || status=1; \
+	groups=""; \
+	stop() { echo "make signoff stopped: $$1"; for group in $$groups; do kill -TERM -$$group 2> /dev/null; done; wait; exit 1; }; \
+	trap 'stop interrupted' INT TERM; \
+	$(MAKE) eco-src || stop "the patched sources failed"; \
+	setsid -w $(MAKE) released > build/released.log 2>&1 & released=$$!; groups="$$released"; \
+	$(MAKE) LEVEL=$(LP_PART) handoff-level || stop "the build of $(LP_PART) failed"; \
+	setsid -w signoff run signoff/$(LP_PART).toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(LP_PART).log 2>&1 & \
+	  part=$$!; groups="$$groups $$part"; \
+	$(MAKE) LEVEL=$(LP_TOP) handoff-level || stop "the build of $(LP_TOP) failed"; \
+	$(MAKE) eco-lp || stop "the build of $(LP_ECO) failed"; \
 	wait $$part || status=1; \
 	cat build/signoff/$(LP_PART).log; \
-	signoff run signoff/$(LP_TOP).toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(LP_TOP).log 2>&1 & top=$$!; \
-	wait $$released || status=1; \
-	grep -E "final.def: " build/released.log; \
-	$(MAKE) own-checks-lp || status=1; \
+	setsid -w signoff run signoff/$(LP_ECO).toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(LP_ECO).log 2>&1 & \
+	  top=$$!; groups="$$groups $$top"; \
+	wait $$released || { status=1; echo "the released levels' rebuild failed, see build/released.log"; }; \
+	$(MAKE) released-checksums || status=1; \
+	$(MAKE) own-checks-lp-eco || status=1; \
 	wait $$top || status=1; \
-	cat build/signoff/$(LP_TOP).log; \
-	$(MAKE) own-checks-lp-handoff || status=1; \
+	cat build/signoff/$(LP_ECO).log; \
+	$(MAKE) own-checks-lp-eco-handoff || status=1; \
 	exit $$status
 
 # the released levels' layouts rebuilt from their committed sources and compared with the released ones
 # Their sign-off and own checks stand as recorded, since the layouts are the same, and run again by
-# make signoff-released.
+# make signoff-released. The released target compares release 1.1's three levels alone, because release 1.2's
+# two are built by make signoff beside it, which compares all five once both are done.
 .PHONY: released released-checksums released-checksums-fault signoff-released
+released_levels = trk_part trk_top $(ECO_NAME)
 
 released: handoff
 	$(MAKE) eco
-	$(MAKE) released-checksums
+	grep -F $(foreach level,$(released_levels),-e ' build/$(level)/final.def') signoff/released.sha256 | sha256sum --check
 
 released-checksums:
 	sha256sum --check signoff/released.sha256
@@ -452,15 +472,23 @@ released-checksums-fault:
 	@! ( cd build/released_fault && sha256sum --check --quiet released.sha256 ) 2> /dev/null
 	@echo "the comparison failed on a changed partition DEF, as it must"
 
+# sign-off and own checks of every released level, one level at a time and the partition ahead of its top
+# A failed build stops the run before its levels' sign-off, as in make signoff.
 signoff-released: handoff
 	@status=0; \
 	for level in trk_part trk_top; do \
 	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco || status=1; \
+	$(MAKE) eco || exit 1; \
 	signoff run signoff/$(ECO_NAME).toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) lp || exit 1; \
+	for level in $(LP_PART) $(LP_TOP); do \
+	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) own-checks-lp || status=1; \
+	$(MAKE) own-checks-lp-handoff || status=1; \
 	exit $$status
 
 own_checks_part = check check-fault equivalence check-reset-x check-reset-x-fault \
