@@ -941,8 +941,11 @@ Open items
 ==========
 
 Both levels and the ECO top give SIGNOFF PASS with the locked limits
-compared (runs/12), and so do release 1.2's levels (runs/17). These items
-stay open in ``signoff/pending``:
+compared (runs/12), and so do release 1.2's levels (runs/17). Release 1.2
+is still not signed off, because the project counts a release as signed
+off only when one ``make signoff`` also passes every own check, and its
+release run missed the last two items below. These items stay open in
+``signoff/pending``:
 
 .. list-table::
    :header-rows: 1

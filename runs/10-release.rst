@@ -238,3 +238,22 @@ times and ``afe_digitizer`` as an empty cell with its 420 x 300 um
 outline. Read by hand in the router's timer with the set's Liberty and the
 kit's, each netlist linked with no black box (16,971 and 31,425 leaf
 instances).
+
+Release commit
+--------------
+
+Release 1.0 is commit ``2974d26`` (tag ``v1.0``). Its design, flow and
+constraints are those of ``f4d903d``, and the commits after it add only
+this record, the run index, sign-off's recorded figures, the README, the
+integration notes' figures, the top's picture and one comment of the flat
+timing script. The project counts a release as signed off when one ``make
+signoff`` on a clean clone gives SIGNOFF PASS at every level and every own
+check passes. The run above did so, with exit 0, so release 1.0 is signed
+off.
+
+Open at the release were review finding R1 at 40 and 42 dB-Hz and the
+three surviving mutants of each level. The reading of the released RTL
+that followed found three faults of the top's function (E1 to E3) and
+hand-off constraints that need the sign-off command's SDC library (E4),
+which release 1.1 fixes, as the Chivilcoy-TRK integration notes describe
+(Release 1.1).

@@ -220,3 +220,25 @@ release run's sign-off beside it on the machine, so both times are upper
 bounds. The commits after ``b87dfed`` change the ECO's layout scripts, its
 [frozen] table and the documents, which continuous integration does not
 run beyond reading the configuration.
+
+Release commit
+--------------
+
+Release 1.1 is commit ``13f296b`` (tag ``v1.1``). Its design, flow and
+constraints are those of ``618a8b3``, where the run above ended. The
+commits after it add only the README, the records, the integration notes'
+figures and a move of one planted fault's test into the tools folder.
+
+The run above gave every verdict and project check of the release, but in
+parts: its ``make signoff`` stopped at the ECO's ``frozen`` check, and the
+ECO's part ran again after four fixes of its scripts. The project counts a
+release as signed off only when one ``make signoff`` on a clean clone gives
+SIGNOFF PASS at every level and every own check passes. Release 1.1 met
+that in the run of the record Release 1.1 in one pass, at ``9b79eec`` on
+main after the tag, which rebuilt the tag's layouts.
+
+Sign-off requires 90% of lines and branches covered, and 85% of 30
+mutants and 70% of 20 in control caught. Every configuration of this
+release met both. Open at the release were review finding R1 at 40 and 42
+dB-Hz, three surviving mutants a level, and 23 band stages of release 1.0's
+final top west of their band, which the ECO keeps.

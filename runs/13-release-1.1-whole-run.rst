@@ -122,3 +122,7 @@ overflow; of this run only the sign-off figures were compared with record
 
 Continuous integration (``.ci/run`` on a clean clone of ``9b79eec``)
 passed in 775 s, with this run's sign-off beside it on the machine.
+
+This second pass is the one ``make signoff`` in which release 1.1's
+layouts gave SIGNOFF PASS at every level with every project check passing,
+which is how the project counts a release as signed off.

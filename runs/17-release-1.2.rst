@@ -221,3 +221,26 @@ area) and the clock report of release 1.1's ECO top in this run; release
      - 305,659
      - 611,739
      - 587,178
+
+Release commit
+--------------
+
+Release 1.2 is commit ``4c2abd9`` (tag ``v1.2``). Its design, flow and
+settings are those of ``95e37e1``, the commit of this run. The two commits
+after it add this record, run 28 of the record "Release 1.2's top: the
+partitions' own clock branch", the run index, sign-off's recorded figures,
+the README, the integration notes, one figure of the specification, the
+pending list, the top's picture and a comment in the new top's settings.
+
+Release 1.2 is not signed off. The project counts a release as signed off
+when one ``make signoff`` on a clean clone gives SIGNOFF PASS at every
+level and every own check passes, and this run ended with status 2 at the
+view check, with flat timing's hold at fast 7 ps inside the 0.05 ns kept.
+Both items stand in ``signoff/pending``, and release 1.3 is to close them
+by an ECO of this release's routed top.
+
+The ``--record`` runs wrote this release's rows of sign-off's recorded
+figures, among them the chunk schedule of 669 cycles (at most 857) at both
+levels. This record does not list the figures of sign-off's bench,
+coverage, mutant and IR drop checks, which passed within the verdicts
+above.
