@@ -18,7 +18,9 @@ release 1.1 by an ECO of the top, and E4 in its hand-off set. The plan of
 release 1.2, power recovery at release 1.1's function, gave P1 to P3 in its
 own review, and a fresh reviewer given only the requirements and the
 plan's power section gave P4 to P20. The project's checks during release
-1.2's layout runs gave P21 to P23. No requirement was eased. Runs named ``+test=`` are runs of the top-level
+1.2's layout runs gave P21 to P23. A reading of release 1.2 as landed, with
+one ``make signoff`` on a clean clone, gave K1 to K8, which release 1.3
+answers by an ECO of release 1.2's routed top. No requirement was eased. Runs named ``+test=`` are runs of the top-level
 testbench, in release 1.1 with the ECO's patches applied.
 
 .. list-table::
@@ -621,3 +623,70 @@ testbench, in release 1.1 with the ECO's patches applied.
      - moderate
      - The pointer is clocked one stage up the tree before the repairs.
      - sign-off's slack check; flat timing with 0.05 ns kept
+   * - K1
+     - Release 1.2 is not signed off by the project's own definition (SIGNOFF
+       PASS at every level and every own check passing in one ``make
+       signoff``): its run ended with status 2 at the view check and at flat
+       timing's hold at fast, and the README did not say so.
+     - serious
+     - Release 1.3 closes both misses (K2, K3), and the README states for
+       every release whether it is signed off by that definition.
+     - ``make signoff`` on a clean clone with exit status 0 (record Release
+       1.3)
+   * - K2
+     - The chain through ``u_part1/scan_out[0]`` leaves the partition into a
+       sample-clock flop, a hop that ``func`` bounds without clock latency,
+       so flat timing drops the partition's tree that its view carries.
+     - moderate
+     - The ECO reconnects the top's scan segments on the routed database so
+       that every partition's scan output enters a register on ``clk``, with
+       no cell moved; chains keep their ports and lengths.
+     - the view check at every partition pin; ``scan-order-lp-eco`` with its
+       fault; the scan shift simulation of every chain
+   * - K3
+     - The flow judges its hold margin by its own timer, and flat timing
+       with extracted parasitics read 7 ps less at one scan hop.
+     - moderate
+     - The ECO places a delay cell in front of every endpoint that flat
+       timing reads below 0.05 ns in any mode, sized by the router with a
+       guard equal to the router's excess over flat timing on those paths.
+     - ``flat-timing-lp-eco`` with 0.05 ns kept, and its fault on release
+       1.2's top
+   * - K4
+     - The top's longest paths, in the update sender, move with placement
+       noise by up to 1.8 ns.
+     - moderate
+     - Open. Release 1.3 keeps release 1.2's placement and tree; the next
+       new layout of the top is to address the sender's placement against
+       the store and the arbiter.
+     - the next layout's record
+   * - K5
+     - A clean clone without the flow's install variable synthesized both
+       levels and then stopped at a missing platform file.
+     - moderate
+     - The Makefile stops at once when ``FLOW_HOME``, ``PDK_ROOT`` or
+       ``PYTHON_EXE`` is unset or empty, and the tools notes list every
+       variable that the build reads.
+     - ``make`` with each variable unset (record Release 1.3)
+   * - K6
+     - ``make signoff`` started a level's sign-off after that level's
+       layout had failed.
+     - minor
+     - A failed build stops the run before any sign-off on that level and
+       stops the jobs in the background; the status stays non-zero.
+     - ``make signoff`` with a build that fails (record Release 1.3)
+   * - K7
+     - The README had grown to 405 lines with two targets tables and a
+       release history.
+     - minor
+     - A short README with one targets table and the releases table; the
+       history moved to the records.
+     - reading of the README
+   * - K8
+     - The top's register arrival spread at slow grew from 2.972 ns to
+       4.115 ns, and no record said which registers sit late or why.
+     - minor
+     - The record of release 1.3 names them: the 32 ``send_phase`` registers
+       of the update sender behind its clock gate, whose subtree crosses the
+       measurement store twice round its east end.
+     - the clock report of the ECO top (record Release 1.3)

@@ -937,14 +937,66 @@ What differs inside:
   the plain delays it gives sign-off's slack within the project's 10 ps
   check.
 
+Release 1.3
+===========
+
+Release 1.3 is an ECO of release 1.2's routed top, ``trk_top_lp_eco1``,
+with release 1.2's partition unchanged. Its set stands in
+``build/handoff/trk_top_lp_eco1`` (``make eco-lp``) under release 1.2's
+file names, and each file replaces release 1.2's top file of the same
+name. The partition's set is release 1.2's (``build/handoff/trk_part_lp``).
+
+A drop-in. The outline, pins, pin order, placement, clock tree,
+constraints, modes and port budgets are release 1.2's, and sign-off's
+``frozen`` check holds pins, pin order, outline, placement and clock tree
+against release 1.2's final top. The register arrivals, to which the
+chip's tree is balanced, are release 1.2's.
+
+What differs:
+
+* Scan order. In chains 0 and 2 the top's run of ``clk`` flops moves to
+  the head of the top's segment, so that every partition's scan output
+  enters a ``clk`` register (chain 1 enters the lockup latch
+  ``scan_lockup_1`` on ``clk``, as before). Each chain keeps its ports,
+  its partition segment and its length; the flops of the top's segment
+  are the same, in a new order of runs. A test program takes every bit
+  position from the ECO netlist (the scan shift check writes each chain's
+  order from ``scan_in`` to ``scan_out``).
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Chain
+       - Top segment, release 1.2
+       - Top segment, release 1.3
+     * - 0 (``u_part0`` chain 0)
+       - ``axi_clk`` 103, ``smp_clk`` 13, ``clk`` 610
+       - ``clk`` 609, ``axi_clk`` 103, ``smp_clk`` 13, ``clk`` 1
+     * - 2 (``u_part1`` chain 0)
+       - ``smp_clk`` 50, ``clk`` 677
+       - ``clk`` 676, ``smp_clk`` 50, ``clk`` 1
+     * - 1, 3 to 7
+       - unchanged
+       - unchanged
+
+* Added cell. One ``sg13g2_dlygate4sd1_1`` (``trk_top_lp_eco1_hold_1``)
+  stands in front of ``u_ctrl.u_upd.send_phase[12]``'s scan data pin.
+  No other cell is added, moved, resized or removed.
+* Timing. Flat timing across both levels keeps 0.05 ns of setup and hold
+  in every mode at both corners, and the partition's views agree with it
+  at every partition pin. The top's hand-off views and constraints are
+  written from the ECO's layout as release 1.2's were.
+
 Open items
 ==========
 
 Both levels and the ECO top give SIGNOFF PASS with the locked limits
-compared (runs/12), and so do release 1.2's levels (runs/17). Release 1.2
-is still not signed off, because the project counts a release as signed
-off only when one ``make signoff`` also passes every own check, and its
-release run missed the last two items below. These items stay open in
+compared (runs/12), and so do release 1.2's levels (runs/17) and release
+1.3's ECO top (runs/18). Release 1.2 is not signed off, because the
+project counts a release as signed off only when one ``make signoff`` also
+passes every own check, and its run missed the view check at
+``u_part1/scan_out[0]`` and flat timing's hold at fast (+0.043 ns). Release
+1.3 closes both and is signed off. These items stay open in
 ``signoff/pending``:
 
 .. list-table::
@@ -967,19 +1019,15 @@ release run missed the last two items below. These items stay open in
        control). None changes a port in specified use.
    * - top mutants
      - three survive (27 of 30 caught, 85% needed), the same three at the
-       released top and at the ECO top. None changes a port in specified
+       released top and at both ECO tops. None changes a port in specified
        use.
-   * - release 1.2: flat timing's hold at fast
-     - +0.043 ns at the scan hop into ``u_ctrl.u_upd.send_phase[12]`` in
-       every mode, 7 ps inside the 0.05 ns margin; sign-off's own hold of
-       the top is +0.033 ns. Setup keeps +0.209 ns at slow.
-   * - release 1.2: view check
-     - at ``u_part1/scan_out[0]`` the partition's view reads the scan hop
-       into a sample-clock flop 1.25 ns shorter than flat timing (3.202
-       against 4.455 ns at slow), because the hop's bound leaves clock
-       latency out and the view carries the partition's tree inside its
-       arc. The error is on the safe side; integration timing through the
-       views reads that hop pessimistically.
+   * - update sender's placement (review finding K4)
+     - the top's longest paths, in the update sender, moved by up to 1.8
+       ns with small changes of release 1.2's layout (runs/16), and its
+       ``send_phase`` registers sit up to 1.35 ns after the mean clock
+       arrival behind a gated subtree routed round the measurement store
+       (runs/18). Release 1.3 keeps that layout; the next new layout of the
+       top is to address it.
 
 Release 1.0's final top, which the ECO keeps as it is, has 23 of the
 broadcast's and the dump link's band stages of ``u_part0`` up to 6.6 um

@@ -334,6 +334,26 @@ Runs
      -
      -
      -
+   * - 18
+     - ``cde1489``
+     - ``trk_top_lp_eco1``
+     - release 1.3's ECO top, release run, SIGNOFF PASS
+     - +0.349
+     - 0
+     - +0.083
+     -
+     - 0
+     - 587,192
+   * - 18
+     - ``cde1489``
+     - both levels, flat
+     - release 1.3, flat timing
+     - +0.208
+     - 0
+     - +0.094
+     -
+     -
+     -
 
 Record 14 analyses release 1.1's power and builds nothing. Record 16's
 runs of the new top are compared in its own table; its run 25 is the layout

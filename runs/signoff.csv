@@ -74,3 +74,18 @@ trk_top_lp,setup_slack_ns,0.349207
 trk_top_lp,synth_cells,18095
 trk_top_lp,timed_endpoints,45496
 trk_top_lp,wire_length_um,2.96556e+06
+trk_top_lp_eco1,bench_burst_cycles,587
+trk_top_lp_eco1,bench_chunk_cycles,669
+trk_top_lp_eco1,cell_area_um2,587192
+trk_top_lp_eco1,core_area_um2,4.82237e+06
+trk_top_lp_eco1,die_area_um2,4.87116e+06
+trk_top_lp_eco1,excepted_endpoints,11324
+trk_top_lp_eco1,exceptions,20
+trk_top_lp_eco1,hold_slack_ns,0.08278
+trk_top_lp_eco1,max_delays_ns,57.299
+trk_top_lp_eco1,period_ns,7.299
+trk_top_lp_eco1,power_mw,57.5428
+trk_top_lp_eco1,setup_slack_ns,0.348916
+trk_top_lp_eco1,synth_cells,18095
+trk_top_lp_eco1,timed_endpoints,45496
+trk_top_lp_eco1,wire_length_um,2.96375e+06
