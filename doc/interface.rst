@@ -455,46 +455,49 @@ is the value of CHUNK_COUNT just before its header is sent, so the first
 chunk replayed after ``rst_n`` is chunk 0.
 
 A strobe is accepted when no strobe has been accepted since ``rst_n`` or
-since CTRL.capture_en last changed from 0 to 1, or when at least 150 chunks
-have been replayed since the last accepted strobe. A strobe that is not
+since CTRL.capture_en last changed from 0 to 1, or when at least 150 chunk
+headers have been sent since the last accepted strobe. A strobe that is not
 accepted is early. EARLY_COUNT is then incremented, IRQ_STATUS.early is set
 and nothing else happens.
 
 An accepted strobe stays pending, and it is ready once the loop updates of
-the previous epoch have been sent. The first chunk whose header is sent
-while a strobe is ready becomes the epoch chunk, and the strobe is used up.
+the previous epoch ``E`` have been sent, in the window after chunk
+``E + 8``, also when that epoch queued no loop update. The first chunk whose
+header is sent while a strobe is ready becomes the epoch chunk, and the
+strobe is used up.
 
 Let ``E'`` be the number of the last epoch chunk, or 0 after ``rst_n``.
-From the header of chunk ``E' + 161`` on, an epoch is due without a
-strobe, but it too waits until the loop updates of the previous epoch have
-been sent. The first header sent after that makes its chunk an epoch
-chunk. When no strobe is ready then, the epoch is forced, its records are
-untimed and IRQ_STATUS.forced is set. A strobe that is ready at that header
-makes the epoch timed.
+From the header of chunk ``E' + 161`` on, an epoch is due without a strobe,
+but it too waits until the loop updates of the previous epoch have been
+sent. The first header sent from then on once they have been sent, the
+header of ``E' + 161`` included, makes its chunk an epoch chunk. When no
+strobe is ready then, the epoch is forced, its records are untimed and
+IRQ_STATUS.forced is set. A strobe that is ready at that header makes the
+epoch timed.
 
 The records of epoch chunk ``E`` carry the time tag ``E``, which EPOCH_TAG
 also holds. Their integration covers the chunks ``E'`` to ``E - 1``, and
 its length ``E - E'`` saturates at 255. The gap flag is set when any of
 those chunks carried gap = 1.
 
-Every enabled slot dumps in the epoch chunk. The measurement unit starts
-on epoch ``E`` at the header of chunk ``E + 1``. It processes the epoch's
+Every enabled slot dumps in the epoch chunk. The measurement unit starts on
+epoch ``E`` at the header of chunk ``E + 1``. It processes the epoch's
 measured set, the channels that were active when the header of chunk ``E``
 was sent, in channel order, and sets IRQ_STATUS.epoch_done when the last
-record of the epoch has been queued or dropped. A channel started after
-that header has no record for ``E``. A channel in the set that is started
-or stopped after that header, before its record is made, still gets its
-record, flagged fresh with the loops skipped, and that record changes none
-of the channel's CH_STAT values and queues no loop update. A record is
-made in the cycle in which the measurement unit writes its first store
-word for it, two cycles before its first beat enters the stream when its
-loops are skipped and four cycles before when they run. A start or stop
-sent after that cycle leaves the record as it was made, flags and store
-words included, and cancels the loop update that the record queues. A
-start then writes the channel's loop state after the record's store words
-and keeps its fresh flag. The loop updates
-of epoch ``E`` are sent in the update window after chunk ``E + 8`` and take
-effect from chunk ``E + 9``.
+record of the epoch has been queued or dropped or, when the measured set is
+empty, as soon as the unit has started on the epoch. A channel started
+after that header has no record for ``E``. A channel in the set that is
+started or stopped after that header, before its record is made, still gets
+its record, flagged fresh with the loops skipped, and that record changes
+none of the channel's CH_STAT values and queues no loop update. A record is
+made in the cycle in which the measurement unit writes its first store word
+for it, two cycles before its first beat enters the stream when its loops
+are skipped and four cycles before when they run. A start or stop sent
+after that cycle leaves the record as it was made, flags and store words
+included, and cancels the loop update that the record queues. A start then
+writes the channel's loop state after the record's store words and keeps
+its fresh flag. The loop updates of epoch ``E`` are sent in the update
+window after chunk ``E + 8`` and take effect from chunk ``E + 9``.
 
 
 Registers
@@ -695,7 +698,9 @@ The CH_STAT registers are read from the measurement store at the lowest
 priority, and the AXI read waits until the store has answered. The store
 words behind them are listed in the Chivilcoy-TRK specification
 (Measurement store), and the fresh bit of CH_STAT_STEPS comes from a
-register beside CH_ACTIVE. CH_STAT_RESOLVED holds the resolved delay of the
+register beside CH_ACTIVE. A start sets the channel's fresh bit, and the
+channel's next record clears it, unless a start or stop followed that
+record's snapshot. CH_STAT_RESOLVED holds the resolved delay of the
 channel's last record (for a record whose loops were skipped, e_s with the
 step count left unchanged, so it can be one lobe cycle off during a
 pull-in), CH_STAT_CARR and CH_STAT_CODE the rates of its last
@@ -709,15 +714,15 @@ as they are.
 AXI4-Lite slave
 ===============
 
-The slave performs one transaction at a time. It accepts a write only
-when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and then raises
-``s_axi_awready`` and ``s_axi_wready`` together for one cycle. When a read
-and a write are both valid in the same cycle, the write is accepted and
-performed first, and the read is accepted after the write's response, so
-it returns the written value. Writes keep that priority, so a read waits
-while a new write is valid each time the slave becomes free. Each
-transaction is passed to the core domain as one request and performed
-there once.
+The slave performs one transaction at a time. A write is valid once
+``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and the slave accepts
+it by raising ``s_axi_awready`` and ``s_axi_wready`` together for one
+cycle. When a write and a read are valid at an edge at which the slave is
+free, the write is accepted and performed first, and the read is accepted
+after the write's response, so it returns the written value. Writes keep
+that priority, so a read waits while a new write is valid each time the
+slave becomes free. Each transaction is passed to the core domain as one
+request and performed there once.
 
 Byte strobes are honoured in RW registers, where bytes whose strobe is 0
 keep their value, and in IRQ_STATUS. A write to CH_CMD, CODE_ADDR or a
@@ -747,8 +752,9 @@ the channel and start = 1. The request takes the staging values when CH_CMD
 is written, so the staging registers can be rewritten as soon as the write
 completes. In the next update window with room for it, the start is sent as
 eight context words and a slot enable, in this order. The channel counts as
-started, and likewise stopped, when its request is sent. SC_RATIO is read
-at that time, for W4 and W6 alike.
+started, and likewise stopped, when its request is sent. W6 takes SC_RATIO
+as it is in the cycle in which the start begins to be sent, and W4 as it is
+one cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -777,8 +783,8 @@ for every fraction of a chip. With the same request the channel's loop
 state is set (carrier frequency state to CH_CARR_RATE, code frequency state
 to CH_CODE_RATE, steps and ``es_prev`` to 0, fresh to 1), its CH_ACTIVE
 bit is set, and any loop update still pending for the channel is
-cancelled. A stop sends a slot enable of 0, clears the CH_ACTIVE bit and
-cancels a pending loop update.
+cancelled. A stop sends a slot enable of 0, clears the CH_ACTIVE bit,
+cancels a pending loop update and leaves the channel's fresh bit as it was.
 
 A code word is loaded by writing CODE_DATA_LO, CODE_DATA_HI and then
 CODE_ADDR, which queues one kind-3 update to partition CODE_ADDR[10:9] and
@@ -796,7 +802,9 @@ lower = r_c - r_s with r_s = r_k x SC_RATIO.
 Within a window the loop updates due in it go first, in channel order, and
 software requests follow in arrival order. A request is sent whole or not
 at all. The first request that does not fit in the 96 beats of a window
-waits for the next window, and so do the requests behind it.
+waits for the next window, and so do the requests behind it. When no chunk
+waits, that window follows at once as an idle window (Chivilcoy-TRK
+specification, Updates and windows).
 
 
 Resets
@@ -815,12 +823,13 @@ delayed copy of each reset.
      - Effect
    * - ``rst_n``
      - Resets the core domain, the four partitions and the sample domain.
-       Every register above returns to its reset value, every channel
-       becomes inactive (the slot enables are cleared), and the buffer
-       pointers, replay, epoch state, measurement unit and stream are
-       cleared. The memories keep their contents, and nothing uses them
-       until channels are started again. An AXI transaction that was
-       accepted and not yet performed completes with SLVERR.
+       Every register above returns to its reset value, the fresh bits are
+       cleared, every channel becomes inactive (the slot enables are
+       cleared), and the buffer pointers, replay, epoch state, measurement
+       unit and stream are cleared. The memories keep their contents, and
+       nothing uses them until channels are started again. An AXI
+       transaction that was accepted and not yet performed completes with
+       SLVERR.
    * - ``axi_rst_n``
      - Resets the AXI slave only. Core registers and tracking continue. A
        request that the core has not yet performed is dropped, and one that

@@ -668,8 +668,12 @@ All update traffic, loop rates and software requests alike, goes out in
 windows. A window opens after slot 7's write-back, at the cycle given in
 the chunk schedule below, or whenever the replay is idle. It closes when
 the queue is empty or the next request would exceed ``UPDATE_BUDGET``
-beats. A window opened while the replay was idle closes as soon as a chunk
-waits and no request is in progress. The next chunk header is sent one
+beats. When no chunk waits once the budget is used up, the window goes on
+as an idle window and sends the requests that did not fit, and
+chunk_cycles runs until it closes. A window opened while the replay was
+idle closes as soon as a chunk waits and no request is in progress. A
+software request begins only from the update sender's idle state, so each
+takes one cycle beyond its beats. The next chunk header is sent one
 cycle after the update sender's ``window_done`` is seen with a chunk
 waiting. The order inside a chunk's tail is therefore slot 7's write-back,
 the updates, then slot 0's context and code reads for the next chunk, then
@@ -799,8 +803,9 @@ issued, and PERF_CHUNK_CYCLES holds the largest value seen. A beat passes
 seven register edges from the replay's schedule counter to a partition's
 input register and an update beat four, so the window opens three cycles
 later in the replay than ``WRITEBACK_WAIT`` alone would give. With nothing
-to send, the window closes and the next header follows two cycles after it
-opens.
+to send, the next header follows five cycles after the window opens, since
+the registered window opening, the end of the budget phase and the
+registered ``window_done`` follow one another.
 
 .. list-table::
    :header-rows: 1
@@ -822,23 +827,25 @@ opens.
      - 561
      - 737
    * - chunk_cycles with an empty window
-     - 563
-     - 739
+     - 566
+     - 742
    * - chunk_cycles with 96 beats back to back (+ ``UPDATE_BUDGET``)
-     - 659
-     - 835
+     - 662
+     - 838
    * - chunk period, 256 x 24.437 ns / 7.299 ns
      - 857
      - 857
    * - margin
-     - 198
-     - 22
+     - 195
+     - 19
 
 Both stay within the specification's limit of 857 cycles, so the replay
 keeps up with the digitizer and the buffer holds at most one waiting
-chunk. The 22 cycles at P = 3 cover the pointer synchronizer (about three
-cycles) and a software request of up to 17 beats that an idle window
-finishes before a waiting chunk starts. The update sender decides the
+chunk. The 19 cycles at P = 3 cover the pointer synchronizer (about three
+cycles) and a software request of up to 15 beats, which takes 16 cycles,
+that an idle window finishes before a waiting chunk starts. A start of 17
+beats sent there holds the next header up to two cycles longer, which the
+next chunk's margin takes up. The update sender decides the
 release and reads the loop updates from the measurement store after the
 window opens, so a window that carries them lasts longer than its beats.
 PERF_CHUNK_CYCLES and the testbench's ``FIGURE chunk_cycles`` show the
