@@ -38,6 +38,7 @@ export RESET_WIRE_PORTS =
 include tools/flow.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/reset_sweep.mk
 include flow/platform.mk
 include flow/$(LEVEL)/config.mk
 
@@ -53,17 +54,18 @@ DESIGN_JSON ?= designs/$(DESIGN_NAME).json
 # its patched RTL, the partition's flow through
 # placement with its checks and proof, and the early sign-off of both levels on what was placed
 # the test command of continuous integration
-# The three configurations' checks run side by side, five jobs each, to keep the whole within 20 minutes. Release
-# 1.2's configurations and release 1.3's ECO share their RTL and bench, so only their lock and design checks and their
-# early sign-off run. The ECO's early sign-off reads release 1.2's synthesized top, which is its own netlist.
-ci_configs = trk_part trk_top $(ECO_NAME)
+# The four configurations' checks run side by side, four jobs each, to keep the whole within 20 minutes. Release
+# 1.2's configurations and release 1.3's ECO share release 1.1's ECO's RTL and bench, so only their lock and design
+# checks and their early sign-off run. Release 1.3's ECO's early sign-off reads release 1.2's synthesized top, which
+# is its own netlist, and release 1.4's reads the patched top's synthesis.
+ci_configs = trk_part trk_top $(ECO_NAME) $(LP_ECO2)
 
 ci:
-	$(MAKE) eco-src
+	$(MAKE) eco-src eco2-src
 	@mkdir -p build/signoff
 	@pids=""; \
 	for config in $(ci_configs); do \
-	  signoff run signoff/$$config.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.$$config -j 5 \
+	  signoff run signoff/$$config.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.$$config -j 4 \
 	    > build/signoff/ci.$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for config in $(LP_PART) $(LP_TOP) $(LP_ECO); do \
@@ -85,6 +87,8 @@ ci:
 	$(MAKE) LEVEL=$(LP_TOP) synth
 	signoff run signoff/$(LP_TOP).toml --early build/synth/$(LP_TOP)/synth.v --out build/signoff/ci.$(LP_TOP).early -j 4
 	signoff run signoff/$(LP_ECO).toml --early build/synth/$(LP_TOP)/synth.v --out build/signoff/ci.$(LP_ECO).early -j 4
+	$(MAKE) eco2-synth
+	signoff run signoff/$(LP_ECO2).toml --early $(LP_ECO2_SYNTH_DIR)/synth.v --out build/signoff/ci.$(LP_ECO2).early -j 4
 	$(MAKE) LEVEL=trk_part check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault
 	$(MAKE) LEVEL=trk_top check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault
 	tests/views/check_views.sh
@@ -414,10 +418,10 @@ handoff-sdc-check-fault:
 	@echo "the check failed on an unmatched reference and on the clock port as reference, as it must"
 
 # every level rebuilt to its layout and views, the sign-off command on each, then the project's own checks
-# The released levels rebuild beside the new ones, which share only the ECO's patched sources, made first. The
-# partition's sign-off runs while the top and its ECO are laid out, and the ECO top's, which reads the partition's
-# report, while the project's checks run. The released DEFs are compared once the released rebuild and release 1.2's
-# levels are done.
+# The released levels rebuild beside the new ones, which share only the ECOs' patched sources, made first. The
+# partition's sign-off runs while the top and its ECOs are laid out, and the current ECO top's, which reads the
+# partition's report, while the project's checks run. The released DEFs are compared once the released rebuild and
+# release 1.2's and 1.3's levels are done.
 # A failed build stops the run before any sign-off starts on its level, and kills the jobs in the background.
 # Each of them is started in a process group of its own (setsid), so that the kill reaches the tools under it.
 # Past the builds every step runs, and the target fails at the end if any of them failed.
@@ -430,29 +434,30 @@ signoff:
 	groups=""; \
 	stop() { echo "make signoff stopped: $$1"; for group in $$groups; do kill -TERM -$$group 2> /dev/null; done; wait; exit 1; }; \
 	trap 'stop interrupted' INT TERM; \
-	$(MAKE) eco-src || stop "the patched sources failed"; \
+	$(MAKE) eco-src eco2-src || stop "the patched sources failed"; \
 	setsid -w $(MAKE) released > build/released.log 2>&1 & released=$$!; groups="$$released"; \
 	$(MAKE) LEVEL=$(LP_PART) handoff-level || stop "the build of $(LP_PART) failed"; \
 	setsid -w signoff run signoff/$(LP_PART).toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(LP_PART).log 2>&1 & \
 	  part=$$!; groups="$$groups $$part"; \
 	$(MAKE) LEVEL=$(LP_TOP) handoff-level || stop "the build of $(LP_TOP) failed"; \
 	$(MAKE) eco-lp || stop "the build of $(LP_ECO) failed"; \
+	$(MAKE) eco-lp2 || stop "the build of $(LP_ECO2) failed"; \
 	wait $$part || status=1; \
 	cat build/signoff/$(LP_PART).log; \
-	setsid -w signoff run signoff/$(LP_ECO).toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(LP_ECO).log 2>&1 & \
+	setsid -w signoff run signoff/$(LP_ECO2).toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(LP_ECO2).log 2>&1 & \
 	  top=$$!; groups="$$groups $$top"; \
 	wait $$released || { status=1; echo "the released levels' rebuild failed, see build/released.log"; }; \
 	$(MAKE) released-checksums || status=1; \
-	$(MAKE) own-checks-lp-eco || status=1; \
+	$(MAKE) own-checks-lp-eco2 || status=1; \
 	wait $$top || status=1; \
-	cat build/signoff/$(LP_ECO).log; \
-	$(MAKE) own-checks-lp-eco-handoff || status=1; \
+	cat build/signoff/$(LP_ECO2).log; \
+	$(MAKE) own-checks-lp-eco2-handoff || status=1; \
 	exit $$status
 
 # the released levels' layouts rebuilt from their committed sources and compared with the released ones
 # Their sign-off and own checks stand as recorded, since the layouts are the same, and run again by
 # make signoff-released. The released target compares release 1.1's three levels alone, because release 1.2's
-# two are built by make signoff beside it, which compares all five once both are done.
+# two and release 1.3's ECO top are built by make signoff beside it, which compares all six once all are done.
 .PHONY: released released-checksums released-checksums-fault signoff-released
 released_levels = trk_part trk_top $(ECO_NAME)
 
@@ -489,6 +494,10 @@ signoff-released: handoff
 	done; \
 	$(MAKE) own-checks-lp || status=1; \
 	$(MAKE) own-checks-lp-handoff || status=1; \
+	$(MAKE) eco-lp || exit 1; \
+	signoff run signoff/$(LP_ECO).toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) own-checks-lp-eco || status=1; \
+	$(MAKE) own-checks-lp-eco-handoff || status=1; \
 	exit $$status
 
 own_checks_part = check check-fault equivalence check-reset-x check-reset-x-fault \
@@ -994,3 +1003,4 @@ own-checks-lp-handoff:
 	exit $$status
 
 include flow/trk_top_lp_eco1/eco.mk
+include flow/trk_top_lp_eco2/eco.mk

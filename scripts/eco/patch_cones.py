@@ -123,6 +123,10 @@ class Netlist:
                     connections[f"{pin}[{len(bits) - 1 - index}]"] = bit
         self.instances[name] = (cell, connections)
 
+    def rename(self, names):
+        self.instances = {names.get(name, name): value for name, value in self.instances.items()}
+        self.index()
+
     def expression(self, text):
         if not text:
             return [None]
@@ -525,6 +529,46 @@ def endpoints(netlist):
     return result, clocks
 
 
+def gated_registers(netlist, name):
+    """Registers that a clock gate's output reaches, through buffers."""
+    cell, connections = netlist.instances[name]
+    result = set()
+    stack = [connections.get("GCLK")]
+    while stack:
+        net = stack.pop()
+        for load, pin in netlist.loads.get(net, []):
+            load_cell, load_connections = netlist.instances[load]
+            if kind(load_cell, netlist.cells[load_cell]) == "buffer":
+                stack.extend(net for pin, net in load_connections.items()
+                             if netlist.cells[load_cell].get(pin, ["INPUT"])[0] == "OUTPUT")
+            else:
+                result.add(register_name(load))
+    return frozenset(result)
+
+
+def match_clock_gates(released, patched, pattern):
+    """Clock gates that synthesis inserts and numbers take, in the patched netlist, the released name of the gate
+    that reaches the same registers, since their numbers shift with any change elsewhere. Those without such a
+    gate keep a name of their own."""
+    def gates(netlist):
+        return {name: gated_registers(netlist, name) for name, (cell, connections) in netlist.instances.items()
+                if re.match(pattern, name) and "GCLK" in connections}
+    by_registers = {}
+    for name, registers in gates(released).items():
+        by_registers.setdefault(registers, []).append(name)
+    names = {}
+    unmatched = []
+    for name, registers in sorted(gates(patched).items()):
+        found = by_registers.get(registers)
+        if found and len(found) == 1 and found[0] not in names.values():
+            names[name] = found[0]
+        else:
+            names[name] = name + "$patched"
+            unmatched.append(name)
+    patched.rename(names)
+    return len(names) - len(unmatched), unmatched
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--released", required=True)
@@ -536,6 +580,8 @@ def main():
     parser.add_argument("--exhaustive", type=int, default=18, help="largest support compared by its whole truth table")
     parser.add_argument("--patterns", type=int, default=1 << 14, help="random patterns for larger supports")
     parser.add_argument("--solver", default="z3", help="an SMT-LIB solver that reads its script from -in")
+    parser.add_argument("--clock-gates", default=r"clockgate\$_\d+$",
+                        help="names of the clock gates that synthesis inserts, matched by the registers they reach")
     parser.add_argument("--report", required=True)
     parser.add_argument("--patch", required=True)
     args = parser.parse_args()
@@ -545,6 +591,10 @@ def main():
     released = Netlist(args.released, cells)
     patched = Netlist(args.patched, cells)
     start = Netlist(args.start, cells)
+    matched, unmatched = match_clock_gates(released, patched, args.clock_gates)
+    print(f"inserted clock gates of the patched netlist named as released {matched}, others {len(unmatched)}")
+    for name in unmatched:
+        print(f"  {name}: {len(gated_registers(patched, name + '$patched'))} registers, no released gate reaches the same")
     for netlist in (released, patched, start):
         logic.run(netlist)
 
