@@ -20,7 +20,10 @@ own review, and a fresh reviewer given only the requirements and the
 plan's power section gave P4 to P20. The project's checks during release
 1.2's layout runs gave P21 to P23. A reading of release 1.2 as landed, with
 one ``make signoff`` on a clean clone, gave K1 to K8, which release 1.3
-answers by an ECO of release 1.2's routed top. No requirement was eased. Runs named ``+test=`` are runs of the top-level
+answers by an ECO of release 1.2's routed top. A reading of release 1.3's
+reset paths, with the layout's delays, gave N1 to N6, of which release 1.4
+answers N1 and N2 by an ECO of release 1.3's routed top. No requirement was
+eased. Runs named ``+test=`` are runs of the top-level
 testbench, in release 1.1 with the ECO's patches applied.
 
 .. list-table::
@@ -172,12 +175,14 @@ testbench, in release 1.1 with the ECO's patches applied.
        mid-transaction, completes the access with read data that the reset
        is clearing, and sends its next request into a core in reset.
      - serious
-     - Each side takes the other's reset through a synchronizer whose
-       assertion and release are both synchronous, and ignores the
+     - Each side takes the other's reset through a two-flop synchronizer
+       whose assertion and release are both synchronous, and ignores the
        handshake while the peer is in reset. Each side clears its own
        handshake registers with a delayed copy of its reset, so the peer
-       has stopped looking first.
-     - ``+test=reset_core``, ``+test=reset_axi``
+       has stopped looking first. The core side acknowledges an access one
+       cycle after performing it, only if the core was up at that edge.
+     - ``+test=reset_core``, ``+test=reset_axi``, and the gate-level reset
+       sweep (``make reset-sweep``)
    * - S3
      - The 150-chunk minimum was counted from the last epoch chunk. Once a
        strobe is lost and an epoch is forced at 161 chunks, each later
@@ -411,10 +416,13 @@ testbench, in release 1.1 with the ECO's patches applied.
        cycles into the reset and answered with SLVERR. The port checks
        looked at the ready signals only from the fourth cycle of a reset.
      - serious
-     - The AXI side's copy of the core reset is a reset synchronizer,
-       cleared as soon as the core's reset asserts and released two
-       ``axi_clk`` edges after the core is up. The port checks hold the
-       ready signals low from the first cycle of either reset.
+     - The ready signals follow the core's reset through the AXI side's
+       two-flop synchronizer, as the interface specifies, so they can be
+       high at the first two or three ``axi_clk`` edges of a core reset. A
+       transaction accepted there completes with SLVERR and is never
+       performed. The port checks hold the ready signals low from the
+       third ``axi_clk`` edge of a core reset and from the first of an AXI
+       reset.
      - ``+test=reset_core`` and ``+test=reset_axi``: a write and a read
        presented at each ``clk`` phase of the first cycles of a core reset
        and of an AXI reset
@@ -690,3 +698,83 @@ testbench, in release 1.1 with the ECO's patches applied.
        of the update sender behind its clock gate, whose subtree crosses the
        measurement store twice round its east end.
      - the clock report of the ECO top (record Release 1.3)
+   * - N1
+     - ``rst_n`` falls within about 1 ns before an ``axi_clk`` edge while a
+       CH_CMD write waits for its request, or while a write is valid in
+       idle. The AXI side's copy of the core's reset was cleared at once,
+       and the slave's handshake registers, which only the late AXI reset
+       clears, read it through paths of different length, so some took
+       the new value at that edge and some the old. The state could read
+       3'b111, RESPOND could be entered without ``write_valid`` (the port
+       hung), ``s_axi_bvalid`` could stay high in idle, or a held write
+       was handshaken but neither performed nor answered. Zero-delay
+       simulation cannot show it.
+     - serious
+     - The AXI side takes ``core_side_up`` through two ``axi_clk`` flops,
+       so every register of the slave sees one value of the core's reset
+       at each edge, and the ready signals that the master sees are the
+       ones that the slave records.
+     - ``make reset-sweep`` on the routed top with its delays at the slow
+       corner: 101 offsets in each case, none failing (20 and 5 fail on
+       release 1.3's top, ``make reset-sweep-fault``)
+   * - N2
+     - The core side's handshake registers read ``live``, which the core's
+       reset cleared at once, until the late reset cleared them, so they
+       too could disagree at one edge. Read through two flops alone, they
+       perform an access in the first edges of a reset against registers
+       and queues that the reset has already cleared: in simulation of a
+       first form of the mend, a CH_CMD write waiting for its queue was
+       answered OKAY without being performed.
+     - serious
+     - The core side starts an access while the second flop of its delay
+       chain shows the core up, and acknowledges it one cycle after
+       performing it only if the first flop shows that the core was up at
+       that edge. An access that the reset overtook gets no acknowledge,
+       and the slave answers it SLVERR once its copy of the reset falls.
+     - ``+test=reset_core``: a CH_CMD write waiting for its queue, and a
+       write held valid in idle, with ``rst_n`` falling at offsets across
+       an ``axi_clk`` period; ``make reset-sweep``
+   * - N3
+     - ``axi_rst_n`` falls just before the edge at which the slave takes a
+       write. The slave's own reset state (``local_up`` and its copy of
+       the core's reset) clears at once and is read by the handshake
+       registers through the ready signals, so ``request`` can rise while
+       the payload registers keep the previous transaction's address and
+       data, and the core can perform that write if its copy of the AXI
+       reset has not yet fallen.
+     - moderate
+     - Open. The interface requires the ready and valid outputs to fall
+       with ``axi_rst_n``, and an AXI master in reset drives its valid
+       signals asynchronously as well, so a mend needs the slave's
+       registers to see its own reset through flops while only its
+       outputs fall at once. Not in release 1.4.
+     - not covered by a test
+   * - N4
+     - ``rst_n`` falls while a partition writes a code or context word. The
+       memory's address and write enable come from registers that the
+       reset clears at once, so the write can land at an address with
+       some bits cleared, in a code memory a word of another slot's code,
+       which repeating the interrupted code load does not restore.
+     - moderate
+     - Open, in the partition. Not in release 1.4.
+     - not covered by a test
+   * - N5
+     - ``rst_n`` falls while a partition loads its dump output register.
+       The register has no reset and its clock gate's enable comes from
+       flags that the reset clears at once, so ``dump_data`` can take a
+       partly loaded word, where the interface says that it keeps its last
+       value.
+     - minor
+     - Open, in the partition. Not in release 1.4.
+     - not covered by a test
+   * - N6
+     - The interface said that a register sampling the top's and the
+       partitions' idle outputs at the first ``clk`` edge after ``rst_n``
+       falls already sees them idle. The reset wire to each partition is
+       timed to one ``clk`` period, so that holds only where the reset
+       arrives before that edge.
+     - minor
+     - The interface now states the reset's wire and clear delays and the
+       one-period bound of the wire to each partition.
+     - constraints of both levels (``set_max_delay`` on the reset ports),
+       timed by sign-off

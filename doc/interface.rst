@@ -730,12 +730,18 @@ write-clear register acts whatever its strobes, and CH_CMD and CODE_ADDR
 take the bytes whose strobe is 0 as 0.
 
 The response is OKAY, except that a transaction which the slave has
-accepted and whose core side is then reset completes with SLVERR and is
-never performed later. ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` are low while ``axi_rst_n`` is asserted, while the core's
-synchronized reset is asserted, and until both have been released and seen
-by the other side. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low while
-``axi_rst_n`` is asserted.
+accepted and which the core has not performed when ``rst_n`` is asserted
+completes with SLVERR and is never performed later. The core acknowledges
+an access one ``clk`` cycle after performing it, and only when it was out of
+reset at that edge, so no response reports an access that the core's reset
+overtook. The slave sees the core's reset through two ``axi_clk`` flops, so
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` can still be high
+at the first two ``axi_clk`` edges after ``rst_n`` falls, or the first three
+when it falls just before an edge, and a transaction accepted there
+completes with SLVERR. From then on they are low while ``rst_n`` is
+asserted, while ``axi_rst_n`` is asserted, and until both have been released
+and seen by the other side. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
+while ``axi_rst_n`` is asserted.
 
 A write to CH_CMD or CODE_ADDR completes when its request has been queued.
 One CH_CMD request and one CODE_ADDR request can be pending, and a further
@@ -844,10 +850,12 @@ rises, and is then performed normally.
 
 ``rst_n`` takes effect without an edge of ``clk``. The reset synchronizers
 of the top and of each partition clear their outputs as soon as ``rst_n``
-falls, in functional mode as in test mode, so the outputs below go idle at
-once and stay idle until the reset ends. A register that samples them at
-the first rising edge of ``clk`` after ``rst_n`` falls already sees them
-idle.
+reaches them, in functional mode as in test mode, so the outputs below go
+idle after the reset's wire and clear delays, without an edge, and stay
+idle until the reset ends. The wire to each partition is timed to arrive
+within one ``clk`` period. The AXI slave's ready signals are not among
+them, since the slave sees ``rst_n`` through two ``axi_clk`` flops (AXI4-Lite
+slave).
 
 .. list-table::
    :header-rows: 1

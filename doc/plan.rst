@@ -165,7 +165,12 @@ synchronizer whose assertion and release are both synchronous, and ignores
 the handshake while its peer is in reset. Each side clears its own
 handshake registers with a delayed copy of its reset, asserted 8 ``clk``
 cycles (core side) or 4 ``axi_clk`` cycles (AXI side) after the reset input
-falls, so the peer has stopped looking first.
+falls, so the peer has stopped looking first. The core side's handshake
+registers see the core's own reset through the first two flops of that
+delay: they start an access while the second is set, and acknowledge it one
+cycle after performing it only if the first shows that the core was up at
+that edge. The AXI side's ready and valid outputs, and the handshake
+registers that read them, take ``axi_rst_n`` at once.
 
 ``rst_n`` resets the core domain, the partitions and, through a
 ``reset_sync`` on ``smp_clk``, the sample domain, so both halves of the
@@ -1444,12 +1449,16 @@ among it.
    * - ``+test=reset_core``, ``+test=reset_axi``
      - each reset alone in mid-traffic and an access in the first cycle
        after it ends. ``rst_n`` falls while a measurement beat is offered,
-       and ``meas_valid`` must be low at the next edge of ``clk``
+       and ``meas_valid`` must be low at the next edge of ``clk``.
+       ``reset_core`` also drops ``rst_n`` at offsets across an
+       ``axi_clk`` period while a CH_CMD write waits for its queue, which
+       must end once with SLVERR, and while a write is held valid in idle,
+       which must be accepted and answered once
    * - ``+test=capture``
      - capture enable toggled in mid-traffic, no stale or partial chunk,
        gap counted, ``rst_n`` falling in mid-burst. Then scan capture, in
        which every forwarded word is 0, CHUNK_COUNT is exact and each
-       burst starts on its exact cycle, the first 283 cycles after the
+       burst starts on its exact cycle, the first 282 cycles after the
        response to the CTRL write and the others PERF_CHUNK_CYCLES apart
    * - ``+test=strobes``
      - early strobes, a missing strobe and a forced epoch, a valid strobe
