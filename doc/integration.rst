@@ -987,6 +987,42 @@ What differs:
   at every partition pin. The top's hand-off views and constraints are
   written from the ECO's layout as release 1.2's were.
 
+Release 1.4
+===========
+
+Release 1.4 is an ECO of release 1.3's routed top, ``trk_top_lp_eco2``,
+with release 1.2's partition unchanged. Its set stands in
+``build/handoff/trk_top_lp_eco2`` (``make eco-lp2``) under release 1.3's
+file names, and each file replaces release 1.3's top file of the same
+name. The partition's set is release 1.2's (``build/handoff/trk_part_lp``).
+
+A drop-in. The outline, pins, pin order, clock tree, constraints, modes and
+port budgets are release 1.3's, and sign-off's ``frozen`` check holds pins,
+pin order, outline, clock tree and the placement of every start cell that
+the ECO keeps against release 1.3's final top. Scan chains and their order
+are release 1.3's.
+
+What differs:
+
+* Core reset at the AXI port. The slave sees ``rst_n`` through two
+  ``axi_clk`` flops, so its ready signals can be high at the first two
+  ``axi_clk`` edges of a core reset, or three when ``rst_n`` falls just
+  before an edge. A transaction accepted there completes with SLVERR and
+  is never performed. Release 1.3 dropped the ready signals as soon as
+  ``rst_n`` fell, and could then hang the port or lose a write
+  (review finding N1). A driver that sees SLVERR after a core reset retries
+  the access once the ready signals rise again, as before.
+* Response latency. The core side acknowledges an access one ``clk`` cycle
+  after performing it, so a response can come one ``axi_clk`` cycle later
+  than in release 1.3. Nothing else at the ports changes.
+* Cells. The patch replaces the cones of 109 changed registers and ports
+  in the control cluster: 351 cells added, 326 removed and one resized,
+  all in the AXI slave's and the register file's region.
+* Timing. Flat timing across both levels keeps 0.05 ns of setup and hold
+  in every mode at both corners, and the partition's views agree with it
+  at every partition pin. The top's hand-off views and constraints are
+  written from the ECO's layout as release 1.3's were.
+
 Open items
 ==========
 
