@@ -716,7 +716,7 @@ testbench, in release 1.1 with the ECO's patches applied.
        ones that the slave records.
      - ``make reset-sweep`` on the routed top with its delays at the slow
        corner: 101 offsets in each case, none failing (20 and 5 fail on
-       release 1.3's top, ``make reset-sweep-fault``)
+       release 1.3's top, ``make reset-sweep-fault``; record Release 1.4)
    * - N2
      - The core side's handshake registers read ``live``, which the core's
        reset cleared at once, until the late reset cleared them, so they

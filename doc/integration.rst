@@ -1010,14 +1010,16 @@ What differs:
   before an edge. A transaction accepted there completes with SLVERR and
   is never performed. Release 1.3 dropped the ready signals as soon as
   ``rst_n`` fell, and could then hang the port or lose a write
-  (review finding N1). A driver that sees SLVERR after a core reset retries
-  the access once the ready signals rise again, as before.
+  (review finding N1). A driver that sees SLVERR after a core reset can
+  repeat the access once the ready signals rise again.
 * Response latency. The core side acknowledges an access one ``clk`` cycle
   after performing it, so a response can come one ``axi_clk`` cycle later
   than in release 1.3. Nothing else at the ports changes.
 * Cells. The patch replaces the cones of 109 changed registers and ports
-  in the control cluster: 351 cells added, 326 removed and one resized,
-  all in the AXI slave's and the register file's region.
+  in the control cluster: 351 cells added, 326 removed and one resized
+  (runs/19), all by the AXI slave and the register file at the west
+  end but five hold buffers of the repair on paths from ``u_dump3``'s
+  entry registers at the east end.
 * Timing. Flat timing across both levels keeps 0.05 ns of setup and hold
   in every mode at both corners, and the partition's views agree with it
   at every partition pin. The top's hand-off views and constraints are
@@ -1027,13 +1029,13 @@ Open items
 ==========
 
 Both levels and the ECO top give SIGNOFF PASS with the locked limits
-compared (runs/12), and so do release 1.2's levels (runs/17) and release
-1.3's ECO top (runs/18). Release 1.2 is not signed off, because the
-project counts a release as signed off only when one ``make signoff`` also
-passes every own check, and its run missed the view check at
-``u_part1/scan_out[0]`` and flat timing's hold at fast (+0.043 ns). Release
-1.3 closes both and is signed off. These items stay open in
-``signoff/pending``:
+compared (runs/12), and so do release 1.2's levels (runs/17), release 1.3's
+ECO top (runs/18) and release 1.4's (runs/19). Release 1.2 is not signed
+off, because the project counts a release as signed off only when one
+``make signoff`` also passes every own check, and its run missed the view
+check at ``u_part1/scan_out[0]`` and flat timing's hold at fast (+0.043
+ns). Release 1.3 closes both and is signed off, and so is release 1.4.
+These items stay open in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -1062,8 +1064,15 @@ passes every own check, and its run missed the view check at
        ns with small changes of release 1.2's layout (runs/16), and its
        ``send_phase`` registers sit up to 1.35 ns after the mean clock
        arrival behind a gated subtree routed round the measurement store
-       (runs/18). Release 1.3 keeps that layout; the next new layout of the
-       top is to address it.
+       (runs/18). Releases 1.3 and 1.4 keep that layout; the next new
+       layout of the top is to address it.
+   * - hazards as a reset asserts (review findings N3 to N5)
+     - ``axi_rst_n`` just before the edge at which the slave takes a write
+       can raise the request with the previous transaction's payload;
+       ``rst_n`` during a partition's memory write can put the word at a
+       partly cleared address (in a code memory, another slot's code), and
+       during a ``dump_data`` load can leave a partly loaded word. Found
+       by reading the RTL, not simulated.
 
 Release 1.0's final top, which the ECO keeps as it is, has 23 of the
 broadcast's and the dump link's band stages of ``u_part0`` up to 6.6 um
@@ -1071,7 +1080,8 @@ west of the band over the partition's ports, where the repair after
 placement moved them. The floorplan check of the placed layout found them
 in the band, and flat timing covers their paths. The tests of E2 rest on
 three latencies of the RTL, of which only the handshake's is checked at
-the ports (runs/11).
+the ports (runs/11); release 1.4's extra acknowledge cycle leaves them
+passing.
 
 The digitizer's layout, its timing at the real block and its supply
 current are not checked here. Its GDS cell is empty, so the top's DRC and

@@ -354,6 +354,26 @@ Runs
      -
      -
      -
+   * - 19
+     - ``371d80d``
+     - ``trk_top_lp_eco2``
+     - release 1.4's ECO top, release run, SIGNOFF PASS
+     - +0.341
+     - 0
+     - +0.083
+     -
+     - 0
+     - 587,180
+   * - 19
+     - ``371d80d``
+     - both levels, flat
+     - release 1.4, flat timing
+     - +0.219
+     - 0
+     - +0.092
+     -
+     -
+     -
 
 Record 14 analyses release 1.1's power and builds nothing. Record 16's
 runs of the new top are compared in its own table; its run 25 is the layout

@@ -89,3 +89,18 @@ trk_top_lp_eco1,setup_slack_ns,0.348916
 trk_top_lp_eco1,synth_cells,18095
 trk_top_lp_eco1,timed_endpoints,45496
 trk_top_lp_eco1,wire_length_um,2.96375e+06
+trk_top_lp_eco2,bench_burst_cycles,587
+trk_top_lp_eco2,bench_chunk_cycles,669
+trk_top_lp_eco2,cell_area_um2,587180
+trk_top_lp_eco2,core_area_um2,4.82237e+06
+trk_top_lp_eco2,die_area_um2,4.87116e+06
+trk_top_lp_eco2,excepted_endpoints,10922
+trk_top_lp_eco2,exceptions,20
+trk_top_lp_eco2,hold_slack_ns,0.082943
+trk_top_lp_eco2,max_delays_ns,57.299
+trk_top_lp_eco2,period_ns,7.299
+trk_top_lp_eco2,power_mw,57.5455
+trk_top_lp_eco2,setup_slack_ns,0.340755
+trk_top_lp_eco2,synth_cells,18280
+trk_top_lp_eco2,timed_endpoints,45496
+trk_top_lp_eco2,wire_length_um,2.96659e+06
