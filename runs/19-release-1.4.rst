@@ -88,7 +88,9 @@ passed its six goals:
      - at most 4,871,164 um2
 
 The partition's power is 9.248 mW and its chunk schedule 669 cycles, as in
-release 1.3, since its layout is the same.
+release 1.3, since its layout is the same. Sign-off counts 11,978 cells in
+the partition's synthesis and 18,280 in the patched top's (18,095 in
+release 1.2's).
 
 Released levels
 ---------------
@@ -377,4 +379,5 @@ picture; the design, flow and settings are those of ``371d80d``. CI
 (``.ci/run`` on a clean clone of ``06bb747``, with an empty HOME) passed in
 1,141 s, with the release run sharing the machine for its last 7 minutes;
 the commit after it changes only the pending list and the integration
-notes.
+notes. CI on a clean clone of the release commit ``d317125``, alone on the
+machine, passed in 952 s.
