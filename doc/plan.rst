@@ -810,7 +810,8 @@ input register and an update beat four, so the window opens three cycles
 later in the replay than ``WRITEBACK_WAIT`` alone would give. With nothing
 to send, the next header follows five cycles after the window opens, since
 the registered window opening, the end of the budget phase and the
-registered ``window_done`` follow one another.
+registered ``window_done`` follow one another, or six in the window that
+makes an epoch's release, which takes one cycle even with no loop update.
 
 .. list-table::
    :header-rows: 1
@@ -834,6 +835,9 @@ registered ``window_done`` follow one another.
    * - chunk_cycles with an empty window
      - 566
      - 742
+   * - chunk_cycles with an empty window that makes an epoch's release
+     - 567
+     - 743
    * - chunk_cycles with 96 beats back to back (+ ``UPDATE_BUDGET``)
      - 662
      - 838

@@ -24,10 +24,12 @@ for samples_per_cycle, data_cycles in [(4, 64), (3, 86)]:
     last_slot = HEADER_LEAD + (SLOTS - 1) * slot
     last_beat = last_slot + data_cycles - 1
     window_open[samples_per_cycle] = last_beat + 1 + WRITEBACK_WAIT + BROADCAST_DEPTH - UPDATE_DEPTH
-    empty = window_open[samples_per_cycle] + 2
+    empty = window_open[samples_per_cycle] + 5
+    releasing = empty + 1
     full = empty + UPDATE_BUDGET
     print(f"P={samples_per_cycle}: slot {slot}, slot 7 data {last_slot} to {last_beat}, write-back ends {last_beat + WRITEBACK_END}, "
-          f"window opens {window_open[samples_per_cycle]}, chunk_cycles {empty} empty, {full} full, "
+          f"window opens {window_open[samples_per_cycle]}, chunk_cycles {empty} empty, {releasing} empty with a release, "
+          f"{full} full, "
           f"margin {chunk_period - full:.0f}")
 
 # measurement time against the release of its updates
