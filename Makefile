@@ -57,24 +57,25 @@ DESIGN_JSON ?= designs/$(DESIGN_NAME).json
 # The four configurations' checks run side by side, four jobs each, to keep the whole within 20 minutes. Release
 # 1.2's configurations and release 1.3's ECO share release 1.1's ECO's RTL and bench, so only their lock and design
 # checks and their early sign-off run. Release 1.3's ECO's early sign-off reads release 1.2's synthesized top, which
-# is its own netlist, and release 1.4's reads the patched top's synthesis.
-ci_configs = trk_part trk_top $(ECO_NAME) $(LP_ECO2)
+# is its own netlist. Release 1.4's ECO, whose checks stand as its release run recorded them, runs its lock and
+# design checks, and release 1.5's its early sign-off on the patched top's synthesis.
+ci_configs = trk_part trk_top $(ECO_NAME) $(LP_ECO3)
 
 ci:
-	$(MAKE) eco-src eco2-src
+	$(MAKE) eco-src eco2-src eco3-src
 	@mkdir -p build/signoff
 	@pids=""; \
 	for config in $(ci_configs); do \
 	  signoff run signoff/$$config.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.$$config -j 4 \
 	    > build/signoff/ci.$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	for config in $(LP_PART) $(LP_TOP) $(LP_ECO); do \
+	for config in $(LP_PART) $(LP_TOP) $(LP_ECO) $(LP_ECO2); do \
 	  signoff run signoff/$$config.toml --only lock,design --out build/signoff/ci.$$config -j 1 \
 	    > build/signoff/ci.$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(ci_configs) $(LP_PART) $(LP_TOP) $(LP_ECO); do cat build/signoff/ci.$$config.log; done; \
+	for config in $(ci_configs) $(LP_PART) $(LP_TOP) $(LP_ECO) $(LP_ECO2); do cat build/signoff/ci.$$config.log; done; \
 	exit $$status
 	$(MAKE) place-part check-floorplan check-floorplan-fault equivalence-part
 	$(MAKE) LEVEL=trk_top place check check-fault part-views
@@ -87,8 +88,8 @@ ci:
 	$(MAKE) LEVEL=$(LP_TOP) synth
 	signoff run signoff/$(LP_TOP).toml --early build/synth/$(LP_TOP)/synth.v --out build/signoff/ci.$(LP_TOP).early -j 4
 	signoff run signoff/$(LP_ECO).toml --early build/synth/$(LP_TOP)/synth.v --out build/signoff/ci.$(LP_ECO).early -j 4
-	$(MAKE) eco2-synth
-	signoff run signoff/$(LP_ECO2).toml --early $(LP_ECO2_SYNTH_DIR)/synth.v --out build/signoff/ci.$(LP_ECO2).early -j 4
+	$(MAKE) eco3-synth
+	signoff run signoff/$(LP_ECO3).toml --early $(LP_ECO3_SYNTH_DIR)/synth.v --out build/signoff/ci.$(LP_ECO3).early -j 4
 	$(MAKE) LEVEL=trk_part check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault
 	$(MAKE) LEVEL=trk_top check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault
 	tests/views/check_views.sh
@@ -421,7 +422,7 @@ handoff-sdc-check-fault:
 # The released levels rebuild beside the new ones, which share only the ECOs' patched sources, made first. The
 # partition's sign-off runs while the top and its ECOs are laid out, and the current ECO top's, which reads the
 # partition's report, while the project's checks run. The released DEFs are compared once the released rebuild and
-# release 1.2's and 1.3's levels are done.
+# release 1.2's to 1.4's levels are done.
 # A failed build stops the run before any sign-off starts on its level, and kills the jobs in the background.
 # Each of them is started in a process group of its own (setsid), so that the kill reaches the tools under it.
 # Past the builds every step runs, and the target fails at the end if any of them failed.
@@ -434,7 +435,7 @@ signoff:
 	groups=""; \
 	stop() { echo "make signoff stopped: $$1"; for group in $$groups; do kill -TERM -$$group 2> /dev/null; done; wait; exit 1; }; \
 	trap 'stop interrupted' INT TERM; \
-	$(MAKE) eco-src eco2-src || stop "the patched sources failed"; \
+	$(MAKE) eco-src eco2-src eco3-src || stop "the patched sources failed"; \
 	setsid -w $(MAKE) released > build/released.log 2>&1 & released=$$!; groups="$$released"; \
 	$(MAKE) LEVEL=$(LP_PART) handoff-level || stop "the build of $(LP_PART) failed"; \
 	setsid -w signoff run signoff/$(LP_PART).toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(LP_PART).log 2>&1 & \
@@ -442,22 +443,24 @@ signoff:
 	$(MAKE) LEVEL=$(LP_TOP) handoff-level || stop "the build of $(LP_TOP) failed"; \
 	$(MAKE) eco-lp || stop "the build of $(LP_ECO) failed"; \
 	$(MAKE) eco-lp2 || stop "the build of $(LP_ECO2) failed"; \
+	$(MAKE) eco-lp3 || stop "the build of $(LP_ECO3) failed"; \
 	wait $$part || status=1; \
 	cat build/signoff/$(LP_PART).log; \
-	setsid -w signoff run signoff/$(LP_ECO2).toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(LP_ECO2).log 2>&1 & \
+	setsid -w signoff run signoff/$(LP_ECO3).toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(LP_ECO3).log 2>&1 & \
 	  top=$$!; groups="$$groups $$top"; \
 	wait $$released || { status=1; echo "the released levels' rebuild failed, see build/released.log"; }; \
 	$(MAKE) released-checksums || status=1; \
-	$(MAKE) own-checks-lp-eco2 || status=1; \
+	$(MAKE) own-checks-lp-eco3 || status=1; \
 	wait $$top || status=1; \
-	cat build/signoff/$(LP_ECO2).log; \
-	$(MAKE) own-checks-lp-eco2-handoff || status=1; \
+	cat build/signoff/$(LP_ECO3).log; \
+	$(MAKE) own-checks-lp-eco3-handoff || status=1; \
 	exit $$status
 
 # the released levels' layouts rebuilt from their committed sources and compared with the released ones
 # Their sign-off and own checks stand as recorded, since the layouts are the same, and run again by
 # make signoff-released. The released target compares release 1.1's three levels alone, because release 1.2's
-# two and release 1.3's ECO top are built by make signoff beside it, which compares all six once all are done.
+# two and the ECO tops of releases 1.3 and 1.4 are built by make signoff beside it, which compares all seven once
+# all are done.
 .PHONY: released released-checksums released-checksums-fault signoff-released
 released_levels = trk_part trk_top $(ECO_NAME)
 
@@ -476,6 +479,9 @@ released-checksums-fault:
 	@grep 'build/trk_part/final.def' signoff/released.sha256 > build/released_fault/released.sha256
 	@! ( cd build/released_fault && sha256sum --check --quiet released.sha256 ) 2> /dev/null
 	@echo "the comparison failed on a changed partition DEF, as it must"
+
+# release 1.4's reset sweep, as its release ran it, on its own top
+released_sweep_lp_eco2 = RESET_SWEEP_TOP=build/$(LP_ECO2) 'RESET_SWEEP_ARGS=+first_ps=0 +last_ps=5000 +step_ps=50 +cases=ab'
 
 # sign-off and own checks of every released level, one level at a time and the partition ahead of its top
 # A failed build stops the run before its levels' sign-off, as in make signoff.
@@ -498,6 +504,10 @@ signoff-released: handoff
 	signoff run signoff/$(LP_ECO).toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) own-checks-lp-eco || status=1; \
 	$(MAKE) own-checks-lp-eco-handoff || status=1; \
+	$(MAKE) eco-lp2 || exit 1; \
+	signoff run signoff/$(LP_ECO2).toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) own-checks-lp-eco2 $(released_sweep_lp_eco2) || status=1; \
+	$(MAKE) own-checks-lp-eco2-handoff || status=1; \
 	exit $$status
 
 own_checks_part = check check-fault equivalence check-reset-x check-reset-x-fault \
@@ -1004,3 +1014,4 @@ own-checks-lp-handoff:
 
 include flow/trk_top_lp_eco1/eco.mk
 include flow/trk_top_lp_eco2/eco.mk
+include flow/trk_top_lp_eco3/eco.mk
