@@ -4,10 +4,14 @@ module trk_reset_sweep_tb;
   timeprecision 1ps;
 
   // registers
+  localparam logic [15:0] CTRL = 16'h0004;
+  localparam logic [15:0] GAP_COUNT = 16'h001C;
   localparam logic [15:0] KC1 = 16'h0040;
   localparam logic [15:0] KC2 = 16'h0044;
   localparam logic [15:0] CH_CMD = 16'h0090;
+  localparam logic [15:0] CH_ACTIVE = 16'h0094;
   localparam logic [31:0] KC2_RESET = 32'd16;
+  localparam logic [31:0] KC1_WRITE = 32'h0000ABCD;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -21,6 +25,14 @@ module trk_reset_sweep_tb;
   localparam int ACCEPT_LIMIT = 64;
   localparam int RESPONSE_LIMIT = 64;
   localparam int QUIET_CYCLES = 24;
+
+  // A chunk of 256 samples takes 6.26 us to arrive, so GAP_COUNT is polled for up to 60 us.
+  localparam int GAP_POLL_CYCLES = 64;
+  localparam int GAP_POLLS = 64;
+  localparam int CHANNEL_POLLS = 16;
+
+  // the readies are looked at this long after the master's edge, once the slave's outputs have settled
+  localparam realtime READY_SETTLE = 4.0;
 
   // The readies may be high at the two axi_clk edges after the core's reset reaches the slave's synchronizer,
   // about 5 ns after the port at the slow corner. The first edge after the fall at the port can come before
@@ -104,7 +116,10 @@ module trk_reset_sweep_tb;
   int first_ps = 0;
   int last_ps = 5000;
   int step_ps = 50;
-  string cases = "ab";
+  string cases = "abc";
+  int axi_first_ps = 0;
+  int axi_last_ps = 3000;
+  int axi_step_ps = 10;
 
   // The master and the core-side driver work on the clocks as the registers see them, since port budgets count
   // from the mean arrival of each clock at the block's registers. The defaults are sign-off's arrivals at the
@@ -130,6 +145,9 @@ module trk_reset_sweep_tb;
     void'($value$plusargs("last_ps=%d", last_ps));
     void'($value$plusargs("step_ps=%d", step_ps));
     void'($value$plusargs("cases=%s", cases));
+    void'($value$plusargs("axi_first_ps=%d", axi_first_ps));
+    void'($value$plusargs("axi_last_ps=%d", axi_last_ps));
+    void'($value$plusargs("axi_step_ps=%d", axi_step_ps));
     void'($value$plusargs("axi_latency_ns=%f", axi_latency_ns));
     void'($value$plusargs("core_latency_ns=%f", core_latency_ns));
     if (sdf_file != "") begin
@@ -268,6 +286,96 @@ module trk_reset_sweep_tb;
         if (reads_answered > reads_accepted) begin
           fail($sformatf("rvalid with %0d reads accepted and %0d answered", reads_accepted, reads_answered - 1));
         end
+      end
+    end
+  end
+
+  // requests as the register file takes them, inside the netlist
+  // The register file's payload flops are clocked only through their own gate, whose enable is the capture of
+  // a request, so every pulse of that gate is one request taken by the core side.
+  wire core_take = dut.\u_ctrl.u_regs.u_payload_gate.u_cell .GCLK;
+  wire core_is_write = dut.\u_ctrl.u_regs.is_write ;
+  wire [13:0] core_word = {
+    dut.\u_ctrl.u_regs.word[13] , dut.\u_ctrl.u_regs.word[12] , dut.\u_ctrl.u_regs.word[11] ,
+    dut.\u_ctrl.u_regs.word[10] , dut.\u_ctrl.u_regs.word[9] , dut.\u_ctrl.u_regs.word[8] ,
+    dut.\u_ctrl.u_regs.word[7] , dut.\u_ctrl.u_regs.word[6] , dut.\u_ctrl.u_regs.word[5] ,
+    dut.\u_ctrl.u_regs.word[4] , dut.\u_ctrl.u_regs.word[3] , dut.\u_ctrl.u_regs.word[2] ,
+    dut.\u_ctrl.u_regs.word[1] , dut.\u_ctrl.u_regs.word[0] };
+  wire [31:0] core_data = {
+    dut.\u_ctrl.u_regs.data[31] , dut.\u_ctrl.u_regs.data[30] , dut.\u_ctrl.u_regs.data[29] ,
+    dut.\u_ctrl.u_regs.data[28] , dut.\u_ctrl.u_regs.data[27] , dut.\u_ctrl.u_regs.data[26] ,
+    dut.\u_ctrl.u_regs.data[25] , dut.\u_ctrl.u_regs.data[24] , dut.\u_ctrl.u_regs.data[23] ,
+    dut.\u_ctrl.u_regs.data[22] , dut.\u_ctrl.u_regs.data[21] , dut.\u_ctrl.u_regs.data[20] ,
+    dut.\u_ctrl.u_regs.data[19] , dut.\u_ctrl.u_regs.data[18] , dut.\u_ctrl.u_regs.data[17] ,
+    dut.\u_ctrl.u_regs.data[16] , dut.\u_ctrl.u_regs.data[15] , dut.\u_ctrl.u_regs.data[14] ,
+    dut.\u_ctrl.u_regs.data[13] , dut.\u_ctrl.u_regs.data[12] , dut.\u_ctrl.u_regs.data[11] ,
+    dut.\u_ctrl.u_regs.data[10] , dut.\u_ctrl.u_regs.data[9] , dut.\u_ctrl.u_regs.data[8] ,
+    dut.\u_ctrl.u_regs.data[7] , dut.\u_ctrl.u_regs.data[6] , dut.\u_ctrl.u_regs.data[5] ,
+    dut.\u_ctrl.u_regs.data[4] , dut.\u_ctrl.u_regs.data[3] , dut.\u_ctrl.u_regs.data[2] ,
+    dut.\u_ctrl.u_regs.data[1] , dut.\u_ctrl.u_regs.data[0] };
+  wire [3:0] core_strobe = {
+    dut.\u_ctrl.u_regs.strobe[3] , dut.\u_ctrl.u_regs.strobe[2] , dut.\u_ctrl.u_regs.strobe[1] ,
+    dut.\u_ctrl.u_regs.strobe[0] };
+
+  // transaction that the master presents, while case c runs
+  bit take_check = 1'b0;
+  bit expect_valid = 1'b0;
+  logic expect_write = 1'b0;
+  logic [15:0] expect_address = '0;
+  logic [31:0] expect_data = '0;
+  logic [3:0] expect_strobe = '0;
+  int expect_taken = 0;
+
+  function automatic string transfer(input logic write, input logic [15:0] address, input logic [31:0] data,
+                                     input logic [3:0] strobe);
+    if (write) begin
+      return $sformatf("a write of 0x%08h to 0x%04h with strobes %b", data, address, strobe);
+    end
+    return $sformatf("a read of 0x%04h", address);
+  endfunction
+
+  // a read's payload is shown too, since a mixed one can carry a write's data
+  function automatic string taken_request();
+    if (core_is_write) begin
+      return transfer(1'b1, {core_word, 2'b00}, core_data, core_strobe);
+    end
+    return $sformatf("a read of 0x%04h (payload data 0x%08h, strobes %b)", {core_word, 2'b00}, core_data, core_strobe);
+  endfunction
+
+  // payload flops are read half a clk period after the pulse, after their clock-to-output delay
+  always @(posedge core_take) begin
+    if (take_check) begin
+      #(HIGH);
+      if (!expect_valid) begin
+        fail($sformatf("register file took %s while the master presented nothing", taken_request()));
+      end else if (core_is_write !== expect_write || core_word !== expect_address[15:2] || core_data !== expect_data ||
+                   core_strobe !== expect_strobe) begin
+        fail($sformatf("register file took %s while the master presented %s", taken_request(),
+                       transfer(expect_write, expect_address, expect_data, expect_strobe)));
+      end else begin
+        expect_taken++;
+        if (expect_taken > 1) begin
+          fail($sformatf("register file took %s %0d times",
+                         transfer(expect_write, expect_address, expect_data, expect_strobe), expect_taken));
+        end
+      end
+    end
+  end
+
+  // port while axi_rst_n is pulsed in case c
+  // No response may appear from the reset's fall until the port is idle again, and the readies must be low at
+  // every edge after the handshake edge while the reset is asserted.
+  bit axi_window = 1'b0;
+  realtime handshake_ns = 0.0;
+
+  always @(posedge axi_edge) begin
+    if (axi_window) begin
+      if (s_axi_bvalid || s_axi_rvalid) begin
+        fail($sformatf("bvalid %b rvalid %b after axi_rst_n fell", s_axi_bvalid, s_axi_rvalid));
+      end
+      if (!axi_rst_n && $realtime > handshake_ns + 1.0 && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+        fail($sformatf("awready %b wready %b arready %b while axi_rst_n is asserted", s_axi_awready, s_axi_wready,
+                       s_axi_arready));
       end
     end
   end
@@ -555,12 +663,295 @@ module trk_reset_sweep_tb;
     check_register(KC1, 32'h3000 + index, "KC1");
   endtask
 
+  // case c: axi_rst_n alone, falling before the edge at which the slave takes a write
+  // A read of the register under test leaves its address in the slave's payload. The master then presents a
+  // write of KC1 and drops every valid at the moment the reset falls, as a master in reset does. The write
+  // may be dropped or performed, but no other request may reach the core side.
+
+  task automatic checked_write(input logic [15:0] address, input logic [31:0] data, input string what,
+                               output bit done);
+    expect_write = 1'b1;
+    expect_address = address;
+    expect_data = data;
+    expect_strobe = 4'hF;
+    expect_taken = 0;
+    expect_valid = 1'b1;
+    write_register(address, data, what, done);
+    expect_valid = 1'b0;
+    if (done && expect_taken != 1) begin
+      fail($sformatf("%s answered OKAY and taken %0d times by the register file", what, expect_taken));
+      done = 1'b0;
+    end
+  endtask
+
+  task automatic checked_read(input logic [15:0] address, input string what, output logic [31:0] data,
+                              output bit done);
+    expect_write = 1'b0;
+    expect_address = address;
+    expect_data = '0;
+    expect_strobe = '0;
+    expect_taken = 0;
+    expect_valid = 1'b1;
+    read_register(address, what, data, done);
+    expect_valid = 1'b0;
+    if (done && expect_taken != 1) begin
+      fail($sformatf("%s answered OKAY and taken %0d times by the register file", what, expect_taken));
+      done = 1'b0;
+    end
+  endtask
+
+  // the first chunk written after the digitizer starts carries gap = 1, and GAP_COUNT counts it at its replay
+  task automatic raise_gap_count(output logic [15:0] count, output bit done);
+    bit ok;
+    logic [31:0] data;
+    int polls;
+
+    done = 1'b0;
+    count = '0;
+    trk_bench_pkg::adc_run = 1'b1;
+    checked_write(CTRL, 32'h3, "CTRL write that starts capture", ok);
+    if (!ok) begin
+      return;
+    end
+    polls = 0;
+    while (count == 0 && polls < GAP_POLLS) begin
+      repeat (GAP_POLL_CYCLES) @(posedge axi_edge);
+      checked_read(GAP_COUNT, "GAP_COUNT read while capturing", data, ok);
+      if (!ok) begin
+        return;
+      end
+      count = data[15:0];
+      polls++;
+    end
+    checked_write(CTRL, 32'h0, "CTRL write that stops capture", ok);
+    if (!ok) begin
+      return;
+    end
+    repeat (QUIET_CYCLES) @(posedge axi_edge);
+    checked_read(GAP_COUNT, "GAP_COUNT read after capture", data, ok);
+    if (!ok) begin
+      return;
+    end
+    count = data[15:0];
+    done = count != 0;
+  endtask
+
+  task automatic start_channel(output bit done);
+    bit ok;
+    logic [31:0] data;
+    int polls;
+
+    done = 1'b0;
+    checked_read(CH_ACTIVE, "CH_ACTIVE read", data, ok);
+    if (!ok) begin
+      return;
+    end
+    if (data[0]) begin
+      done = 1'b1;
+      return;
+    end
+    checked_write(CH_CMD, 32'h100, "start of channel 0", ok);
+    if (!ok) begin
+      return;
+    end
+    polls = 0;
+    while (!data[0] && polls < CHANNEL_POLLS) begin
+      repeat (QUIET_CYCLES) @(posedge axi_edge);
+      checked_read(CH_ACTIVE, "CH_ACTIVE read after the start", data, ok);
+      if (!ok) begin
+        return;
+      end
+      polls++;
+    end
+    done = data[0];
+  endtask
+
+  // A stale write must be visible: a write clears GAP_COUNT, and a CH_CMD write of 0 stops channel 0 within
+  // the quiet cycles. A GAP_COUNT that cannot be raised leaves that variant to the capture monitor alone.
+  bit gap_visible = 1'b0;
+
+  task automatic axi_case_checks(output bit done);
+    bit ok;
+    logic [15:0] count;
+    logic [31:0] data;
+
+    done = 1'b0;
+    raise_gap_count(count, ok);
+    if (ok) begin
+      checked_write(GAP_COUNT, 32'h0, "GAP_COUNT write", ok);
+      if (!ok) begin
+        return;
+      end
+      checked_read(GAP_COUNT, "GAP_COUNT read after its write", data, ok);
+      if (!ok) begin
+        return;
+      end
+      if (data[15:0] != 0) begin
+        fail($sformatf("GAP_COUNT reads %0d after a write", data[15:0]));
+        return;
+      end
+      gap_visible = 1'b1;
+    end else if (case_errors != 0) begin
+      return;
+    end
+    $display("case c GAP_COUNT read: GAP_COUNT reached %0d with capture on, %s", count,
+             gap_visible ? "and a write clears it" : "so a clearing write cannot be seen by a read");
+
+    start_channel(ok);
+    if (!ok) begin
+      fail("channel 0 not active after its start");
+      return;
+    end
+    checked_write(CH_CMD, 32'h0, "stop of channel 0", ok);
+    if (!ok) begin
+      return;
+    end
+    repeat (QUIET_CYCLES) @(posedge axi_edge);
+    checked_read(CH_ACTIVE, "CH_ACTIVE read after the stop", data, ok);
+    if (!ok) begin
+      return;
+    end
+    if (data[0]) begin
+      fail($sformatf("CH_ACTIVE reads 0x%08h %0d axi_clk cycles after a stop of channel 0", data, QUIET_CYCLES));
+      return;
+    end
+    done = 1'b1;
+  endtask
+
+  task automatic axi_reset_case(input int offset_ps, input int index, input bit gap_variant);
+    bit ok;
+    bit found;
+    int waited;
+    int taken;
+    logic [15:0] count;
+    logic [15:0] target;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    realtime ready_ns;
+
+    target = gap_variant ? GAP_COUNT : CH_CMD;
+    old_value = 32'h5000 + index;
+    count = '0;
+
+    // the register under test in a state that a stale write changes
+    if (gap_variant) begin
+      checked_read(GAP_COUNT, "GAP_COUNT read before the case", data, ok);
+      if (!ok) begin
+        return;
+      end
+      count = data[15:0];
+      if (count == 0 && gap_visible) begin
+        raise_gap_count(count, ok);
+        if (!ok) begin
+          fail("GAP_COUNT stays 0 with capture on");
+          return;
+        end
+      end
+    end else begin
+      start_channel(ok);
+      if (!ok) begin
+        fail("channel 0 not active after its start");
+        return;
+      end
+    end
+    checked_write(KC1, old_value, "KC1 write before the case", ok);
+    if (!ok) begin
+      return;
+    end
+
+    // the read whose address stays in the slave's payload
+    checked_read(target, gap_variant ? "GAP_COUNT read" : "CH_CMD read", data, ok);
+    if (!ok) begin
+      return;
+    end
+    if (gap_variant && data[15:0] !== count) begin
+      fail($sformatf("GAP_COUNT reads %0d, %0d just before", data[15:0], count));
+      return;
+    end
+    if (!gap_variant && data !== '0) begin
+      fail($sformatf("CH_CMD reads 0x%08h", data));
+      return;
+    end
+
+    // the KC1 write, with the readies raised at one edge and the reset falling before the next
+    @(posedge axi_edge);
+    master_drive();
+    expect_write = 1'b1;
+    expect_address = KC1;
+    expect_data = KC1_WRITE;
+    expect_strobe = 4'hF;
+    expect_taken = 0;
+    expect_valid = 1'b1;
+    present_write(KC1, KC1_WRITE);
+    found = 1'b0;
+    waited = 0;
+    while (!found && waited < ACCEPT_LIMIT) begin
+      @(posedge axi_edge);
+      ready_ns = $realtime;
+      waited++;
+      #(READY_SETTLE * 1ns);
+      found = s_axi_awready && s_axi_wready;
+    end
+    if (!found) begin
+      fail("KC1 write never saw the readies");
+      return;
+    end
+    handshake_ns = ready_ns + AXI_PERIOD;
+    #(handshake_ns - offset_ps / 1000.0 - $realtime);
+    axi_rst_n = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    reset_fall_ns = $realtime;
+    axi_window = 1'b1;
+    repeat (RESET_CYCLES) @(posedge core_edge);
+    master_drive();
+    axi_rst_n = 1'b1;
+    reset_rise_ns = $realtime;
+    repeat (QUIET_CYCLES) @(posedge axi_edge);
+    axi_window = 1'b0;
+    expect_valid = 1'b0;
+    taken = expect_taken;
+
+    // the reset ends whatever the master had outstanding
+    writes_accepted = writes_answered;
+    reads_accepted = reads_answered;
+
+    checked_read(KC1, "KC1 read after the reset", data, ok);
+    if (!ok) begin
+      return;
+    end
+    if (data[15:0] === old_value[15:0]) begin
+      case_outcome = taken == 0 ? "KC1 write dropped" : "KC1 write taken and dropped";
+    end else if (data[15:0] === KC1_WRITE[15:0]) begin
+      case_outcome = "KC1 write performed";
+      if (taken != 1) begin
+        fail($sformatf("KC1 written with the write taken %0d times", taken));
+      end
+    end else begin
+      fail($sformatf("KC1 reads 0x%04h, neither its old value 0x%04h nor the written 0x%04h", data[15:0],
+                     old_value[15:0], KC1_WRITE[15:0]));
+    end
+    if (gap_variant) begin
+      checked_read(GAP_COUNT, "GAP_COUNT read after the reset", data, ok);
+      if (ok && data[15:0] !== count) begin
+        fail($sformatf("GAP_COUNT reads %0d after the reset and %0d before it", data[15:0], count));
+      end
+    end else begin
+      checked_read(CH_ACTIVE, "CH_ACTIVE read after the reset", data, ok);
+      if (ok && !data[0]) begin
+        fail($sformatf("CH_ACTIVE reads 0x%08h after the reset, so channel 0 was stopped", data));
+      end
+    end
+  endtask
+
   // sweep
 
-  int failed[2];
-  int first_failed[2];
-  string first_seen[2];
-  string case_name[2] = '{"a held write", "b idle write"};
+  int failed[4];
+  int first_failed[4];
+  string first_seen[4];
+  int failed_at[4][$];
+  string case_name[4] = '{"a held write", "b idle write", "c GAP_COUNT read", "c CH_CMD read"};
 
   task automatic run_case(input int which, input int offset_ps, input int index);
     case_errors = 0;
@@ -572,8 +963,14 @@ module trk_reset_sweep_tb;
     reads_answered = 0;
     if (which == 0) begin
       held_write_case(offset_ps, index);
-    end else begin
+    end else if (which == 1) begin
       idle_write_case(offset_ps, index);
+    end else begin
+      take_check = 1'b1;
+      axi_reset_case(offset_ps, index, which == 2);
+      take_check = 1'b0;
+      axi_window = 1'b0;
+      expect_valid = 1'b0;
     end
     if (writes_answered != writes_accepted || reads_answered != reads_accepted) begin
       fail($sformatf("%0d writes accepted and %0d answered, %0d reads accepted and %0d answered",
@@ -590,6 +987,7 @@ module trk_reset_sweep_tb;
         first_seen[which] = case_first;
       end
       failed[which]++;
+      failed_at[which].push_back(offset_ps);
       // both resets put the port back to idle for the next offset
       monitor_on = 1'b0;
       reset_both();
@@ -597,15 +995,42 @@ module trk_reset_sweep_tb;
     end
   endtask
 
+  // failing offsets as runs of adjacent steps
+  function automatic string offset_runs(input int which, input int step_ps);
+    string runs;
+    int start_ps;
+    int size;
+    runs = "";
+    size = failed_at[which].size();
+    for (int i = 0; i < size; i++) begin
+      if (i == 0 || failed_at[which][i] != failed_at[which][i - 1] + step_ps) begin
+        start_ps = failed_at[which][i];
+      end
+      if (i == size - 1 || failed_at[which][i + 1] != failed_at[which][i] + step_ps) begin
+        if (runs != "") begin
+          runs = {runs, ", "};
+        end
+        if (start_ps == failed_at[which][i]) begin
+          runs = {runs, $sformatf("%5.3f", start_ps / 1000.0)};
+        end else begin
+          runs = {runs, $sformatf("%5.3f to %5.3f", start_ps / 1000.0, failed_at[which][i] / 1000.0)};
+        end
+      end
+    end
+    return runs;
+  endfunction
+
   initial begin
     int offsets;
+    int axi_offsets;
     int index;
-    bit ran[2];
+    bit ran[4];
+    bit ready;
 
-    failed = '{0, 0};
-    first_failed = '{0, 0};
-    first_seen = '{"", ""};
-    ran = '{1'b0, 1'b0};
+    failed = '{0, 0, 0, 0};
+    first_failed = '{0, 0, 0, 0};
+    first_seen = '{"", "", "", ""};
+    ran = '{1'b0, 1'b0, 1'b0, 1'b0};
     foreach (cases[i]) begin
       if (cases[i] == "a") begin
         ran[0] = 1'b1;
@@ -613,13 +1038,30 @@ module trk_reset_sweep_tb;
       if (cases[i] == "b") begin
         ran[1] = 1'b1;
       end
+      if (cases[i] == "c") begin
+        ran[2] = 1'b1;
+        ran[3] = 1'b1;
+      end
     end
     if (step_ps <= 0 || last_ps < first_ps) begin
       $fatal(1, "sweep %0d to %0d ps in steps of %0d is empty", first_ps, last_ps, step_ps);
     end
+    if (axi_step_ps <= 0 || axi_last_ps < axi_first_ps || axi_first_ps < 0) begin
+      $fatal(1, "axi_rst_n sweep %0d to %0d ps in steps of %0d is empty", axi_first_ps, axi_last_ps, axi_step_ps);
+    end
+    if (axi_last_ps > (AXI_PERIOD - READY_SETTLE - 1.0) * 1000) begin
+      $fatal(1, "axi_rst_n offsets end at %0d ps, after the readies are looked at", axi_last_ps);
+    end
     offsets = (last_ps - first_ps) / step_ps + 1;
-    $display("sweep of rst_n from %0d to %0d ps before an axi_clk edge, %0d offsets, cases %s, sdf %s",
-             first_ps, last_ps, offsets, cases, sdf_file == "" ? "none" : sdf_file);
+    axi_offsets = (axi_last_ps - axi_first_ps) / axi_step_ps + 1;
+    if (ran[0] || ran[1]) begin
+      $display("sweep of rst_n from %0d to %0d ps before an axi_clk edge, %0d offsets, cases %s, sdf %s",
+               first_ps, last_ps, offsets, cases, sdf_file == "" ? "none" : sdf_file);
+    end
+    if (ran[2]) begin
+      $display("sweep of axi_rst_n from %0d to %0d ps before a write's handshake edge as the registers see it, %0d %s",
+               axi_first_ps, axi_last_ps, axi_offsets, {"offsets, sdf ", sdf_file == "" ? "none" : sdf_file});
+    end
 
     reset_both();
     monitor_on = 1'b1;
@@ -640,18 +1082,37 @@ module trk_reset_sweep_tb;
       index++;
     end
 
-    for (int which = 0; which < 2; which++) begin
+    if (ran[2]) begin
+      case_errors = 0;
+      take_check = 1'b1;
+      axi_case_checks(ready);
+      take_check = 1'b0;
+      if (!ready) begin
+        $display("RESET SWEEP BROKEN: a stale write to the registers of case c would not be seen (%s)", case_first);
+        $fatal(1, "no sweep");
+      end
+      index = 0;
+      for (int offset_ps = axi_first_ps; offset_ps <= axi_last_ps; offset_ps += axi_step_ps) begin
+        run_case(2, offset_ps, index);
+        run_case(3, offset_ps, index);
+        index++;
+      end
+    end
+
+    for (int which = 0; which < 4; which++) begin
       if (!ran[which]) begin
         continue;
       end
       if (failed[which] == 0) begin
-        $display("SWEEP case %s: %0d offsets, none failed", case_name[which], offsets);
+        $display("SWEEP case %s: %0d offsets, none failed", case_name[which], which < 2 ? offsets : axi_offsets);
       end else begin
-        $display("SWEEP case %s: %0d offsets, %0d failed, the first at %5.3f ns: %s", case_name[which], offsets,
-                 failed[which], first_failed[which] / 1000.0, first_seen[which]);
+        $display("SWEEP case %s: %0d offsets, %0d failed, the first at %5.3f ns: %s", case_name[which],
+                 which < 2 ? offsets : axi_offsets, failed[which], first_failed[which] / 1000.0, first_seen[which]);
+        $display("SWEEP case %s: failed at %s ns", case_name[which],
+                 offset_runs(which, which < 2 ? step_ps : axi_step_ps));
       end
     end
-    if (failed[0] + failed[1] == 0) begin
+    if (failed[0] + failed[1] + failed[2] + failed[3] == 0) begin
       $display("RESET SWEEP PASS");
     end else begin
       $display("RESET SWEEP FAIL");
