@@ -736,19 +736,26 @@ testbench, in release 1.1 with the ECO's patches applied.
        an ``axi_clk`` period; ``make reset-sweep``
    * - N3
      - ``axi_rst_n`` falls just before the edge at which the slave takes a
-       write. The slave's own reset state (``local_up`` and its copy of
-       the core's reset) clears at once and is read by the handshake
-       registers through the ready signals, so ``request`` can rise while
-       the payload registers keep the previous transaction's address and
-       data, and the core can perform that write if its copy of the AXI
-       reset has not yet fallen.
+       write, while the master drops its valid signals with its own reset.
+       The slave's handshake registers, which only the late AXI reset
+       cleared, read the valid signals and the slave's own reset state, so
+       ``request`` could rise while the payload registers took the previous
+       transaction's address and zeros, and the core performed that write.
+       On release 1.4's routed top 49 of 301 offsets fail (1.08 to 1.56 ns
+       before the handshake edge), with a write of partly zeroed data to
+       KC1 or a read of KC1 that the master never made.
      - moderate
-     - Open. The interface requires the ready and valid outputs to fall
-       with ``axi_rst_n``, and an AXI master in reset drives its valid
-       signals asynchronously as well, so a mend needs the slave's
-       registers to see its own reset through flops while only its
-       outputs fall at once. Not in release 1.4.
-     - not covered by a test
+     - Every slave register that reads the master's inputs takes
+       ``axi_rst_n`` at once. Only the request, which the core reads, and
+       the slave's copy of the core's reset wait for the late reset. The
+       request rises one edge after the handshake from a flag that
+       ``axi_rst_n`` clears at once, and ``make reset-reach`` bounds the
+       reset's arrival at those registers (2.384 ns at the slow corner,
+       limit 13.598 ns).
+     - ``make reset-sweep`` case c on the routed top at the slow corner:
+       301 offsets in each of two variants, none failing; 49 and 49 fail on
+       release 1.4's top (``make reset-sweep-axi-fault``). The directed
+       case of ``+test=reset_axi`` at the ports (record Release 1.5)
    * - N4
      - ``rst_n`` falls while a partition writes a code or context word. The
        memory's address and write enable come from registers that the
@@ -778,3 +785,26 @@ testbench, in release 1.1 with the ECO's patches applied.
        one-period bound of the wire to each partition.
      - constraints of both levels (``set_max_delay`` on the reset ports),
        timed by sign-off
+   * - N7
+     - The core side acknowledged an access if the first flop of its
+       reset's delay showed the core up at the edge of the access. When
+       ``rst_n`` falls just before that edge, the command queue's full flag
+       can clear in time for the handshake state to take the write as
+       queued while that flop still takes the core as up, so a CH_CMD write
+       that the reset dropped could be answered OKAY.
+     - moderate
+     - The acknowledge register alone reads the core's reset, one edge
+       after the access, when a reset that fell at or before the access's
+       edge has cleared it. Found by reading the RTL, not simulated.
+     - ``make reset-sweep`` cases a and b on the routed top, none failing
+       (record Release 1.5); no offset failed on release 1.4's top either
+   * - N8
+     - ``meas_ready`` is read by the stream's count and read pointer. A
+       receiver whose own reset drops it between edges of ``clk`` can set
+       them apart, and the stream then offers stale entries until
+       ``rst_n``.
+     - minor
+     - The interface states that ``meas_ready`` must change only after
+       rising edges of ``clk``, also when the receiver resets, unless
+       ``rst_n`` is asserted with it. The design is unchanged.
+     - reading of the RTL; not simulated

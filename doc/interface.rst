@@ -378,7 +378,12 @@ The top sends one record per epoch for each channel of the epoch's measured
 set (see Epoch strobe) on ``meas_data[63:0]``, in channel order. A record
 is nine beats. A beat moves at a rising edge of ``clk`` where
 ``meas_valid`` and ``meas_ready`` are both high. Once ``meas_valid`` is
-high, the beat is held until it moves or ``rst_n`` is asserted.
+high, the beat is held until it moves or ``rst_n`` is asserted. The receiver
+must change ``meas_ready`` only after rising edges of ``clk``, within the
+input delay given above, also when its own reset is asserted, unless
+``rst_n`` is asserted with it. The stream's count and read pointer both take
+``meas_ready``, and a change between edges can set them apart until
+``rst_n``.
 
 Every beat carries its beat index in [63:60] (0 to 8) and the channel in
 [59:55]. The payload is in [54:0], and unused payload bits are 0.
@@ -732,8 +737,8 @@ take the bytes whose strobe is 0 as 0.
 The response is OKAY, except that a transaction which the slave has
 accepted and which the core has not performed when ``rst_n`` is asserted
 completes with SLVERR and is never performed later. The core acknowledges
-an access one ``clk`` cycle after performing it, and only when it was out of
-reset at that edge, so no response reports an access that the core's reset
+an access one ``clk`` cycle after performing it, and only when it is still
+out of reset then, so no response reports an access that the core's reset
 overtook. The slave sees the core's reset through two ``axi_clk`` flops, so
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` can still be high
 at the first two ``axi_clk`` edges after ``rst_n`` falls, or the first three
@@ -837,9 +842,14 @@ delayed copy of each reset.
        transaction that was accepted and not yet performed completes with
        SLVERR.
    * - ``axi_rst_n``
-     - Resets the AXI slave only. Core registers and tracking continue. A
-       request that the core has not yet performed is dropped, and one that
-       it has performed keeps its effect.
+     - Resets the AXI slave only. Core registers and tracking continue. The
+       ready and valid outputs fall with it. A transfer whose handshake
+       edge is near the reset's fall, while the master drops its valid
+       signals with its own reset, is either performed as the master
+       presented it or dropped, and the core never performs a request with
+       another transaction's address or data. A request that the core has
+       not yet performed is dropped, and one that it has performed keeps its
+       effect.
 
 No port accepts a transfer while the logic behind it is in reset. The AXI
 ready signals are low as stated above, ``meas_valid`` and ``fwd_valid`` are

@@ -162,15 +162,21 @@ acknowledge with read data and response held. The AXI side completes the
 AXI response and drops the request, and the core side then drops the
 acknowledge. Each side takes the other's reset through a two-flop
 synchronizer whose assertion and release are both synchronous, and ignores
-the handshake while its peer is in reset. Each side clears its own
-handshake registers with a delayed copy of its reset, asserted 8 ``clk``
+the handshake while its peer is in reset. Each side clears the registers
+that its peer reads with a delayed copy of its reset, asserted 8 ``clk``
 cycles (core side) or 4 ``axi_clk`` cycles (AXI side) after the reset input
-falls, so the peer has stopped looking first. The core side's handshake
-registers see the core's own reset through the first two flops of that
-delay: they start an access while the second is set, and acknowledge it one
-cycle after performing it only if the first shows that the core was up at
-that edge. The AXI side's ready and valid outputs, and the handshake
-registers that read them, take ``axi_rst_n`` at once.
+falls, so the peer has stopped looking first. On the AXI side that is the
+request and its copy of the core's reset alone. Every other register of the
+slave, among them all that read the master's inputs, takes ``axi_rst_n`` at
+once, because a master in reset changes its inputs between edges. The
+request rises one ``axi_clk`` edge after the handshake, from a flag that
+those registers set, so a reset that falls near the handshake's edge has
+cleared the flag before the request reads it. The payload is loaded at the
+handshake's edge and is read by the core side only while the request is
+high. The core side starts an access while the second flop of its own
+reset's delay shows the core up, and acknowledges it one cycle after
+performing it only if the core is still out of reset then, which the
+acknowledge register alone reads.
 
 ``rst_n`` resets the core domain, the partitions and, through a
 ``reset_sync`` on ``smp_clk``, the sample domain, so both halves of the
@@ -1457,7 +1463,11 @@ among it.
        ``reset_core`` also drops ``rst_n`` at offsets across an
        ``axi_clk`` period while a CH_CMD write waits for its queue, which
        must end once with SLVERR, and while a write is held valid in idle,
-       which must be accepted and answered once
+       which must be accepted and answered once. ``reset_axi`` also drops
+       ``axi_rst_n`` and the master's valid signals at offsets across an
+       ``axi_clk`` period before the edge that would take a write of KC1,
+       after a read of GAP_COUNT or of CH_CMD, and KC1 must hold its old or
+       new value while GAP_COUNT and channel 0 stay as they were
    * - ``+test=capture``
      - capture enable toggled in mid-traffic, no stale or partial chunk,
        gap counted, ``rst_n`` falling in mid-burst. Then scan capture, in
