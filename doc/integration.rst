@@ -1025,17 +1025,55 @@ What differs:
   at every partition pin. The top's hand-off views and constraints are
   written from the ECO's layout as release 1.3's were.
 
+Release 1.5
+===========
+
+Release 1.5 is an ECO of release 1.4's routed top, ``trk_top_lp_eco3``,
+with release 1.2's partition unchanged. Its set stands in
+``build/handoff/trk_top_lp_eco3`` (``make eco-lp3``) under release 1.4's
+file names, and each file replaces release 1.4's top file of the same
+name. The partition's set is release 1.2's (``build/handoff/trk_part_lp``).
+
+A drop-in. The outline, pins, pin order, clock tree, constraints, modes and
+port budgets are release 1.4's, and sign-off's ``frozen`` check holds pins,
+pin order, outline, clock tree and the placement of every start cell that
+the ECO keeps against release 1.4's final top. The scan chains keep their
+order, and the slave's new register joins one of them, so the top's eight
+chains hold 2,102 to 2,103 flops.
+
+What differs:
+
+* AXI reset at the AXI port. ``axi_rst_n`` clears at once every slave
+  register that reads the master's inputs, so a write whose handshake edge
+  is near the reset's fall is either performed as the master presented it
+  or dropped. Release 1.4 could perform a write with another transaction's
+  address, data or strobes there (review finding N3).
+* Response latency. A request reaches the core side one ``axi_clk`` cycle
+  after its handshake, so every response comes one ``axi_clk`` cycle later
+  than in release 1.4. Nothing else at the ports changes.
+* ``meas_ready``. The interface now states that the receiver changes it
+  only after rising edges of ``clk``, also in its own reset, unless
+  ``rst_n`` is asserted with it (review finding N8). The design is as in
+  release 1.4.
+* Cells. The patch replaces the cones of 62 changed registers in the AXI
+  slave and the register file: 74 cells added, 41 removed and none moved
+  (runs/20), all in the control cluster at the west end.
+* Timing. Flat timing across both levels keeps 0.05 ns of setup and hold
+  in every mode at both corners, and the partition's views agree with it
+  at every partition pin. The top's hand-off views and constraints are
+  written from the ECO's layout as release 1.4's were.
+
 Open items
 ==========
 
 Both levels and the ECO top give SIGNOFF PASS with the locked limits
 compared (runs/12), and so do release 1.2's levels (runs/17), release 1.3's
-ECO top (runs/18) and release 1.4's (runs/19). Release 1.2 is not signed
-off, because the project counts a release as signed off only when one
-``make signoff`` also passes every own check, and its run missed the view
-check at ``u_part1/scan_out[0]`` and flat timing's hold at fast (+0.043
-ns). Release 1.3 closes both and is signed off, and so is release 1.4.
-These items stay open in ``signoff/pending``:
+ECO top (runs/18), release 1.4's (runs/19) and release 1.5's (runs/20).
+Release 1.2 is not signed off, because the project counts a release as
+signed off only when one ``make signoff`` also passes every own check, and
+its run missed the view check at ``u_part1/scan_out[0]`` and flat timing's
+hold at fast (+0.043 ns). Release 1.3 closes both and is signed off, and so
+are releases 1.4 and 1.5. These items stay open in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -1057,22 +1095,22 @@ These items stay open in ``signoff/pending``:
        control). None changes a port in specified use.
    * - top mutants
      - three survive (27 of 30 caught, 85% needed), the same three at the
-       released top and at both ECO tops. None changes a port in specified
+       released top and at every ECO top. None changes a port in specified
        use.
    * - update sender's placement (review finding K4)
      - the top's longest paths, in the update sender, moved by up to 1.8
        ns with small changes of release 1.2's layout (runs/16), and its
        ``send_phase`` registers sit up to 1.35 ns after the mean clock
        arrival behind a gated subtree routed round the measurement store
-       (runs/18). Releases 1.3 and 1.4 keep that layout; the next new
+       (runs/18). Releases 1.3 to 1.5 keep that layout; the next new
        layout of the top is to address it.
-   * - hazards as a reset asserts (review findings N3 to N5)
-     - ``axi_rst_n`` just before the edge at which the slave takes a write
-       can raise the request with the previous transaction's payload;
-       ``rst_n`` during a partition's memory write can put the word at a
+   * - hazards in the partition as ``rst_n`` asserts (review findings N4
+       and N5)
+     - ``rst_n`` during a partition's memory write can put the word at a
        partly cleared address (in a code memory, another slot's code), and
        during a ``dump_data`` load can leave a partly loaded word. Found
-       by reading the RTL, not simulated.
+       by reading the RTL, not simulated. Both need a new layout of the
+       partition.
 
 Release 1.0's final top, which the ECO keeps as it is, has 23 of the
 broadcast's and the dump link's band stages of ``u_part0`` up to 6.6 um
@@ -1080,8 +1118,8 @@ west of the band over the partition's ports, where the repair after
 placement moved them. The floorplan check of the placed layout found them
 in the band, and flat timing covers their paths. The tests of E2 rest on
 three latencies of the RTL, of which only the handshake's is checked at
-the ports (runs/11); release 1.4's extra acknowledge cycle leaves them
-passing.
+the ports (runs/11); release 1.4's extra acknowledge cycle and release
+1.5's extra request cycle leave them passing.
 
 The digitizer's layout, its timing at the real block and its supply
 current are not checked here. Its GDS cell is empty, so the top's DRC and

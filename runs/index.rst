@@ -374,6 +374,26 @@ Runs
      -
      -
      -
+   * - 20
+     - ``ce51bcf``
+     - ``trk_top_lp_eco3``
+     - release 1.5's ECO top, release run, SIGNOFF PASS
+     - +0.340
+     - 0
+     - +0.083
+     -
+     - 0
+     - 587,490
+   * - 20
+     - ``ce51bcf``
+     - both levels, flat
+     - release 1.5, flat timing
+     - +0.219
+     - 0
+     - +0.092
+     -
+     -
+     -
 
 Record 14 analyses release 1.1's power and builds nothing. Record 16's
 runs of the new top are compared in its own table; its run 25 is the layout

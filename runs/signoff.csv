@@ -104,3 +104,18 @@ trk_top_lp_eco2,setup_slack_ns,0.340755
 trk_top_lp_eco2,synth_cells,18280
 trk_top_lp_eco2,timed_endpoints,45496
 trk_top_lp_eco2,wire_length_um,2.96659e+06
+trk_top_lp_eco3,bench_burst_cycles,587
+trk_top_lp_eco3,bench_chunk_cycles,669
+trk_top_lp_eco3,cell_area_um2,587490
+trk_top_lp_eco3,core_area_um2,4.82237e+06
+trk_top_lp_eco3,die_area_um2,4.87116e+06
+trk_top_lp_eco3,excepted_endpoints,10922
+trk_top_lp_eco3,exceptions,20
+trk_top_lp_eco3,hold_slack_ns,0.082839
+trk_top_lp_eco3,max_delays_ns,57.299
+trk_top_lp_eco3,period_ns,7.299
+trk_top_lp_eco3,power_mw,57.4345
+trk_top_lp_eco3,setup_slack_ns,0.340235
+trk_top_lp_eco3,synth_cells,18144
+trk_top_lp_eco3,timed_endpoints,45502
+trk_top_lp_eco3,wire_length_um,2.96935e+06
