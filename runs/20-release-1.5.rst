@@ -423,5 +423,6 @@ that ``--record`` wrote in the clone (``runs/signoff.csv``), the pending
 list and the ECO's picture; the design, flow and settings are those of
 ``ce51bcf``. CI (``.ci/run`` on a clean clone of ``ce51bcf``, with an
 empty HOME) passed in 1,351 s while the release run shared the machine,
-over the 20 minutes that CI is allowed alone; the run on the release
-commit, alone on the machine, is given below.
+over the 20 minutes that CI is allowed. CI on a clean clone of the release
+commit ``08d36b7``, alone on the machine, passed in 965 s; the commit after
+it adds only this sentence.
